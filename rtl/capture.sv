@@ -1,0 +1,357 @@
+// Capture writer
+
+module capture #(
+    parameter int   PATH = 0,
+    parameter int   INFO_BITS = 2
+) (
+    input  logic             clk,
+    input  logic             rst,
+    input  logic             run,
+
+    input  logic             smp_toggle,
+    input  logic [15:0]      smp_i,
+    input  logic [15:0]      smp_q,
+    input  logic             smp_first,
+    input  logic             pkt_push,
+    input  logic [79:0]      pkt_ts,
+    input  logic [31:0]      pkt_spacing,
+
+    input  logic [7:0]       win_valid,
+    input  logic [7:0]       win_path,
+    input  logic [0:7][63:0] win_start,
+    input  logic [0:7][63:0] win_end,
+    input  logic [23:0]      erase_guard,
+
+    input  logic             reader_idle,
+    output logic             hand_valid,
+    output logic [3:0]       hand_count,
+    output logic             bank,
+    output logic             ram_we,
+    output logic [8:0]       ram_addr,
+    output logic [63:0]      ram_data,
+
+    output logic             drop_event,
+    output logic [31:0]      drop_count,
+    output logic             busy
+);
+
+    localparam int INFO_DEPTH = 1 << INFO_BITS;
+    localparam logic PATH_BIT = 1'(PATH);
+    localparam logic [3:0] SLOTS = 4'd15;
+
+    // Detect a new sample from the gain stage
+    logic toggle_seen;
+    logic take;
+
+    always_ff @(posedge clk) begin
+        toggle_seen <= smp_toggle;
+    end
+
+    assign take = run && !rst && (smp_toggle != toggle_seen);
+
+    // Hold the sample until the writer takes it
+    logic        in_pending;
+    logic [31:0] in_sample;
+    logic        in_first;
+    logic        in_done;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            in_pending <= 1'b0;
+        end else if (take) begin
+            in_pending <= 1'b1;
+        end else if (in_done) begin
+            in_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            in_sample <= {smp_q, smp_i};
+            in_first <= smp_first;
+        end
+    end
+
+    // Queue the packet timestamps from the Farrow
+    logic [79:0]        info_ts [INFO_DEPTH];
+    logic [31:0]        info_spacing [INFO_DEPTH];
+    logic [INFO_BITS:0] info_write;
+    logic [INFO_BITS:0] info_eval;
+    logic [INFO_BITS:0] info_close;
+    logic               info_push;
+    logic               info_next;
+    logic               info_clear;
+    logic               close_done;
+
+    assign info_push = run && pkt_push;
+
+    always_ff @(posedge clk) begin
+        if (info_push) begin
+            info_ts[info_write[INFO_BITS-1:0]] <= pkt_ts;
+            info_spacing[info_write[INFO_BITS-1:0]] <= pkt_spacing;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst || info_clear) begin
+            info_write <= '0;
+            info_eval <= '0;
+            info_close <= '0;
+        end else begin
+            if (info_push)
+                info_write <= info_write + 1'b1;
+            if (info_next)
+                info_eval <= info_eval + 1'b1;
+            if (close_done)
+                info_close <= info_close + 1'b1;
+        end
+    end
+
+    // Step the sample timestamp
+    logic [79:0] sample_ts;
+    logic [31:0] spacing;
+
+    assign info_next = take && smp_first;
+
+    always_ff @(posedge clk) begin
+        if (take) begin
+            if (smp_first) begin
+                sample_ts <= info_ts[info_eval[INFO_BITS-1:0]];
+                spacing <= info_spacing[info_eval[INFO_BITS-1:0]];
+            end else begin
+                sample_ts <= sample_ts + 80'(spacing);
+            end
+        end
+    end
+
+    // Check one window a cycle against the sample's integer timestamp
+    logic        eval_busy;
+    logic [2:0]  eval_window;
+    logic        eval_hit;
+    logic [5:0]  eval_index;
+    logic [23:0] guard;
+    logic [64:0] reach_low;
+    logic [64:0] reach_high;
+    logic        window_hit;
+    logic        eval_done;
+    logic        eval_flag;
+
+    assign guard = (win_path[eval_window] == PATH_BIT) ? 24'd0 : erase_guard;
+    assign reach_low = {1'b0, sample_ts[79:16]} + 65'(guard);
+    assign reach_high = {1'b0, win_end[eval_window]} + 65'(guard);
+    assign window_hit = win_valid[eval_window]
+                     && reach_low >= {1'b0, win_start[eval_window]}
+                     && {1'b0, sample_ts[79:16]} < reach_high;
+    assign eval_done = eval_busy && eval_window == 3'd7;
+    assign eval_flag = eval_hit || window_hit;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            eval_busy <= 1'b0;
+            eval_window <= '0;
+            eval_hit <= 1'b0;
+            eval_index <= '0;
+        end else if (take) begin
+            eval_busy <= 1'b1;
+            eval_window <= '0;
+            eval_hit <= 1'b0;
+            eval_index <= smp_first ? 6'd0 : eval_index + 6'd1;
+        end else if (eval_busy) begin
+            eval_busy <= !eval_done;
+            eval_window <= eval_window + 3'd1;
+            eval_hit <= eval_flag;
+        end
+    end
+
+    // Writer
+    typedef enum logic [1:0] {
+        WRITE_IDLE,
+        WRITE_HALF,
+        WRITE_HEADER,
+        WRITE_STAMP
+    } write_state_t;
+
+    write_state_t state;
+    logic         open;
+    logic         keep;
+    logic [8:0]   base;
+    logic [6:0]   count;
+    logic [31:0]  half;
+    logic         owes;
+    logic         erase_present;
+    logic [5:0]   erase_first;
+    logic [5:0]   erase_last;
+    logic [10:0]  sequence_number;
+    logic         fresh;
+    logic [3:0]   fill;
+    logic         dropping;
+    logic         run_seen;
+
+    logic         hand;
+    logic [3:0]   fill_now;
+    logic         close_start;
+    logic         open_start;
+    logic         data_step;
+    logic         stray;
+
+    assign hand = reader_idle && fill != 4'd0 && state == WRITE_IDLE && !(open && keep);
+    assign fill_now = hand ? 4'd0 : fill;
+
+    assign close_start = state == WRITE_IDLE && open && !owes
+                      && (count == 7'd64 || (in_pending && in_first) || (!run && !in_pending));
+    assign data_step = state == WRITE_IDLE && open && in_pending && !in_first && count != 7'd64;
+    assign open_start = state == WRITE_IDLE && !open && in_pending && in_first;
+    assign stray = state == WRITE_IDLE && !open && in_pending && !in_first;
+    assign in_done = data_step || open_start || stray;
+    assign close_done = (state == WRITE_STAMP) || (close_start && !keep);
+    assign info_clear = !run && !open && !in_pending && !eval_busy && state == WRITE_IDLE;
+
+    assign hand_valid = hand;
+    assign hand_count = fill;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= WRITE_IDLE;
+            open <= 1'b0;
+            keep <= 1'b0;
+            base <= '0;
+            count <= '0;
+            owes <= 1'b0;
+            erase_present <= 1'b0;
+            erase_first <= '0;
+            erase_last <= '0;
+            sequence_number <= '0;
+            fresh <= 1'b1;
+            fill <= '0;
+            bank <= 1'b0;
+            dropping <= 1'b0;
+            drop_count <= '0;
+            drop_event <= 1'b0;
+            run_seen <= 1'b0;
+        end else begin
+            run_seen <= run;
+            drop_event <= 1'b0;
+
+            // Restart the numbering at each enable
+            if (run && !run_seen) begin
+                fresh <= 1'b1;
+                dropping <= 1'b0;
+                drop_count <= '0;
+            end
+
+            // Give the bank to an idle reader between packets
+            if (hand) begin
+                bank <= !bank;
+                fill <= '0;
+            end
+
+            // Fold the window result into the packet's erasure run
+            if (eval_done) begin
+                owes <= 1'b0;
+                if (eval_flag) begin
+                    if (!erase_present)
+                        erase_first <= eval_index;
+                    erase_present <= 1'b1;
+                    erase_last <= eval_index;
+                end
+            end
+
+            case (state)
+                WRITE_IDLE: begin
+                    if (close_start) begin
+                        if (!keep)
+                            open <= 1'b0;
+                        else if (count[0])
+                            state <= WRITE_HALF;
+                        else
+                            state <= WRITE_HEADER;
+                    end else if (open_start) begin
+                        open <= 1'b1;
+                        keep <= fill_now != SLOTS;
+                        base <= {fill_now, 5'd0} + {4'd0, fill_now, 1'd0};
+                        count <= 7'd1;
+                        owes <= 1'b1;
+                        erase_present <= 1'b0;
+                        erase_first <= '0;
+                        erase_last <= '0;
+                        sequence_number <= fresh ? 11'd0 : sequence_number + 11'd1;
+                        fresh <= 1'b0;
+                        if (fill_now == SLOTS) begin
+                            drop_count <= drop_count + 32'd1;
+                            dropping <= 1'b1;
+                        end else if (dropping) begin
+                            drop_event <= 1'b1;
+                            dropping <= 1'b0;
+                        end
+                    end else if (data_step) begin
+                        count <= count + 7'd1;
+                        owes <= 1'b1;
+                    end
+                end
+                WRITE_HALF: begin
+                    state <= WRITE_HEADER;
+                end
+                WRITE_HEADER: begin
+                    state <= WRITE_STAMP;
+                end
+                WRITE_STAMP: begin
+                    state <= WRITE_IDLE;
+                    open <= 1'b0;
+                    fill <= fill + 4'd1;
+                end
+                default: begin
+                    state <= WRITE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Keep the earlier sample of each word
+    always_ff @(posedge clk) begin
+        if (open_start || (data_step && !count[0]))
+            half <= in_sample;
+    end
+
+    // Drive the RAM write port
+    logic [79:0] packet_ts;
+    logic [63:0] header;
+
+    assign packet_ts = info_ts[info_close[INFO_BITS-1:0]];
+    assign header = {4'h1, PATH_BIT, sequence_number, count, erase_present, erase_first, erase_last,
+                     12'd0, packet_ts[15:0]};
+
+    always_comb begin
+        ram_we = 1'b0;
+        ram_addr = base;
+        ram_data = header;
+        case (state)
+            WRITE_IDLE: begin
+                ram_we = data_step && keep && count[0];
+                ram_addr = base + 9'd2 + 9'(count[5:1]);
+                ram_data = {in_sample, half};
+            end
+            WRITE_HALF: begin
+                ram_we = 1'b1;
+                ram_addr = base + 9'd2 + 9'(count[5:1]);
+                ram_data = {32'd0, half};
+            end
+            WRITE_HEADER: begin
+                ram_we = 1'b1;
+                ram_addr = base;
+                ram_data = header;
+            end
+            WRITE_STAMP: begin
+                ram_we = 1'b1;
+                ram_addr = base + 9'd1;
+                ram_data = packet_ts[79:16];
+            end
+            default: begin
+                ram_we = 1'b0;
+            end
+        endcase
+    end
+
+    assign busy = open || in_pending || eval_busy || fill != 4'd0 || state != WRITE_IDLE
+               || info_write != info_close;
+
+endmodule

@@ -1,0 +1,642 @@
+// RF window table and arbiter
+module window_table
+  import dfe_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [63:0]       now,
+  input  logic [31:0]       min_lead,
+  input  logic [31:0]       rf_lead,
+  input  logic [1:0][23:0]  erase_guard,
+  input  logic [1:0]        running,
+  input  logic [1:0][63:0]  start_at,
+
+  // requests from control
+  input  logic              req_valid,
+  output logic              req_ready,
+  input  logic              req_gap,
+  input  logic              req_path,
+  input  logic [2:0]        req_priority,
+  input  logic [7:0]        req_tag,
+  input  logic [4:0]        req_set,
+  input  logic [63:0]       req_start,
+  input  logic [31:0]       req_duration,
+  input  logic [63:0]       req_deadline,
+  input  logic [31:0]       req_word,
+  output logic              busy,
+
+  // status to control
+  output logic              status_valid,
+  output logic [63:0]       status_beat0,
+  output logic [63:0]       status_beat1,
+  input  logic              status_ready,
+
+  // RF request FIFO
+  output logic              rf_push,
+  output logic [63:0]       rf_beat0,
+  output logic [63:0]       rf_beat1,
+  output logic [63:0]       rf_beat2,
+  input  logic              rf_full,
+  input  logic [7:0]        rf_accepted_count,
+  input  logic              rf_lost_pulse,
+
+  // retunes to the paths
+  output logic [1:0]        retune_valid,
+  output logic [1:0][63:0]  retune_at,
+  output logic [1:0][31:0]  retune_word,
+  input  logic [1:0]        retune_done,
+  output logic [1:0]        break_valid,
+  output logic [1:0][63:0]  break_at,
+  output logic [1:0][4:0]   break_set,
+  input  logic [1:0]        break_taken,
+  input  logic              query_path,
+  input  logic [4:0]        query_set,
+  output logic              query_held,
+
+  // windows to capture
+  output logic [7:0]        win_valid,
+  output logic [7:0]        win_path,
+  output logic [0:7][63:0]  win_start,
+  output logic [0:7][63:0]  win_end
+);
+
+  localparam int SLOTS = WINDOW_COUNT;
+
+  // A retune found closer than this to its start is skipped, because the front needs the word 64 samples ahead.
+  localparam logic [63:0] STAGE_MINIMUM = 64'(2 * RETUNE_STAGE_AHEAD);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    PLACE,
+    NEXT,
+    LOAD,
+    MOVE,
+    REPORT
+  } state_t;
+
+  // Windows are stored in entries, and the slots hold entry numbers in check order. A window that loses
+  // leaves its slot but keeps its entry, so slots of a path can be given out again without moving data.
+  logic [SLOTS-1:0] slot_valid;
+  logic [2:0]       slot_entry [SLOTS];
+
+  // window entries
+  logic [SLOTS-1:0] entry_valid;
+  logic [SLOTS-1:0] entry_placed;
+  logic [SLOTS-1:0] entry_path;
+  logic [SLOTS-1:0] entry_gap;
+  logic [SLOTS-1:0] entry_sent;
+  logic [SLOTS-1:0] entry_accepted;
+  logic [SLOTS-1:0] entry_lost;
+  logic [SLOTS-1:0] entry_applied;
+  logic [SLOTS-1:0] entry_moved;
+  logic [SLOTS-1:0] entry_refused;
+  logic [SLOTS-1:0] entry_ordered;
+  logic [2:0]       entry_priority [SLOTS];
+  logic [7:0]       entry_tag [SLOTS];
+  logic [4:0]       entry_set [SLOTS];
+  logic [63:0]      entry_start [SLOTS];
+  logic [63:0]      entry_end [SLOTS];
+  logic [63:0]      entry_deadline [SLOTS];
+  logic [63:0]      entry_requested [SLOTS];
+  logic [31:0]      entry_word [SLOTS];
+  logic [7:0]       entry_sequence [SLOTS];
+
+  // candidate under check
+  state_t      state;
+  logic [2:0]  check_index;
+  logic [2:0]  cand_entry;
+  logic        cand_path;
+  logic [2:0]  cand_priority;
+  logic [63:0] cand_start;
+  logic [63:0] cand_end;
+  logic [31:0] cand_duration;
+  logic [63:0] cand_deadline;
+
+  // windows that lost, in the order they lost
+  logic [2:0] queue [SLOTS];
+  logic [2:0] queue_head;
+  logic [2:0] queue_tail;
+  logic [3:0] queue_count;
+
+  // windows touched by a request, in the order they were first checked
+  logic [2:0] order [SLOTS];
+  logic [3:0] order_count;
+  logic [3:0] report_index;
+
+  // scanner
+  logic [2:0]  scan_index;
+  logic [7:0]  issue_count;
+  logic [63:0] lead_time;
+
+  // earliest due request of the last sweep, sent when the scan next reaches it
+  logic        due_found;
+  logic [2:0]  due_entry;
+  logic [63:0] due_start;
+  logic        issue_valid;
+  logic [2:0]  issue_entry;
+
+  // retune search and staging
+  logic [1:0]       retune_pending;
+  logic [1:0]       break_pending;
+  logic [1:0]       sweep_full;
+  logic [1:0]       best_found;
+  logic [1:0][2:0]  best_entry;
+  logic [1:0][63:0] best_start;
+  logic [1:0][31:0] best_word;
+  logic [1:0][4:0]  best_set;
+
+  // free entry, free slot of the candidate's path, held windows per path
+  logic [2:0] free_entry;
+  logic [2:0] free_slot;
+  logic [2:0] path_count [2];
+
+  always_comb begin
+    free_entry = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) free_entry = 3'(i);
+    end
+  end
+
+  always_comb begin
+    free_slot = '0;
+    for (int i = WINDOWS_PER_PATH - 1; i >= 0; i--) begin
+      if (!slot_valid[{cand_path, 2'(i)}]) free_slot = {cand_path, 2'(i)};
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      path_count[p] = '0;
+      for (int i = 0; i < WINDOWS_PER_PATH; i++) begin
+        path_count[p] = path_count[p] + 3'(slot_valid[p * WINDOWS_PER_PATH + i]);
+      end
+    end
+  end
+
+  // admission checks
+  logic [64:0] earliest_start;
+  logic        request_late;
+  logic        request_full;
+  logic        admit;
+
+  assign earliest_start = {1'b0, now} + {33'b0, min_lead};
+  assign request_late = {1'b0, req_start} < earliest_start;
+  assign request_full = path_count[req_path] >= 3'(WINDOWS_PER_PATH);
+  assign req_ready = state == IDLE && !status_valid;
+  assign admit = req_valid && req_ready && !request_late && !request_full;
+  assign busy = state != IDLE;
+
+  // compare the candidate with the window in the checked slot
+  logic [2:0]  held;
+  logic        check_hit;
+  logic        check_committed;
+  logic        cand_beats;
+  logic        cand_loses;
+  logic        moved_too_late;
+
+  always_comb begin
+    case (state)
+      LOAD: held = queue[queue_head];
+      REPORT: held = order[report_index[2:0]];
+      default: held = slot_entry[check_index];
+    endcase
+  end
+
+  assign check_committed = entry_sent[held] || entry_start[held] <= lead_time;
+  assign check_hit = slot_valid[check_index] && cand_start < entry_end[held] && entry_start[held] < cand_end;
+
+  always_comb begin
+    if (cand_priority != entry_priority[held]) cand_beats = cand_priority > entry_priority[held];
+    else if (cand_deadline != entry_deadline[held]) cand_beats = cand_deadline < entry_deadline[held];
+    else cand_beats = !cand_path && entry_path[held];
+  end
+
+  assign cand_loses = check_committed || !cand_beats;
+  assign moved_too_late = entry_end[held] > cand_deadline;
+
+  // reports: refusals and moves after the request, admission faults at once
+  logic        report_post;
+  logic        check_post;
+  logic [7:0]  check_code;
+  logic [63:0] check_value;
+  logic        check_post_path;
+  logic [7:0]  check_post_tag;
+
+  assign report_post = state == REPORT && report_index != order_count && !status_valid
+                       && (entry_refused[held] || entry_moved[held]);
+
+  always_comb begin
+    check_post = report_post;
+    check_code = entry_refused[held] ? STATUS_REFUSED : STATUS_MOVED;
+    check_value = entry_refused[held] ? entry_requested[held] : entry_start[held];
+    check_post_path = entry_path[held];
+    check_post_tag = entry_tag[held];
+    if (state == IDLE) begin
+      check_post = req_valid && req_ready && (request_late || request_full);
+      check_code = request_late ? STATUS_LATE : STATUS_TABLE_FULL;
+      check_value = req_start;
+      check_post_path = req_path;
+      check_post_tag = req_tag;
+    end
+  end
+
+  // scanner view of one entry
+  logic [63:0] scan_retire_time;
+  logic        scan_due;
+  logic        scan_live;
+  logic        scan_resend;
+  logic        scan_lose;
+  logic        scan_waiting;
+  logic        scan_issue;
+  logic        scan_earlier;
+  logic        scan_retire;
+  logic        scan_post;
+  logic        scan_push;
+
+  assign scan_retire_time = entry_end[scan_index] + 64'(erase_guard[!entry_path[scan_index]]) + 64'(WINDOW_RETIRE);
+  assign scan_due = entry_start[scan_index] <= lead_time;
+  assign scan_live = now < entry_end[scan_index];
+  assign scan_resend = entry_valid[scan_index] && entry_lost[scan_index] && scan_live
+                       && !rf_full && !rf_lost_pulse && !status_valid && !check_post;
+  assign scan_lose = entry_valid[scan_index] && entry_lost[scan_index] && !scan_live
+                     && !status_valid && !check_post;
+  assign scan_waiting = entry_valid[scan_index] && entry_placed[scan_index] && !entry_sent[scan_index] && scan_due;
+  assign scan_issue = scan_waiting && issue_valid && issue_entry == scan_index && !rf_full && !rf_lost_pulse;
+  assign scan_earlier = scan_waiting && !scan_issue
+                        && (scan_index == '0 || !due_found || entry_start[scan_index] < due_start);
+  assign scan_retire = entry_valid[scan_index] && entry_placed[scan_index] && entry_accepted[scan_index]
+                       && scan_retire_time <= now;
+  assign scan_post = scan_resend || scan_lose;
+  assign scan_push = scan_resend || scan_issue;
+
+  // RF request beats
+  assign rf_push = scan_push;
+  assign rf_beat0 = {OUT_RF, entry_path[scan_index], entry_gap[scan_index], entry_priority[scan_index], 7'b0,
+                     entry_tag[scan_index], 8'b0, entry_end[scan_index][31:0] - entry_start[scan_index][31:0]};
+  assign rf_beat1 = entry_start[scan_index];
+  assign rf_beat2 = {32'b0, entry_word[scan_index]};
+
+  // acceptance of sent requests
+  logic [7:0] outstanding;
+  logic [SLOTS-1:0] newly_accepted;
+
+  assign outstanding = issue_count - rf_accepted_count;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      newly_accepted[i] = entry_valid[i] && entry_sent[i] && !entry_accepted[i] && !entry_lost[i]
+                          && 8'(entry_sequence[i] - rf_accepted_count) >= outstanding;
+    end
+  end
+
+  // retune search over one sweep of the entries
+  logic [1:0]  eligible;
+  logic [1:0]  better;
+  logic [1:0]  stage_now;
+  logic [1:0]  skip_now;
+  logic [1:0]  stage_free;
+  logic [64:0] stage_limit;
+
+  assign stage_limit = {1'b0, now} + {1'b0, STAGE_MINIMUM};
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      eligible[p] = entry_valid[scan_index] && entry_placed[scan_index] && !entry_gap[scan_index]
+                    && entry_path[scan_index] == 1'(p) && entry_sent[scan_index] && !entry_applied[scan_index];
+      better[p] = eligible[p] && (scan_index == '0 || !best_found[p] || entry_start[scan_index] < best_start[p]);
+      stage_now[p] = 1'b0;
+      skip_now[p] = 1'b0;
+      // The best entry can have been retired and taken by a new window during the sweep, which is not yet
+      // sent, so it is checked again before it is used.
+      if (scan_index == '0 && sweep_full[p] && best_found[p] && entry_valid[best_entry[p]] && entry_sent[best_entry[p]]
+          && !retune_pending[p] && !break_pending[p]) begin
+        if ({1'b0, best_start[p]} < stage_limit) skip_now[p] = 1'b1;
+        else if (running[p] && best_start[p] >= start_at[p]) stage_now[p] = 1'b1;
+      end
+      stage_free[p] = (retune_pending[p] || break_pending[p]) && running[p]
+                      && (retune_done[p] || !retune_pending[p]) && (break_taken[p] || !break_pending[p]);
+    end
+  end
+
+  // insertion state machine
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        if (admit) begin
+          cand_entry <= free_entry;
+          cand_path <= req_path;
+          cand_priority <= req_priority;
+          cand_start <= req_start;
+          cand_end <= req_start + {32'b0, req_duration};
+          cand_duration <= req_duration;
+          cand_deadline <= req_deadline;
+          check_index <= '0;
+          state <= CHECK;
+        end
+      end
+      CHECK: begin
+        if (check_hit && cand_loses) begin
+          if (moved_too_late) begin
+            state <= NEXT;
+          end else begin
+            cand_start <= entry_end[held];
+            check_index <= '0;
+            state <= MOVE;
+          end
+        end else if (check_index == 3'(SLOTS - 1)) begin
+          state <= PLACE;
+        end else begin
+          check_index <= check_index + 3'd1;
+        end
+      end
+      MOVE: begin
+        cand_end <= cand_start + {32'b0, cand_duration};
+        state <= CHECK;
+      end
+      PLACE: begin
+        state <= NEXT;
+      end
+      NEXT: begin
+        report_index <= '0;
+        if (queue_count != '0) state <= LOAD;
+        else state <= REPORT;
+      end
+      LOAD: begin
+        cand_entry <= held;
+        cand_path <= entry_path[held];
+        cand_priority <= entry_priority[held];
+        cand_start <= entry_start[held];
+        cand_end <= entry_end[held];
+        cand_duration <= entry_end[held][31:0] - entry_start[held][31:0];
+        cand_deadline <= entry_deadline[held];
+        check_index <= '0;
+        state <= CHECK;
+      end
+      REPORT: begin
+        if (report_index == order_count) state <= IDLE;
+        else if (report_post || !(entry_refused[held] || entry_moved[held])) begin
+          report_index <= report_index + 4'd1;
+        end
+      end
+      default: state <= IDLE;
+    endcase
+    if (rst) begin
+      state <= IDLE;
+      check_index <= '0;
+      report_index <= '0;
+    end
+  end
+
+  // loser queue and report order
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      order[0] <= free_entry;
+      order_count <= 4'd1;
+    end
+    if (state == CHECK && check_hit && !cand_loses) begin
+      queue[queue_tail] <= held;
+      queue_tail <= queue_tail + 3'd1;
+      if (!entry_ordered[held]) begin
+        order[order_count[2:0]] <= held;
+        order_count <= order_count + 4'd1;
+      end
+    end
+    if (state == LOAD) queue_head <= queue_head + 3'd1;
+    case ({state == CHECK && check_hit && !cand_loses, state == LOAD})
+      2'b10: queue_count <= queue_count + 4'd1;
+      2'b01: queue_count <= queue_count - 4'd1;
+      default: ;
+    endcase
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      order_count <= '0;
+    end
+  end
+
+  // slots
+  always_ff @(posedge clk) begin
+    if (state == CHECK && check_hit && !cand_loses) slot_valid[check_index] <= 1'b0;
+    if (state == PLACE) begin
+      slot_valid[free_slot] <= 1'b1;
+      slot_entry[free_slot] <= cand_entry;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      if (scan_retire && slot_entry[i] == scan_index) slot_valid[i] <= 1'b0;
+    end
+    if (rst) begin
+      slot_valid <= '0;
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk) begin
+    // track acceptance
+    entry_accepted <= entry_accepted | newly_accepted;
+
+    // mark unaccepted requests lost
+    if (rf_lost_pulse) entry_lost <= entry_lost | (entry_valid & entry_sent & ~entry_accepted & ~newly_accepted);
+
+    // take a new window
+    if (admit) begin
+      entry_valid[free_entry] <= 1'b1;
+      entry_placed[free_entry] <= 1'b0;
+      entry_path[free_entry] <= req_path;
+      entry_gap[free_entry] <= req_gap;
+      entry_sent[free_entry] <= 1'b0;
+      entry_accepted[free_entry] <= 1'b0;
+      entry_lost[free_entry] <= 1'b0;
+      entry_applied[free_entry] <= 1'b0;
+      entry_ordered[free_entry] <= 1'b1;
+      entry_priority[free_entry] <= req_priority;
+      entry_tag[free_entry] <= req_tag;
+      entry_set[free_entry] <= req_set;
+      entry_deadline[free_entry] <= req_deadline;
+      entry_requested[free_entry] <= req_start;
+      entry_word[free_entry] <= req_gap ? 32'b0 : req_word;
+    end
+
+    // move or refuse the candidate, or take out the window it beat
+    if (state == CHECK && check_hit && cand_loses) begin
+      if (moved_too_late) entry_refused[cand_entry] <= 1'b1;
+      else entry_moved[cand_entry] <= 1'b1;
+    end
+    if (state == CHECK && check_hit && !cand_loses) begin
+      entry_placed[held] <= 1'b0;
+      entry_ordered[held] <= 1'b1;
+    end
+
+    // place the candidate
+    if (state == PLACE) begin
+      entry_placed[cand_entry] <= 1'b1;
+      entry_start[cand_entry] <= cand_start;
+      entry_end[cand_entry] <= cand_end;
+    end
+
+    // clear the request marks as they are reported, and free refused windows
+    if (state == REPORT && report_index != order_count
+        && (report_post || !(entry_refused[held] || entry_moved[held]))) begin
+      entry_moved[held] <= 1'b0;
+      entry_refused[held] <= 1'b0;
+      entry_ordered[held] <= 1'b0;
+      if (entry_refused[held]) entry_valid[held] <= 1'b0;
+    end
+
+    // send, resend, report or retire the scanned entry
+    if (scan_push) begin
+      entry_sent[scan_index] <= 1'b1;
+      entry_sequence[scan_index] <= issue_count;
+    end
+    if (scan_post) entry_lost[scan_index] <= 1'b0;
+    if (scan_lose) entry_accepted[scan_index] <= 1'b1;
+    if (scan_retire) begin
+      entry_valid[scan_index] <= 1'b0;
+      entry_placed[scan_index] <= 1'b0;
+    end
+
+    // close finished or skipped retunes
+    for (int p = 0; p < 2; p++) begin
+      if (skip_now[p] || stage_free[p]) entry_applied[best_entry[p]] <= 1'b1;
+    end
+    if (rst) begin
+      entry_valid <= '0;
+      entry_placed <= '0;
+      entry_sent <= '0;
+      entry_accepted <= '0;
+      entry_lost <= '0;
+      entry_applied <= '0;
+      entry_moved <= '0;
+      entry_refused <= '0;
+      entry_ordered <= '0;
+    end
+  end
+
+  // scanner and request count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_index <= '0;
+      issue_count <= '0;
+      lead_time <= '0;
+    end else begin
+      scan_index <= scan_index + 3'd1;
+      lead_time <= now + {32'b0, rf_lead};
+      if (rf_lost_pulse) issue_count <= rf_accepted_count;
+      else if (scan_push) issue_count <= issue_count + 8'd1;
+    end
+  end
+
+  // send due requests in order of start, one a sweep
+  always_ff @(posedge clk) begin
+    if (scan_index == '0) begin
+      issue_valid <= due_found;
+      issue_entry <= due_entry;
+      due_found <= scan_earlier;
+    end else if (scan_earlier) begin
+      due_found <= 1'b1;
+    end
+    if (scan_issue) issue_valid <= 1'b0;
+    if (scan_earlier) begin
+      due_entry <= scan_index;
+      due_start <= entry_start[scan_index];
+    end
+    if (rst) begin
+      due_found <= 1'b0;
+      issue_valid <= 1'b0;
+    end
+  end
+
+  // retune search and staging per path
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      // keep the best retune of the sweep, or hold the staged one
+      if (retune_pending[p] || break_pending[p] || stage_now[p]) begin
+        sweep_full[p] <= 1'b0;
+      end else begin
+        if (scan_index == '0) begin
+          sweep_full[p] <= 1'b1;
+          best_found[p] <= eligible[p];
+        end else if (eligible[p]) begin
+          best_found[p] <= 1'b1;
+        end
+        if (better[p]) begin
+          best_entry[p] <= scan_index;
+          best_start[p] <= entry_start[scan_index];
+          best_word[p] <= entry_word[scan_index];
+          best_set[p] <= entry_set[scan_index];
+        end
+      end
+
+      // stage the retune and wait for the front and the filter
+      if (!running[p]) begin
+        retune_pending[p] <= 1'b0;
+        break_pending[p] <= 1'b0;
+      end else if (stage_now[p]) begin
+        retune_pending[p] <= 1'b1;
+        break_pending[p] <= 1'b1;
+      end else begin
+        if (retune_done[p]) retune_pending[p] <= 1'b0;
+        if (break_taken[p]) break_pending[p] <= 1'b0;
+      end
+    end
+    if (rst) begin
+      retune_pending <= '0;
+      break_pending <= '0;
+      sweep_full <= '0;
+      best_found <= '0;
+    end
+  end
+
+  // status register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_valid <= 1'b0;
+      status_beat0 <= '0;
+      status_beat1 <= '0;
+    end else if (check_post) begin
+      status_valid <= 1'b1;
+      status_beat0 <= {OUT_STATUS, check_post_path, 3'b0, check_code, check_post_tag, 40'b0};
+      status_beat1 <= check_value;
+    end else if (scan_post) begin
+      status_valid <= 1'b1;
+      status_beat0 <= {OUT_STATUS, entry_path[scan_index], 3'b0, scan_resend ? STATUS_RF_RESENT : STATUS_RF_LOST,
+                       entry_tag[scan_index], 40'b0};
+      status_beat1 <= entry_start[scan_index];
+    end else if (status_ready) begin
+      status_valid <= 1'b0;
+    end
+  end
+
+  // path outputs
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      retune_valid[p] = retune_pending[p];
+      retune_at[p] = best_start[p];
+      retune_word[p] = best_word[p];
+      break_valid[p] = break_pending[p];
+      break_at[p] = best_start[p];
+      break_set[p] = best_set[p];
+    end
+  end
+
+  // held retunes protect their coefficient sets
+  always_comb begin
+    query_held = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (entry_valid[i] && !entry_gap[i] && entry_path[i] == query_path && entry_set[i] == query_set) begin
+        query_held = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      win_valid[i] = entry_valid[i] && entry_placed[i];
+      win_path[i] = entry_path[i];
+      win_start[i] = entry_start[i];
+      win_end[i] = entry_end[i];
+    end
+  end
+
+endmodule
