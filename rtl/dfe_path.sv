@@ -9,6 +9,7 @@ module dfe_path #(
   input  logic              clk_cap,
   input  logic              clk_coef,
   input  logic              clk_q_free,
+  input  logic              scan_en,
   input  logic              clk_bb,
   input  logic              rst_adc,
   input  logic              rst_h,
@@ -122,6 +123,7 @@ module dfe_path #(
     .clk_q          (clk_q),
     .clk_h          (clk_h),
     .clk_coef       (clk_coef),
+    .scan_en        (scan_en),
     .rst_q          (rst_q),
     .rst_h          (rst_h),
     .run            (run),
@@ -165,6 +167,7 @@ module dfe_path #(
   ) u_store (
     .clk_q           (clk_cap),
     .clk_q_free      (clk_q_free),
+    .scan_en         (scan_en),
     .clk_bb          (clk_bb),
     .rst_q           (rst_q),
     .rst_bb          (rst_bb),

@@ -5,6 +5,7 @@ module path_filter #(
   input  logic               clk_q,
   input  logic               clk_h,
   input  logic               clk_coef,
+  input  logic               scan_en,
   input  logic               rst_q,
   input  logic               rst_h,
   input  logic               run,
@@ -158,6 +159,7 @@ module path_filter #(
   // coefficient RAM
   sram_coef u_coef_ram (
     .clk        (clk_coef),
+    .scan_en    (scan_en),
     .enable     (!rst_h && (coef_read || write_now)),
     .write      (write_now),
     .address    (coef_read ? coef_address : coef_wr_addr),

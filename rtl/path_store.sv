@@ -5,6 +5,7 @@ module path_store #(
 ) (
     input  logic             clk_q,
     input  logic             clk_q_free,
+    input  logic             scan_en,
     input  logic             clk_bb,
     input  logic             rst_q,
     input  logic             rst_bb,
@@ -132,6 +133,7 @@ module path_store #(
 
     sram_capture u_capture_ram0 (
         .clk     (clk_q),
+        .scan_en (scan_en),
         .ce_in   (ram_ce[0]),
         .we_in   (ram_we[0]),
         .addr_in (ram_addr[0]),
@@ -141,6 +143,7 @@ module path_store #(
 
     sram_capture u_capture_ram1 (
         .clk     (clk_q),
+        .scan_en (scan_en),
         .ce_in   (ram_ce[1]),
         .we_in   (ram_we[1]),
         .addr_in (ram_addr[1]),
@@ -150,6 +153,7 @@ module path_store #(
 
     sram_capture u_capture_ram2 (
         .clk     (clk_q),
+        .scan_en (scan_en),
         .ce_in   (ram_ce[2]),
         .we_in   (ram_we[2]),
         .addr_in (ram_addr[2]),
@@ -159,6 +163,7 @@ module path_store #(
 
     sram_capture u_capture_ram3 (
         .clk     (clk_q),
+        .scan_en (scan_en),
         .ce_in   (ram_ce[3]),
         .we_in   (ram_we[3]),
         .addr_in (ram_addr[3]),
@@ -172,6 +177,7 @@ module path_store #(
     readback_fifo u_rb_fifo (
         .clk_q            (clk_q),
         .clk_q_free       (clk_q_free),
+        .scan_en          (scan_en),
         .rst_q            (rst_q),
         .wr_valid         (fifo_write),
         .wr_data          (fifo_data),

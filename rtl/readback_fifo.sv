@@ -3,6 +3,7 @@
 module readback_fifo (
     input  logic        clk_q,
     input  logic        clk_q_free,
+    input  logic        scan_en,
     input  logic        rst_q,
     input  logic        wr_valid,
     input  logic [63:0] wr_data,
@@ -126,6 +127,7 @@ module readback_fifo (
     sram_regfile u_ram (
         .wclk      (clk_q),
         .rclk      (clk_bb),
+        .scan_en   (scan_en),
         .wen_in    (wr_valid),
         .ren_in    (fetch),
         .waddr_in  (wptr[5:0]),

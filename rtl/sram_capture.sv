@@ -1,6 +1,7 @@
 // Capture RAM wrapper
 module sram_capture (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        ce_in,
     input  logic        we_in,
     input  logic [7:0]  addr_in,
@@ -9,8 +10,8 @@ module sram_capture (
 );
     fakeram_256x64 u_macro (
         .clk     (clk),
-        .ce_in   (ce_in),
-        .we_in   (we_in),
+        .ce_in   (ce_in && !scan_en),
+        .we_in   (we_in && !scan_en),
         .addr_in (addr_in),
         .wd_in   (wd_in),
         .rd_out  (rd_out)

@@ -1,6 +1,7 @@
 // Coefficient RAM wrapper
 module sram_coef (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -10,8 +11,8 @@ module sram_coef (
 
   fakeram7_128x64 u_macro (
     .clk     (clk),
-    .ce_in   (enable),
-    .we_in   (write),
+    .ce_in   (enable && !scan_en),
+    .we_in   (write && !scan_en),
     .addr_in (address),
     .wd_in   (write_data),
     .rd_out  (read_data)

@@ -73,6 +73,7 @@ module path_filter_tb;
     .clk_q          (clk_q),
     .clk_h          (clk_h),
     .clk_coef       (clk_h),
+    .scan_en        (1'b0),
     .rst_q          (rst_q),
     .rst_h          (rst_h),
     .run            (run),

@@ -71,6 +71,7 @@ module path_store_tb;
     ) dut (
         .clk_q            (clk_q),
         .clk_q_free       (clk_q_free),
+        .scan_en          (1'b0),
         .clk_bb           (clk_bb),
         .rst_q            (rst_q),
         .rst_bb           (rst_bb),
