@@ -76,7 +76,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=fractional",
+      "+test=retune",
+      "+test=collisions",
+      "+test=coefficients",
+      "+test=backpressure",
+      "+test=adc_reset",
+      "+test=bb_reset",
+      "+test=errors",
+      "+test=restart",
+      "+test=flush_ratio"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,247 @@
+Lyndhurst-DFE verification
+==========================
+
+The top-level testbench ``lyndhurst_dfe_tb`` drives ``lyndhurst_dfe`` through
+its ports only and checks every beat on ``out`` against the Lyndhurst-DFE
+interface document. Sample values, timestamps and erasure runs come from the
+bit-exact reference model, which writes them as hex files into
+``tests/cases``. You select one of twelve runs with ``+test=NAME``. Each run
+reports its progress and ends with ``BENCH PASS`` as its last line, or prints
+``BENCH FAIL`` with the first mismatch and raises ``$error``. Runs that fail on
+the current RTL are listed in ``tb/pending``.
+
+Stimulus
+--------
+
+clk_adc runs at the period given by ``+period_ns`` (0.941176 ns by default)
+and clk_bb at 2.0 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+The bench counts clk_adc edges from the edge at which ``adc_rst_n`` is first
+sampled high, as the interface document defines the sample index (section Time
+and sample index), and drives sample ``x[s mod 1024]`` of the reference ADC
+wave for index ``s``. The wave repeats every 1024 samples and every path
+starts on a multiple of 1024, so the reference outputs hold whatever start
+sample a path gets.
+
+The bench is the AXI4-Stream master on ``cfg``. It queues packets, holds
+``cfg_tvalid`` until each beat is accepted and offers nothing while
+``bb_rst_n`` is low. On ``out`` it is the slave, and ``out_tready`` follows a
+16-cycle pattern that each run sets (always high, three in four, every other
+cycle, or held low). Both resets are applied at their stated level, active
+low, at power-on and again in the reset runs.
+
+Checks
+------
+
+Every run applies the checks below to each beat and packet. The last column
+names the section of the Lyndhurst-DFE interface or specification that sets
+the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``out_tvalid`` stays high, with ``out_tdata`` and ``out_tlast`` stable, until the beat is accepted
+     - Interface, Ports
+   * - Packet type known, ``out_tlast`` on the last beat, 2 + ceil(count / 2) beats, zero upper half after an odd count
+     - Interface, Output packets
+   * - Sequence numbers start at 0 and rise by one, with a gap only where packets may be dropped and exactly where samples are missing
+     - Interface, Output packets
+   * - Start sample S is a multiple of 1024 and at least 256 samples after the enable was accepted
+     - Specification, Path start and stop
+   * - Packet timestamp equals the reference's
+     - Specification, Timestamps
+   * - Every sample equals the reference, erased samples included
+     - Specification, Datapath
+   * - Erasure run equals the one that the bench derives from the windows it was granted, and the reference file's where the file holds the run's windows
+     - Interface, Retunes, gaps and RF windows
+   * - Status packets match an expected code, path and tag, with the expected detail and value, and every expected status arrives and no other
+     - Interface, Output packets
+   * - RF requests match in every field and arrive between ``start - RF_LEAD - 8`` and ``start - RF_LEAD + 256``
+     - Interface, Retunes, gaps and RF windows
+   * - ``cfg_tready`` is low while ``adc_rst_n`` is low, and ``cfg_tready`` and ``out_tvalid`` are low while ``bb_rst_n`` is low
+     - Interface, Resets
+   * - No unknown value on ``out_tvalid`` or ``cfg_tready``, nor on ``out_tdata`` and ``out_tlast`` while ``out_tvalid`` is high
+     -
+
+A packet is placed in the reference stream by its timestamp. A packet that a
+FLUSH or a disable closed early, or one that was dropped whole, is therefore
+still checked sample by sample. A packet shorter than the reference's is
+accepted only when a FLUSH or disable was accepted close to the timestamp of
+the sample that follows it, and only once for each such write.
+
+The specification leaves some latencies open. The bench uses the bounds below,
+which widen acceptance windows and never move an expected value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Applies to
+   * - Enable to control logic
+     - 256 samples
+     - S is at most 256 + 1024 + 256 samples after the enable was accepted
+   * - Early close
+     - 256 samples before to 512 after
+     - FLUSH or disable against the timestamp of the sample after the short packet
+   * - Drain
+     - 1000 samples
+     - the last packet after a disable, by which every sample older than the disable less 256 samples must have arrived
+   * - RF request delay
+     - 256 samples
+     - arrival after ``start - RF_LEAD``
+   * - Reset synchronizers
+     - 4 clk_bb cycles for ``bb_rst_n``, 8 for ``adc_rst_n``
+     - the reset checks on ``cfg_tready`` and ``out_tvalid``
+   * - Stale packets
+     - 10 clk_bb cycles
+     - no sample packet of a path cleared by ``adc_rst_n`` may be offered later than this after the reset
+
+Runs
+----
+
+All windows are given relative to path 0's start sample S. Runs with retunes
+or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked beyond the common checks
+     - Reference, packets compared
+   * - workload
+     - both paths at R 4, D 2, ratio 1, set 0, carriers at 37 and 301 x 2^22, ``out_tready`` three in four, idle cycles on ``cfg``
+     - figures below
+     - workload, 6 per path
+   * - rates
+     - path 0 at R 1, D 8, set 1, and path 1 at R 2, D 4, set 1
+     -
+     - rates, 3 per path
+   * - fractional
+     - path 0 at R 3, D 2, FARROW_RATIO 94444
+     -
+     - fractional, 3
+   * - retune
+     - workload with a retune of path 0 to 122 x 2^22 and set 2 at 12288, settling 512, priority 3, deadline 20000
+     - RF request, NCO word and set changed at the start, erasure of path 0 in the window and of path 1 in the window widened by ERASE_GUARD
+     - retune, 8 per path
+   * - collisions
+     - workload with requests a to e as soon as S is known and request f after the RF request of request a (table below)
+     - MOVED with the final start, REFUSED with the requested start, an RF request for every granted window, erasures
+     - collisions, 16 per path
+   * - coefficients
+     - path 0 as workload, with loads into the set in use, into set 5 while a retune to it at 14000 (settling 256) is held and after it starts, and into set 0 two samples after that start, besides accepted loads into sets 5 and 6 before the retune
+     - COEF_REFUSED for every protected set. A refused load carries other values, so a load taken by mistake also changes the samples
+     - coefficients, 8
+   * - backpressure
+     - workload with ``out_tready`` low and 72 FLUSH writes to path 0, 60 samples apart, then ``out_tready`` high
+     - packets dropped, the last OVERFLOW value equal to the sequence numbers skipped, and normal flow for two full packets after the flushes
+     - workload, 6 and 3
+   * - adc_reset
+     - workload with ``out`` stalled for 2500 samples and then ready every other cycle, ``adc_rst_n`` low for 100 cycles three beats into a coefficient load and inside a sample packet, then a full reconfiguration
+     - the packet in flight ends whole, no stale packet follows, the cut configuration packet is discarded (its data beats read as STATUS_REQUEST writes), one RESET_DONE reports 1 to 4 lost packets, and both paths match after the restart
+     - workload, 3 and 2 per path
+   * - bb_reset
+     - workload with gaps of path 0 at 5400 (256 samples) and 5700 (1000 samples), path 1 disabled at 2600, ``out`` stalled at 3900, ``bb_rst_n`` low from 4800 to 5800 and a STATUS_REQUEST offered in the first cycle after
+     - RF_LOST and no RF request for the first gap, RF_RESENT and the RF request for the second, no path 1 packet after the drain, and STATUS_REPORT and OVERFLOW counts no larger than the sequence gap
+     - workload, 4 and 2
+   * - errors
+     - out-of-range writes, writes to a running path, an enable that breaks R x D x ratio >= 8, five malformed packets, reserved header bits set, two late requests, five windows on one path
+     - WRITE_REFUSED, MALFORMED, STATUS_REPORT, LATE and TABLE_FULL with their values, path 0 unchanged by every refused or malformed packet, and no packet from path 1
+     - workload, 3
+   * - restart
+     - path 0 as workload and disabled at 5000, enabled again with R 2, D 4, set 1 and disabled, then ``adc_rst_n`` pulsed with both paths idle and path 0 enabled as workload
+     - every sample older than the disable arrives, sequence numbers restart, and RESET_DONE reports 0
+     - workload and restart, 2 each after the re-enables
+   * - flush_ratio
+     - path 0 as workload. Six FLUSH writes in packet 0 measure the delay from an accepted FLUSH to the output it splits, then FARROW_RATIO 70000 and a FLUSH are placed between FIR outputs 99 and 100
+     - packet 2 starts at output 100 with the new ratio
+     - flush_ratio, 6
+
+The collision requests are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Path
+     - Kind
+     - Start
+     - Duration
+     - Priority
+     - Deadline
+   * - a
+     - 0
+     - gap
+     - 20000
+     - 2000
+     - 2
+     - 30000
+   * - b
+     - 1
+     - gap
+     - 21000
+     - 1000
+     - 5
+     - 40000
+   * - c
+     - 1
+     - retune, set 2
+     - 22500
+     - 500
+     - 1
+     - 22600
+   * - d
+     - 0
+     - gap
+     - 30000
+     - 1000
+     - 4
+     - 40000
+   * - e
+     - 1
+     - gap
+     - 30500
+     - 1000
+     - 4
+     - 40000
+   * - f
+     - 1
+     - gap
+     - 23900
+     - 300
+     - 7
+     - 33000
+
+The outcome of each request (granted, moved, refused or late, with its start)
+comes from the reference file, so the bench carries no copy of the window
+rules.
+
+Figures
+-------
+
+The workload run prints two figures. ``output_interval_clk_h`` is the mean
+distance between consecutive outputs of the slower path, taken from its packet
+timestamps and converted to clk_h cycles of two clk_adc periods.
+``adc_samples_lost`` adds, over both paths, the samples between each packet's
+expected first timestamp (the previous packet's plus its count times the
+spacing) and its actual one. The specification's limits are 16 and 0.
+
+Running the bench
+-----------------
+
+Build the bench with the RTL files and the bench files listed in
+``design.json``, then run it from the repository root.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module lyndhurst_dfe_tb \
+       -Mdir build/bench/obj -o sim RTL_FILES BENCH_FILES
+   build/bench/obj/sim +test=workload +period_ns=0.941176
+
+``+cases=DIR`` reads the reference files from another folder. A missing file,
+a line that is not hexadecimal or a file shorter than the run needs ends the
+run with ``BENCH FAIL``. Each run has a watchdog of 25,000 to 70,000 clk_adc
+cycles, and all twelve together take about 1.2 s on the RTL.
