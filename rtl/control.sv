@@ -47,6 +47,7 @@ module control
 
   // path registers
   output logic [1:0]        running,
+  output logic [1:0]        path_run,
   output logic [1:0][63:0]  start_at,
   output logic [1:0][31:0]  nco_freq,
   output logic [1:0][3:0]   cic_factor,
@@ -485,6 +486,20 @@ module control
     end
   end
 
+  // Start the datapath two cycles after its clock gates open, so that its first clocked cycle
+  // clears it with the settings written while the path was stopped.
+  logic [1:0] running_delayed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_delayed <= '0;
+      path_run <= '0;
+    end else begin
+      running_delayed <= running;
+      path_run <= running_delayed & running;
+    end
+  end
+
   // clock gate enables
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -494,11 +509,11 @@ module control
       run_cap <= '0;
       run_coef <= '0;
     end else begin
-      run_adc <= running;
-      run_h <= running;
-      run_q <= running;
-      run_cap <= running | store_busy | bb_flush_busy;
-      run_coef <= running | coef_wr_valid;
+      run_adc <= running | path_run;
+      run_h <= running | path_run;
+      run_q <= running | path_run;
+      run_cap <= running | path_run | store_busy | bb_flush_busy;
+      run_coef <= running | path_run | coef_wr_valid;
     end
   end
 

@@ -169,6 +169,7 @@ module lyndhurst_dfe (
   logic [31:0]      min_lead;
   logic [31:0]      rf_lead;
   logic [1:0]       running;
+  logic [1:0]       path_run;
   logic [1:0][63:0] start_at;
   logic [1:0][31:0] nco_freq;
   logic [1:0][3:0]  cic_factor;
@@ -267,6 +268,7 @@ module lyndhurst_dfe (
     .min_lead           (min_lead),
     .rf_lead            (rf_lead),
     .running            (running),
+    .path_run           (path_run),
     .start_at           (start_at),
     .nco_freq           (nco_freq),
     .cic_factor         (cic_factor),
@@ -367,7 +369,7 @@ module lyndhurst_dfe (
     .adc_sample      (adc_sample),
     .q_phase         (q_phase),
     .now             (now),
-    .run             (running[0]),
+    .run             (path_run[0]),
     .start_at        (start_at[0]),
     .nco_freq        (nco_freq[0]),
     .cic_factor      (cic_factor[0]),
@@ -434,7 +436,7 @@ module lyndhurst_dfe (
     .adc_sample      (adc_sample),
     .q_phase         (q_phase),
     .now             (now),
-    .run             (running[1]),
+    .run             (path_run[1]),
     .start_at        (start_at[1]),
     .nco_freq        (nco_freq[1]),
     .cic_factor      (cic_factor[1]),
