@@ -111,7 +111,6 @@ module fir #(
   logic sequence_first;
   logic sequence_switch;
   logic last_step;
-  logic primed;
 
   assign last_step = step == 4'(STEPS - 1);
   assign launch = ready != 3'd0 && (!busy || last_step);
@@ -126,13 +125,6 @@ module fir #(
       current_set <= coef_set;
       sequence_first <= 1'b0;
       sequence_switch <= 1'b0;
-      primed <= 1'b0;
-    end else if (!primed) begin
-      // Take the start settings in the first running cycle, because the path's clock gate
-      // opens only with run, so no clear cycle sees settings written while the path was idle.
-      next_base <= 6'(last_in_group);
-      current_set <= coef_set;
-      primed <= 1'b1;
     end else if (launch) begin
       busy <= 1'b1;
       step <= '0;
