@@ -273,7 +273,11 @@ Writes to PATH_ENABLE that do not change it are ignored. Enabling is refused
 when R x D x FARROW_RATIO is less than 8 x 2^16 (4 x 2^16 when the block is
 built with two FIR multipliers per rail). A FARROW_RATIO write that would
 break the same rule on a running path is refused. MIN_LEAD must be greater than
-RF_LEAD + 256, and a write that breaks this is refused.
+RF_LEAD + 256, and RF_LEAD must be at least 512, because a retune's NCO word
+is staged only after its RF request has been sent. A write that breaks either
+rule is refused. Retunes of one path must start at least 128 samples apart,
+because the NCO has one staging register. NCO_FREQ is the word a path starts
+with, and a retune does not change the register.
 
 A running path applies a FARROW_RATIO write at its next packet start, from
 the Farrow input that follows the packet's first Farrow output. The packet's
@@ -448,7 +452,8 @@ A held window that loses leaves its slot, keeps its start, and is checked
 again after the new one is placed, in the order in which held windows lost. A
 full tie with a window being checked again goes to the held one. Windows never
 overlap once placed. LATE is checked before TABLE_FULL. A window leaves the
-table 65536 samples after its end once its RF request has been accepted.
+table once its RF request has been accepted and the current time has passed its
+end by the other path's ERASE_GUARD plus 65536 samples.
 
 The RF request for a window is sent RF_LEAD samples before its start. It then
 can no longer move. The granted start is the retune's start for everything:
@@ -509,6 +514,10 @@ While ``adc_rst_n`` is low, ``cfg_tready`` is low. While ``bb_rst_n`` is low,
 ``cfg_tready`` and ``out_tvalid`` are low. After either reset, ``cfg_tready``
 rises only once the control logic is out of reset, and ``out_tvalid`` rises
 only with a complete packet.
+
+``adc_rst_n`` must stay low for at least 14 clk_adc cycles, so that the
+divider phase is set again (2 cycles of synchronizer and 12 of dividing, see
+the specification, section Resets).
 
 ``adc_rst_n`` alone
    Every register returns to its reset value and both paths stop. A sample

@@ -383,9 +383,10 @@ class RfRequest:
 
 
 class WindowTable:
-    def __init__(self, min_lead=16384, rf_lead=8192):
+    def __init__(self, min_lead=16384, rf_lead=8192, guards=(256, 256)):
         self.min_lead = min_lead
         self.rf_lead = rf_lead
+        self.guards = guards
         self.slots = [None] * (PATHS * WINDOWS_PER_PATH)
         self.requests = []
         self.sent = []
@@ -399,7 +400,12 @@ class WindowTable:
             window.sent = True
             self.log.append(RfRequest(time, window))
         for slot, window in enumerate(self.slots):
-            if window is not None and window.end + WINDOW_RETIRE <= now:
+            if window is None:
+                continue
+
+            # keep a window until the other path's samples in its guard have been checked
+            other_guard = self.guards[1 - window.path]
+            if window.sent and window.end + other_guard + WINDOW_RETIRE <= now:
                 self.slots[slot] = None
 
     def held(self, path):
