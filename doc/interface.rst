@@ -97,12 +97,12 @@ Ports
      - Scan shift enable
    * - ``scan_in``
      - in
-     - 24
-     - clk_adc (chains 0 to 21), clk_bb (22, 23)
+     - 30
+     - clk_adc (chains 0 to 26), clk_bb (27 to 29)
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 24
+     - 30
      - as ``scan_in``
      - Scan chain outputs, held low while ``test_mode`` is 0
 

@@ -233,8 +233,9 @@ and held data, so each word is stable for several cycles of the capturing
 clock, but they are still timed at the default relationship.
 
 clk_bb is asynchronous to the other three. Only the five FIFOs
-(configuration, status, RF request and the two readback FIFOs) and the reset
-synchronizers cross it.
+(configuration, status, RF request and the two readback FIFOs), the
+synchronizer of the control unit's ready flag and the reset synchronizers
+cross it.
 
 Each path has five clock gates: one on clk_adc (NCO and mixer), one on clk_h
 (halfband 1, FIR, gain), one on clk_q (halfband 2, CIC, Farrow), one on clk_q
@@ -268,7 +269,8 @@ uses its domain's reset synchronously. Both clocks keep running during reset.
 ``bb_rst_n``
    Resets the receiver, the transmitter and the clk_bb side of each FIFO.
 
-Each reset is also carried to the other side by a reset synchronizer.
+Each reset is also carried to the other side by the flush handshake of every
+FIFO, which passes its own two-flop synchronizers.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -288,8 +290,249 @@ latency, which the design keeps under 12 clk_q cycles (48 clk_adc cycles).
 Timestamps do not depend on it, because the Farrow counts its inputs from the
 path start.
 
+Floorplan
+---------
+
+The core is sized from the synthesized netlist so that standard cells and
+macros fill 56% of it, in a rectangle of 3:2, wider than tall. With the cell
+area A_c and the macro area A_m, the core width and height are
+
+.. code-block:: text
+
+   W = sqrt(1.5 x (A_c + A_m) / 0.56)
+   H = (A_c + A_m) / (0.56 x W)
+
+For the netlist of the first placement of the full RTL (81,522 cells),
+A_c = 12,536.6 um2 and A_m = 6,808.4 um2, so
+W = sqrt(1.5 x 19,345.0 / 0.56) = 227.63 um and H = 151.76 um. Snapped to
+the 0.054 um site and the 0.27 um row, the core is 227.610 x 151.740 um
+(34,537.5 um2) at 56.0%. A margin of 2.16 um on every side gives a die of
+231.930 x 156.060 um. The cell area is measured before the scan flip-flops,
+taps and end caps are added, so the same run reports 60% after the floorplan
+stage and 61.5% after placement.
+
+Macros
+~~~~~~
+
+The twelve macros stand in two rows, path 0 along the north edge and path 1
+along the south edge as its mirror image (orientation MX) about the core's
+horizontal center line. From west to east, each row holds the coefficient
+RAM, capture RAMs 0 to 3 and the readback FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Per path
+     - Clock
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - coefficient RAM
+     - clk_h, coefficient gate
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - capture RAMs 0 to 3
+     - clk_q, capture gate
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - readback FIFO
+     - clk_q write, clk_bb read
+
+Every macro has its pins on its west edge on M4 and blocks M1 to M4, so each
+one is preceded by a channel on its west side for its pin wiring and hold
+buffers. A row ends at the core's east edge and begins about 56 um from the
+core's west edge, and the six channels share what the 91.96 um of macros
+leave: (227.61 - 56 - 91.96) / 6 = 13.28 um each, against a minimum of
+8 um. The band between the capture RAMs of the two rows is
+151.74 - 2 x 42.0 = 67.74 um tall. A halo of 1.08 um around every macro is
+kept free of cell rows.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+   * - West, middle half
+     - ``clk_adc`` at the center, ``adc_rst_n``, ``adc_data``
+     - M4
+   * - East, middle half
+     - ``clk_bb`` at the center, ``bb_rst_n``, ``cfg_*``, ``out_*``
+     - M4
+   * - South, west of path 1's macro row
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+
+The north edge has no port.
+
+Clock head and datapath
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock head stands at the middle of the west edge, behind the ``clk_adc``
+pin. It holds the root buffer, the divider counter, both divider gates and the
+ten path gates, so that the trees of clk_adc, clk_h and clk_q start from
+matching gates under one root. The clk_bb tree starts at its pin in the middle
+of the east edge.
+
+The datapath follows the data flow from west to east. The input register lies
+behind the ``adc_data`` pins, and west of the macro rows, over the full
+height, run the NCO and mixer, halfband 1, halfband 2 and the CIC, path 0 in
+the north half and path 1 in the south half. Each path's Farrow, FIR, gain and
+capture logic lie along its own macro row, the FIR next to its coefficient RAM
+at the row's west end. Control, the window table and the clk_bb logic are at
+the east end, next to the stream pins. The flow fixes only the macros and the
+pins, and timing-driven global placement arranges the cells from their
+connections, with no region or fence. The clock tree is not yet built in the
+first placement of the full RTL.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Tap cells are placed
+every 25 um.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps over the core and the macros
+     - 0.12
+     - 2.16
+   * - M6
+     - straps over the core and the macros
+     - 0.288
+     - 4.32
+   * - M8, M9
+     - mesh over the whole core
+     - 1.6
+     - 25.0
+
+The pitch is that of each VDD and VSS pair. The macros' M4 supply pins connect
+to the M5 straps that cross them. The block is fed on the M9 mesh at points
+that stand for the modem's bumps, taken at a pitch of 50 um on each rail.
+
+The static drop limit is 3% of the supply on each rail (18.9 mV), from the
+feed points to every cell and macro pin. The feed points are the bumps
+themselves, so no grid of the modem top lies between them and the block, and
+the block is built flat, so the whole limit belongs to its own grid. The
+analysis takes 2.0 mW for each
+``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
+the activity of the testbench's workload run for the logic. An early estimate of the logic, not yet
+measured, is 15 to 25 mW.
+
+The first placement of the full RTL finds every grid shape of VDD and VSS
+connected. The drop has not been analyzed yet, because it needs the routed
+database.
+
+Test
+----
+
+The block has full scan. Synthesis maps every register to DFFHQN, whose scan
+twin is the ASAP7 scan flip-flop SDFH (QN output only), and the floorplan stage
+replaces each one with its twin and connects the scan enable to ``scan_en``. The macros are not scanned. Their wrappers hold the
+chip, read and write enables off while ``scan_en`` is 1, so shift never
+reads or writes a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Shift clock
+     - Flip-flops
+   * - 0 to 26
+     - ``scan_in[26:0]``, ``scan_out[26:0]``
+     - clk_adc, which also clocks every clk_h and clk_q flip-flop in test
+     - all but those of clk_bb
+   * - 27 to 29
+     - ``scan_in[29:27]``, ``scan_out[29:27]``
+     - clk_bb
+     - those of clk_bb
+
+Chains are stitched after global placement. Each group's flip-flops are
+ordered along a serpentine of vertical strips 12 um wide and cut into chains
+whose lengths differ by at most one, so every chain covers one compact stretch
+of the die. No chain is longer than 650 flip-flops, and no chain ends on the
+first stage of a synchronizer. Because SDFH has only a QN output, every stage
+inverts. The stitch writes each chain's order and inversions for the scan
+shift simulation.
+
+Shift runs at 100 MHz on clk_adc and clk_bb with ``test_mode`` and
+``scan_en`` at 1, so the divider and path gates are open (section Clocks).
+``scan_en`` also drives the test enable of every clock gate that synthesis
+infers, so every flip-flop is clocked in shift. Each ``scan_out`` bit is the chain's end ANDed
+with ``test_mode``, so it is held low in functional mode.
+
+The plan had 24 chains for an estimate of 14,500 flip-flops. The first
+placement of the full RTL has 17,127 flip-flops on clk_adc and 1,473 on
+clk_bb, which 24 chains would cut into 779 and 737, over the 650 limit. The
+chain count and the port width were therefore raised to 27 chains on clk_adc
+and 3 on clk_bb, at most 635 and 491 long.
+
 Size
 ----
 
-``FIR_MULTIPLIERS`` (multipliers per rail, 1 or 2) is the size parameter. It
-is set at the first synthesis to come nearest the planned 50,000 instances.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, both paths
+     - Planned cells
+     - Synthesized cells
+     - Registers
+   * - NCO, mixer, halfbands 1 and 2, CIC
+     - 28,500
+     - not broken out
+     - 4,100
+   * - Farrow, FIR and gain
+     - 14,000
+     - about 31,000
+     - 5,500
+   * - Capture and readback
+     - 3,500
+     - not broken out
+     - 1,800
+   * - Control, window table, timebase
+     - 3,500
+     - about 15,400 in the window table alone
+     - 4,400
+   * - Stream I/O, clock generation, input register
+     - 2,500
+     - about 9,600 in the stream I/O alone
+     - 2,800
+   * - Total
+     - about 52,000
+     - 81,522
+     - 18,600
+
+The total is that of the synthesis with inferred clock gating whose netlist
+the first placement of the full RTL uses. The unit figures are rounded from the
+synthesis reports, and the registers are counted from the register list. The
+planned size is 50,000 cells, and the sign-off limits set a ceiling of
+100,000.
+
+The units that hold most state are the furthest above their planned size.
+On ASAP7, every register with an enable costs a scan flip-flop with only a QN
+output, an inverter and a hold multiplexer. Synthesis therefore gates the clock of every
+enabled register set of 32 bits or more. The first synthesis, without that
+gating, gave 93,838 cells and 18,800 registers, and the gating brought the
+count to 81,522 cells and 18,600 registers.
+
+``FIR_MULTIPLIERS`` (multipliers per rail, 1 or 2) is the size parameter, and
+it is set to 1. The block is already above the planned size at 1, and 2 adds
+about 2,500 cells per path. At 1, the testbench's workload run measures one
+output per 16 clk_h cycles on a path with no ADC sample lost, which is the
+rate given in section Datapath.

@@ -20,8 +20,8 @@ module lyndhurst_dfe (
   // test
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out
+  input  logic [29:0] scan_in,
+  output logic [29:0] scan_out
 );
 
   // Scan chains are stitched after synthesis, which connects scan_in and drives scan_out.

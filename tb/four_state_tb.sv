@@ -18,12 +18,12 @@ module four_state_tb;
     logic out_tready = 1'b1;
     logic test_mode = 1'b0;
     logic scan_en = 1'b0;
-    logic [23:0] scan_in = '0;
+    logic [29:0] scan_in = '0;
     wire cfg_tready;
     wire [63:0] out_tdata;
     wire out_tvalid;
     wire out_tlast;
-    wire [23:0] scan_out;
+    wire [29:0] scan_out;
 
     // Set once both resets have been released
     logic checking = 1'b0;

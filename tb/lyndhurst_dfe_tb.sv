@@ -81,8 +81,8 @@ module lyndhurst_dfe_tb;
   logic out_tready = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [23:0] scan_in = '0;
-  wire [23:0] scan_out;
+  logic [29:0] scan_in = '0;
+  wire [29:0] scan_out;
 
   lyndhurst_dfe dut (
     .clk_adc(clk_adc),
