@@ -23,6 +23,7 @@ MIN_LEAD = 2048
 RF_LEAD = 1024
 FLUSH_OUTPUT = 100
 FLUSH_RATIO = 70000
+RETUNE_RATIO_P1 = 70000
 
 
 # stimulus
@@ -129,10 +130,10 @@ def flush_ratio(adc, sets):
     write_path("flush_ratio", 0, result, comments)
 
 
-def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1)):
+def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1), layouts=None):
     granted = table.granted()
     for path in paths:
-        path_settings = settings(path)
+        path_settings = settings(path, **(layouts or {}).get(path, {}))
         retunes = [model.Retune(window.start, window.freq, window.coef_set)
                    for window in granted if window.path == path and window.kind == 0]
         ranges = model.erase_ranges(granted, path, path_settings.erase_guard)
@@ -145,10 +146,12 @@ def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1)):
 
 
 def retune(adc, sets):
+    # path 1 at a fractional ratio, erased by windows of both paths
     table = model.WindowTable(MIN_LEAD, RF_LEAD)
     table.request(4096, model.Window(0, 0, 12288, 512, 3, 20000, 0x21, freq=F2, coef_set=2))
+    table.request(4160, model.Window(1, 0, 14500, 512, 3, 20000, 0x22, freq=F2, coef_set=3))
     table.finish(1 << 40)
-    windowed_paths("retune", adc, sets, table, 12)
+    windowed_paths("retune", adc, sets, table, 12, layouts={1: dict(farrow_ratio=RETUNE_RATIO_P1)})
 
 
 def coefficients(adc, sets):
@@ -164,7 +167,10 @@ COLLISION_REQUESTS = [
     ("c", 8320, model.Window(1, 0, 22500, 500, 1, 22600, 0x0C, freq=F2, coef_set=2)),
     ("d", 8384, model.Window(0, 1, 30000, 1000, 4, 40000, 0x0D)),
     ("e", 8448, model.Window(1, 1, 30500, 1000, 4, 40000, 0x0E)),
+    ("g", 8512, model.Window(0, 1, 50000, 500, 1, 60000, 0x10)),
+    ("h", 8576, model.Window(0, 1, 52000, 500, 1, 60000, 0x11)),
     ("f", 21400, model.Window(1, 1, 23900, 300, 7, 33000, 0x0F)),
+    ("i", 21464, model.Window(1, 1, 54000, 500, 1, 60000, 0x12)),
 ]
 
 OUTCOME_CODES = {"granted": 1, "moved": 2, "refused": 3, "late": 4}
@@ -195,10 +201,11 @@ def collisions(adc, sets):
                 "status <time> <code> <name> <path> <tag> <value>",
                 "rf <time> <path> <kind> <priority> <tag> <start> <duration> <freq>",
                 "A status time is the time its request is taken. An RF request time is start - RF_LEAD.",
-                "MIN_LEAD %d, RF_LEAD %d. Requests a to e must be taken before rel %d, in order,"
+                "MIN_LEAD %d, RF_LEAD %d. Requests a to e, g and h must be taken before rel %d, in order,"
                 % (MIN_LEAD, RF_LEAD, 20000 - MIN_LEAD),
-                "and request f between rel %d (RF request of a sent) and rel %d (its own lead)."
-                % (22000 - RF_LEAD, 23900 - MIN_LEAD)]
+                "and request f between rel %d (RF request of a sent) and rel %d (its own lead), then i,"
+                % (22000 - RF_LEAD, 23900 - MIN_LEAD),
+                "which fills the table with four windows of each path."]
     for label, now, window in COLLISION_REQUESTS:
         comments.append("request %s: path %d %s start %d duration %d priority %d deadline %d tag 0x%02x"
                         % (label, window.path, "retune" if window.kind == 0 else "gap", window.requested,

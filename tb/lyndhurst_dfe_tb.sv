@@ -48,6 +48,9 @@ module lyndhurst_dfe_tb;
   localparam logic [31:0] FREQ_1 = 32'd301 << 22;
   localparam logic [31:0] FREQ_2 = 32'd122 << 22;
 
+  // path 1 ratio of the retune run
+  localparam int RETUNE_RATIO = 70000;
+
   localparam int PACKET_SAMPLES = 64;
   localparam int SEQUENCE_RANGE = 2048;
   localparam longint START_ALIGN = 1024;
@@ -60,6 +63,7 @@ module lyndhurst_dfe_tb;
   localparam longint CUT_AFTER = 512;
   localparam longint DRAIN_WAIT = 1000;
   localparam longint RF_DELAY = 256;
+  localparam longint RESET_REPORT_DELAY = 1000;
 
   // grace in clk_bb cycles for a pin reset to pass its synchronizers
   localparam int BB_RESET_GRACE = 4;
@@ -258,7 +262,7 @@ module lyndhurst_dfe_tb;
             for (int index = 0; index < 16; index++) coef_table[set][index] = file_lines[set * 16 + index][15:0];
         end
         17: begin
-          if (file_lines.size() < 6) fail($sformatf("%s holds %0d requests, 6 expected", name, file_lines.size()));
+          if (file_lines.size() < 9) fail($sformatf("%s holds %0d requests, 9 expected", name, file_lines.size()));
           foreach (file_lines[index]) window_outcome.push_back(file_lines[index][67:0]);
         end
         27: begin
@@ -641,6 +645,14 @@ module lyndhurst_dfe_tb;
   task automatic wait_packets(input int path, input int count);
     cfg_sync();
     while (compared[path] < count) @(posedge clk_bb);
+  endtask
+
+  // A STATUS_REPORT leaves after every status that the packets before it caused.
+  task automatic status_barrier(input int path, input bit enabled);
+    int reports = received.size();
+    request_status(path, enabled, 64'd0, 1'b0);
+    cfg_sync();
+    while (last_status(STATUS_REPORT, path) < reports) @(posedge clk_bb);
   endtask
 
   task automatic wait_drained(input int path);
@@ -1118,35 +1130,51 @@ module lyndhurst_dfe_tb;
   task automatic run_retune();
     logic [7:0] tag;
     longint start;
+    longint start_path1;
     configure_workload(0);
     load_coefficients(0, 2, 2);
-    configure_workload(1);
+    configure(1, FREQ_1, 4, 1, 0, RETUNE_RATIO);
+    load_coefficients(1, 3, 3);
     set_leads();
     enable_path(0, 0);
     enable_path(1, 1);
     erase_from_model = '{1'b1, 1'b1};
-    erase_reference[1] = 0;
+    erase_reference = '{1, 0};
     wait_start(0);
     start = start_index[0];
     tag = new_tag();
     expect_rf(0, 0, 3, tag, 512, start + 12288, FREQ_2, 1'b1);
     add_window(0, start + 12288, 512);
     send_window(0, 0, 3, tag, 2, start + 12288, FREQ_2, 512, start + 20000);
+
+    // path 1 retune, held in the second table entry
+    wait_start(1);
+    start_path1 = start_index[1];
+    tag = new_tag();
+    expect_rf(1, 0, 3, tag, 512, start_path1 + 14500, FREQ_2, 1'b1);
+    add_window(1, start_path1 + 14500, 512);
+    send_window(0, 1, 3, tag, 3, start_path1 + 14500, FREQ_2, 512, start_path1 + 20000);
+
+    // old set of path 1, free again once the first set 3 sample has left the FIR
+    load_coefficients(1, 0, 0, 1'b0, start_path1 + 16000);
+    status_barrier(1, 1'b1);
+    note("load into the old set of path 1 accepted after its retune");
     wait_packets(0, 8);
     wait_packets(1, 8);
     if (start_index[1] != start_index[0])
-      note("path 1 started on another sample, so its erasures are checked against the window rule only");
+      note("the paths started on different samples, so their erasures are checked against the window rule only");
   endtask
 
   task automatic run_collisions();
     longint start;
-    logic [7:0] tags [6];
-    int paths [6] = '{0, 1, 1, 0, 1, 1};
-    int kinds [6] = '{1, 1, 0, 1, 1, 1};
-    int priorities [6] = '{2, 5, 1, 4, 4, 7};
-    longint requested [6] = '{20000, 21000, 22500, 30000, 30500, 23900};
-    longint durations [6] = '{2000, 1000, 500, 1000, 1000, 300};
-    longint deadlines [6] = '{30000, 40000, 22600, 40000, 40000, 33000};
+    logic [7:0] tags [9];
+    byte labels [9] = '{"a", "b", "c", "d", "e", "g", "h", "f", "i"};
+    int paths [9] = '{0, 1, 1, 0, 1, 0, 0, 1, 1};
+    int kinds [9] = '{1, 1, 0, 1, 1, 1, 1, 1, 1};
+    int priorities [9] = '{2, 5, 1, 4, 4, 1, 1, 7, 1};
+    longint requested [9] = '{20000, 21000, 22500, 30000, 30500, 50000, 52000, 23900, 54000};
+    longint durations [9] = '{2000, 1000, 500, 1000, 1000, 500, 500, 300, 500};
+    longint deadlines [9] = '{30000, 40000, 22600, 40000, 40000, 60000, 60000, 33000, 60000};
 
     configure_workload(0);
     configure_workload(1);
@@ -1159,10 +1187,10 @@ module lyndhurst_dfe_tb;
     wait_start(0);
     start = start_index[0];
 
-    for (int request = 0; request < 6; request++) begin
+    for (int request = 0; request < 9; request++) begin
       int result = int'(window_outcome[request][67:64]);
       longint granted = start + longint'(window_outcome[request][63:0]);
-      string label = $sformatf("request %c", 8'd97 + 8'(request));
+      string label = $sformatf("request %c", labels[request]);
       tags[request] = new_tag();
       case (result)
         1: ;
@@ -1171,14 +1199,16 @@ module lyndhurst_dfe_tb;
         4: expect_status(LATE, paths[request], tags[request], 0, 64'(start + requested[request]), 1'b1, label);
         default: fail($sformatf("collisions_windows.hex line %0d has outcome %0d", request + 1, result));
       endcase
+      // Requests g, h and i only fill the table, and their RF requests fall after the run.
       if (result <= 2) begin
-        expect_rf(paths[request], kinds[request], priorities[request], tags[request], durations[request], granted,
-                  kinds[request] == 0 ? FREQ_2 : 32'd0, 1'b1);
+        if (requested[request] < 40000)
+          expect_rf(paths[request], kinds[request], priorities[request], tags[request], durations[request], granted,
+                    kinds[request] == 0 ? FREQ_2 : 32'd0, 1'b1);
         add_window(paths[request], granted, durations[request]);
       end
 
       // request f meets the window of request a after its RF request
-      if (request == 5) begin
+      if (labels[request] == "f") begin
         while (!rf_received(paths[0], tags[0])) @(posedge clk_bb);
         note("RF request of request a seen, sending request f");
       end
@@ -1189,12 +1219,12 @@ module lyndhurst_dfe_tb;
     wait_packets(0, 16);
     wait_packets(1, 16);
     while (rf_outstanding()) @(posedge clk_bb);
-    for (int request = 0; request < 6; request++) begin
+    for (int request = 0; request < 9; request++) begin
       if (int'(window_outcome[request][67:64]) == 2) begin
         int found = last_status_tagged(MOVED, paths[request], tags[request]);
         longint granted = start + longint'(window_outcome[request][63:0]);
         if (found < 0 || longint'(received[found].value) != granted)
-          fail($sformatf("request %c: last MOVED status gives %0d, granted start %0d", 8'd97 + 8'(request),
+          fail($sformatf("request %c: last MOVED status gives %0d, granted start %0d", labels[request],
                          found < 0 ? 0 : received[found].value, granted));
       end
     end
@@ -1234,38 +1264,42 @@ module lyndhurst_dfe_tb;
     configure_workload(0);
     configure_workload(1);
     ready_hold_low = 1'b1;
-    allow_skip[0] = 1'b1;
+    allow_skip = '{1'b1, 1'b1};
     enable_path(0, 0);
     enable_path(1, 1);
     expect_status(OVERFLOW, 0, -1, 0, 64'd0, 1'b0, "path 0 overflow", 1'b0, 1'b1);
+    expect_status(OVERFLOW, 1, -1, 0, 64'd0, 1'b0, "path 1 overflow", 1'b0, 1'b1);
     cfg_sync();
 
-    // Short packets fill both banks of path 0. Each takes 3 FIFO words
+    // Short packets fill both banks of each path. Each takes 3 FIFO words
     // against 34 for a full one, so many more are needed than banks hold.
-    wait_index(enable_index[0] + START_MARGIN + START_ALIGN + CONTROL_DELAY);
-    note("flushing path 0 with the output stalled");
+    wait_index(enable_index[1] + START_MARGIN + START_ALIGN + CONTROL_DELAY);
+    note("flushing both paths with the output stalled");
     for (int flush = 0; flush < 72; flush++) begin
       write_register(0, REG_FLUSH, 0);
+      write_register(1, REG_FLUSH, 0);
       cfg_sync();
       wait_index(cfg_accept_index + 60);
     end
     ready_hold_low = 1'b0;
     note("output released");
-    wait_start(0);
-    while (cursor[0] < model_time[0].size() &&
-           start_index[0] + longint'(model_time[0][cursor[0]] >> 16) < cut_index[0][71] + 4300)
-      @(posedge clk_bb);
-    if (cursor[0] >= model_time[0].size())
-      fail($sformatf("%s ends before two whole packets followed the flushes", model_name[0]));
-    wait_packets(1, 3);
-    if (seq_skipped[0] == 0) fail("no packet of path 0 was dropped, the banks never filled");
-    begin
-      int found = last_status(OVERFLOW, 0);
-      if (found < 0 || longint'(received[found].value) != longint'(seq_skipped[0]))
-        fail($sformatf("OVERFLOW reports %0d dropped packets, the sequence numbers skipped %0d",
-                       found < 0 ? 0 : received[found].value, seq_skipped[0]));
+
+    // two whole packets of each path after the flushes, then the drop counts
+    for (int path = 0; path < 2; path++) begin
+      int found;
+      wait_start(path);
+      while (cursor[path] < model_time[path].size() &&
+             start_index[path] + longint'(model_time[path][cursor[path]] >> 16) < cut_index[path][71] + 4300)
+        @(posedge clk_bb);
+      if (cursor[path] >= model_time[path].size())
+        fail($sformatf("%s ends before two whole packets followed the flushes", model_name[path]));
+      if (seq_skipped[path] == 0) fail($sformatf("no packet of path %0d was dropped, the banks never filled", path));
+      found = last_status(OVERFLOW, path);
+      if (found < 0 || longint'(received[found].value) != longint'(seq_skipped[path]))
+        fail($sformatf("path %0d: OVERFLOW reports %0d dropped packets, the sequence numbers skipped %0d", path,
+                       found < 0 ? 0 : received[found].value, seq_skipped[path]));
+      note($sformatf("path %0d dropped %0d packets", path, seq_skipped[path]));
     end
-    note($sformatf("path 0 dropped %0d packets", seq_skipped[0]));
   endtask
 
   task automatic run_adc_reset();
@@ -1366,8 +1400,21 @@ module lyndhurst_dfe_tb;
     note("bb_rst_n released");
     request_status(0, 1'b1, 64'd0, 1'b0);
 
-    while (cursor[0] < model_time[0].size() && longint'(model_time[0][cursor[0]] >> 16) < 8000) @(posedge clk_bb);
     while (rf_outstanding()) @(posedge clk_bb);
+
+    // A second reset after the resent request was accepted has nothing to
+    // send again or report lost.
+    wait_index(start + 7000);
+    out_tready = 1'b0;
+    bb_rst_n = 1'b0;
+    note("bb_rst_n asserted again");
+    wait_index(start + 7100);
+    @(negedge clk_bb);
+    bb_rst_n = 1'b1;
+    note("bb_rst_n released");
+    status_barrier(0, 1'b1);
+
+    while (cursor[0] < model_time[0].size() && longint'(model_time[0][cursor[0]] >> 16) < 10000) @(posedge clk_bb);
     found = last_status(STATUS_REPORT, 0);
     if (found >= 0 && received[found].value > 64'(seq_skipped[0]))
       fail($sformatf("STATUS_REPORT counts %0d dropped packets, only %0d sequence numbers were skipped",
@@ -1460,6 +1507,7 @@ module lyndhurst_dfe_tb;
   endtask
 
   task automatic run_restart();
+    int reports;
     configure_workload(0);
     enable_path(0, 0);
     wait_start(0);
@@ -1474,9 +1522,15 @@ module lyndhurst_dfe_tb;
     write_register(0, REG_PATH_ENABLE, 0);
     wait_drained(0);
 
-    // reset with both paths idle
+    // Reset with both paths idle, right after a status packet, which must
+    // not keep the status FIFO from being cleared.
+    status_barrier(0, 1'b0);
     expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b1, "reset of idle paths");
+    reports = received.size();
     adc_reset_pulse(100);
+    while (last_status(RESET_DONE, -1) < reports && adc_now() < RESET_REPORT_DELAY) @(posedge clk_bb);
+    if (last_status(RESET_DONE, -1) < reports)
+      fail($sformatf("no RESET_DONE within %0d samples of the adc reset", RESET_REPORT_DELAY));
     configure_workload(0);
     enable_path(0, 0);
     wait_packets(0, 2);
