@@ -15,6 +15,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Gate the clock of every enabled register set of 32 bits or more
+# An enabled flop otherwise costs a flop, an inverter and a hold multiplexer on this kit.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+
 # Read the RTL
 set sources {}
 set options {}
@@ -46,4 +50,5 @@ report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 write_netlist -noattr $out_dir/$top.v
