@@ -1,0 +1,109 @@
+# Lyndhurst-DFE build
+# Each stage runs again only when the content of its inputs changes: a stamp file holds their hash and is
+# rewritten only when that hash moves.
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+TOP := lyndhurst_dfe
+DESIGN := design.json
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SCAN_OUTPUTS := scan_out
+
+RTL_FILES = $(shell python3 scripts/flow_sources.py $(DESIGN))
+
+# Slow-corner Liberty, macros last
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBRARIES := $(foreach vt,RVT LVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    SEQ_$(vt)_SS_nldm_220123.lib)) \
+    $(addprefix $(LIB_DIR)/,fakeram_256x64.lib fakeram7_128x64.lib fakeregfile_64x64.lib)
+export LIBRARIES
+FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)"
+STAMP := python3 scripts/flow_stamp.py
+
+.PHONY: all synth floorplan place pictures equiv early check ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place pictures
+
+# Synthesis
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) $(SDC_FUNC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk "$(SYNTH)" "$(LIBRARIES)"
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	python3 scripts/flow_sources.py $(DESIGN) > $(SYNTH_DIR)/files.f
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH) $(TOP) $(SYNTH_DIR)/files.f $(SDC_FUNC) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/results.rpt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Floorplan, macros, pins, taps, scan swap and power grid
+$(FLOW_DIR)/floorplan.stamp: FORCE $(SYNTH_DIR)/$(TOP).v
+	@$(STAMP) $@ $(SYNTH_DIR)/$(TOP).v $(SDC_FUNC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl "$(PNR)"
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(FLOW_DIR)
+	OUT_DIR=$(FLOW_DIR) NETLIST=$(SYNTH_DIR)/$(TOP).v SDC=$(SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/floorplan.log; exit 1; }
+	python3 scripts/flow_log_check.py $(FLOW_DIR)/floorplan.log
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+# Global placement, scan stitch and detailed placement
+$(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/floorplan.odb
+	@$(STAMP) $@ $(FLOW_DIR)/floorplan.stamp $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	    flow/report_timing.tcl flow/checks.tcl "$(PNR)"
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/floorplan.odb
+	OUT_DIR=$(FLOW_DIR) FLOORPLAN_DB=$(FLOW_DIR)/floorplan.odb SDC=$(SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
+	    $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
+	python3 scripts/flow_log_check.py $(FLOW_DIR)/place.log
+	@grep "^timing:" $(FLOW_DIR)/place.log
+
+place: $(FLOW_DIR)/place.odb
+
+# Pictures of the floorplan and the placed design
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/$*.def IMAGE=$@ $(VIEW) flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$*.picture.log; exit 1; }
+
+pictures: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/place.png
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(realpath build)/flow/equiv
+equiv: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/flow_sources.py $(DESIGN) > $(EQUIV_DIR)/in/files.f
+	$(SYNTH_REF) --top $(TOP) $(foreach lib,$(LIBRARIES),--lib $(lib)) \
+	    $(foreach cell,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,--blackbox $(cell)) \
+	    -o $(EQUIV_DIR)/in/ref.v -f $(EQUIV_DIR)/in/files.f > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 scripts/flow_equiv_job.py $(EQUIV_TEMPLATE) $(FLOW_DIR)/place.v $(SYNTH_DIR)/hints $(EQUIV_DIR) $(SCAN_OUTPUTS)
+	cd $(EQUIV_DIR) && $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/place.def
+
+# Floorplan and scan targets
+check: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def \
+	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(SYNTH_DIR)/$(TOP).v
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place pictures
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

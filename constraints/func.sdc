@@ -1,0 +1,130 @@
+# Functional mode
+source /opt/signoff/sdc.tcl
+
+# clk_adc and its divided clocks
+create_clock -name clk_adc -period 941.176 [get_ports clk_adc]
+set_clock_uncertainty -setup 30 [get_clocks clk_adc]
+set_clock_uncertainty -hold 10 [get_clocks clk_adc]
+
+# clk_h and clk_q are generated on the divider gates, high for half a clk_adc period.
+create_generated_clock -name clk_h -source [get_ports clk_adc] -edges {1 2 5} \
+    [get_pins u_clock_gen.u_gate_h.u_icg/GCLK]
+create_generated_clock -name clk_q -source [get_ports clk_adc] -edges {1 2 9} \
+    [get_pins u_clock_gen.u_gate_q.u_icg/GCLK]
+set_clock_uncertainty -setup 55 [get_clocks clk_h]
+set_clock_uncertainty -hold 10 [get_clocks clk_h]
+set_clock_uncertainty -setup 110 [get_clocks clk_q]
+set_clock_uncertainty -hold 10 [get_clocks clk_q]
+
+# clk_bb
+create_clock -name clk_bb -period 2000 [get_ports clk_bb]
+set_clock_uncertainty -setup 60 [get_clocks clk_bb]
+set_clock_uncertainty -hold 10 [get_clocks clk_bb]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The macros have one timing view for every corner, so they take a wider derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_64x64}]
+
+# Test controls
+# Functional mode holds the divider gates and the path gates out of test, so test_mode and scan_en are tied low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_adc clk_bb}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y \
+    [get_ports {adc_rst_n adc_data* bb_rst_n cfg_tdata* cfg_tvalid cfg_tlast out_tready test_mode scan_en scan_in*}]
+set_load 20 [all_outputs]
+
+# ADC interface, west
+set adc_clock [at_mean_arrival clk_adc]
+set_input_delay {*}$adc_clock -max 380 [get_ports adc_data*]
+set_input_delay {*}$adc_clock -min 0 [get_ports adc_data*]
+
+# Configuration and output streams, east
+set bb_clock [at_mean_arrival clk_bb]
+set_input_delay {*}$bb_clock -max 1000 [get_ports {cfg_tdata* cfg_tvalid cfg_tlast out_tready}]
+set_input_delay {*}$bb_clock -min 0 [get_ports {cfg_tdata* cfg_tvalid cfg_tlast out_tready}]
+set_output_delay {*}$bb_clock -max 1000 [get_ports {cfg_tready out_tdata* out_tvalid out_tlast}]
+set_output_delay {*}$bb_clock -min 0 [get_ports {cfg_tready out_tdata* out_tvalid out_tlast}]
+
+# Scan inputs
+# The input delays only anchor the bounds below.
+set adc_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]
+    scan_in[25] scan_in[26]}]
+set bb_chains [get_ports {scan_in[27] scan_in[28] scan_in[29]}]
+set_input_delay {*}$adc_clock 0 $adc_chains
+set_input_delay {*}$bb_clock 0 $bb_chains
+# The scan inputs reach only the flops' SI pins, which scan_en = 0 deselects in this mode, so the tester
+# gives them no budget here. They are bounded to one period of their scan clock, and hold is not checked.
+set_max_delay -ignore_clock_latency 941.176 -from $adc_chains
+set_false_path -hold -from $adc_chains
+# Same reason as above, for the three chains on clk_bb.
+set_max_delay -ignore_clock_latency 2000 -from $bb_chains
+set_false_path -hold -from $bb_chains
+
+# Asynchronous resets
+# The input delays only anchor the bounds below.
+set_input_delay {*}$adc_clock 0 [get_ports adc_rst_n]
+set_input_delay {*}$bb_clock 0 [get_ports bb_rst_n]
+# adc_rst_n and bb_rst_n are asynchronous at the pins and each enters a two-flop synchronizer, so each is
+# bounded to its synchronizer within one period of that clock, and hold is not checked.
+set_max_delay -ignore_clock_latency 941.176 -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_reset_sync.u_sync.stage1_q*/D]
+set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_reset_sync.u_sync.stage1_q*/D]
+# Same reason as above, for bb_rst_n in the clk_bb domain.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports bb_rst_n] -to [get_pins u_bb_reset.u_sync.stage1_q*/D]
+set_false_path -hold -from [get_ports bb_rst_n] -to [get_pins u_bb_reset.u_sync.stage1_q*/D]
+
+# Stream FIFOs, clk_bb and clk_q
+# The configuration FIFO runs from clk_bb to clk_q, the status and RF request FIFOs from clk_q to clk_bb.
+# Each Gray pointer changes one bit per step into a two-flop synchronizer on the far clock, so its bits are
+# bounded to one clk_bb period (the shorter clock) to arrive in order, and hold is not checked.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_stream.u_*_fifo.wgray*] -to [get_pins u_stream.u_*_fifo.u_sync_wptr.stage1_q*/D]
+set_false_path -hold -from [get_cells u_stream.u_*_fifo.wgray*] -to [get_pins u_stream.u_*_fifo.u_sync_wptr.stage1_q*/D]
+# Same reason as above, for the Gray read pointers on their way back.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_stream.u_*_fifo.rgray*] -to [get_pins u_stream.u_*_fifo.u_sync_rptr.stage1_q*/D]
+set_false_path -hold -from [get_cells u_stream.u_*_fifo.rgray*] -to [get_pins u_stream.u_*_fifo.u_sync_rptr.stage1_q*/D]
+# An entry is written no later than the write pointer that publishes it moves, and is read only once that
+# pointer has passed both synchronizer flops, so the read of a held entry is bounded like the pointer.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_stream.u_*_fifo.mem*] -to [get_pins u_stream.u_*_fifo.rdata*/D]
+set_false_path -hold -from [get_cells u_stream.u_*_fifo.mem*] -to [get_pins u_stream.u_*_fifo.rdata*/D]
+# The flush request and acknowledge of each side are levels held until the far side answers through its own
+# synchronizer, so they are bounded like the pointers.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells {u_stream.u_*_fifo.u_flush_*.req* u_stream.u_*_fifo.u_flush_*.ack*}] \
+    -to [get_pins u_stream.u_*_fifo.u_flush_*.u_sync_flags.stage1_q*/D]
+set_false_path -hold -from [get_cells {u_stream.u_*_fifo.u_flush_*.req* u_stream.u_*_fifo.u_flush_*.ack*}] \
+    -to [get_pins u_stream.u_*_fifo.u_flush_*.u_sync_flags.stage1_q*/D]
+
+# Control readiness, clk_q to clk_bb
+# The ready flag is a level from one flop into a two-flop synchronizer, bounded like the FIFO pointers.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_control.ready*] -to [get_pins u_stream.u_sync_control.stage1_q*/D]
+set_false_path -hold -from [get_cells u_control.ready*] -to [get_pins u_stream.u_sync_control.stage1_q*/D]
+
+# Readback FIFOs, clk_q to clk_bb
+# The entries cross in the register file, whose write and read clocks share no timing arc. The Gray write
+# pointer and the Gray count of published packets enter clk_bb synchronizers, bounded like the stream FIFOs'
+# pointers.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_path*.u_store.u_rb_fifo.wgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_wptr.stage1_q*/D]
+set_false_path -hold -from [get_cells u_path*.u_store.u_rb_fifo.wgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_wptr.stage1_q*/D]
+# Same reason as above, for the published-packet count.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_path*.u_store.u_rb_fifo.pgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_pcount.stage1_q*/D]
+set_false_path -hold -from [get_cells u_path*.u_store.u_rb_fifo.pgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_pcount.stage1_q*/D]
+# Same reason as above, for the Gray read pointer back to clk_q.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells u_path*.u_store.u_rb_fifo.rgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_rptr.stage1_q*/D]
+set_false_path -hold -from [get_cells u_path*.u_store.u_rb_fifo.rgray*] -to [get_pins u_path*.u_store.u_rb_fifo.u_sync_rptr.stage1_q*/D]
+# The flush flags are levels held until answered through the far synchronizer. The clk_bb request also
+# opens the capture gate through its own synchronizer. Both are bounded like the pointers.
+set_max_delay -ignore_clock_latency 2000 -from [get_cells {u_path*.u_store.u_rb_fifo.u_flush_*.req* u_path*.u_store.u_rb_fifo.u_flush_*.ack*}] \
+    -to [get_pins {u_path*.u_store.u_rb_fifo.u_flush_*.u_sync_flags.stage1_q*/D u_path*.u_store.u_rb_fifo.u_sync_flush.stage1_q*/D}]
+set_false_path -hold -from [get_cells {u_path*.u_store.u_rb_fifo.u_flush_*.req* u_path*.u_store.u_rb_fifo.u_flush_*.ack*}] \
+    -to [get_pins {u_path*.u_store.u_rb_fifo.u_flush_*.u_sync_flags.stage1_q*/D u_path*.u_store.u_rb_fifo.u_sync_flush.stage1_q*/D}]

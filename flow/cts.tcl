@@ -1,0 +1,369 @@
+# Clock tree
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+source $flow_dir/settings.tcl
+
+# Load the slow and fast corners
+# The kit script reads the slow Liberty into a single corner, so it gets an empty list here and the two
+# corners are read below. The macros have one view, used at both.
+define_corners slow fast
+set slow_libraries $::env(LIBRARIES)
+set ::env(LIBRARIES) {}
+source $flow_dir/kit.tcl
+foreach library $slow_libraries {
+    read_liberty -corner slow $library
+    read_liberty -corner fast [string map {_SS_ _FF_} $library]
+}
+if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+
+# Clock cells
+set root_cell BUFx12_ASAP7_75t_L
+set tree_cell BUFx12f_ASAP7_75t_L
+set tree_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set macro_clock_cell BUFx12f_ASAP7_75t_L
+set leaf_cell BUFx6f_ASAP7_75t_L
+set delay_cell BUFx4f_ASAP7_75t_R
+set head_gates {
+    u_clock_gen.u_gate_h.u_icg u_clock_gen.u_gate_q.u_icg
+    u_clock_gen.u_gate_adc_p0.u_icg u_clock_gen.u_gate_adc_p1.u_icg
+    u_clock_gen.u_gate_h_p0.u_icg u_clock_gen.u_gate_h_p1.u_icg
+    u_clock_gen.u_gate_q_p0.u_icg u_clock_gen.u_gate_q_p1.u_icg
+    u_clock_gen.u_gate_cap_p0.u_icg u_clock_gen.u_gate_cap_p1.u_icg
+    u_clock_gen.u_gate_coef_p0.u_icg u_clock_gen.u_gate_coef_p1.u_icg
+}
+
+proc microns {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Take the macros' clock pins off their nets
+# The tree builder would put the twelve macros on a tree of their own, clocked well before the registers
+# that talk to them, so they are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} continue
+        lappend macro_clocks [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Place the clock head at the middle of the west edge
+# The twelve gates stand in two columns right behind the clk_adc pin. The tree builder puts the root
+# buffer at the pin, and it joins them there once the trees stand.
+set head_x [expr {$core_left + 1.0}]
+set head_y [expr {$die_height / 2}]
+set index 0
+foreach name $head_gates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "cts: no clock gate $name" }
+    set column [expr {$index % 2}]
+    set row [expr {$index / 2 - 3}]
+    $inst setLocation [microns [expr {$head_x + 2.0 + 1.6 * $column}]] [microns [expr {$head_y + 0.54 * $row}]]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach name $head_gates {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Build the trees
+# Each gate drives the small root cell of its own tree, since the one-finger gate loses 15 ps or more
+# into the larger input of a tree cell.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $root_cell -tree_buf $tree_cell -buf_list $tree_cells \
+    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+
+# Move the root buffer into the head
+set root_net [$block findNet clk_adc]
+set root [lindex [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set root_name [$root getName]
+$root setLocation [microns $head_x] [microns $head_y]
+$root setPlacementStatus PLACED
+detailed_placement
+$root setPlacementStatus FIRM
+puts "cts: root buffer $root_name ([[$root getMaster] getName]) in the clock head"
+
+# Give every register behind a clock gate a leaf buffer
+# The tree builder leaves some of the inferred clock gates driving their registers directly. Each such
+# group gets a buffer of its own, so that every register pin hangs below a tree cell.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+set buffer_masters {}
+proc is_buffer {master_name} {
+    global buffer_masters
+    if {![dict exists $buffer_masters $master_name]} {
+        set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+        dict set buffer_masters $master_name [expr {$cell ne "" && [get_property $cell is_buffer]}]
+    }
+    return [dict get $buffer_masters $master_name]
+}
+set bare 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![$master isBlock] && ![is_buffer [$master getName]]
+            && ![string match ICG* [$master getName]]} {
+            lappend loads [get_pins [$iterm getName]]
+        }
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell $leaf_cell -load_pins $loads -buffer_name clk_leaf -net_name clk_leaf
+        incr bare [llength $loads]
+        incr gates
+    }
+}
+puts "cts: $bare register clock pins on $gates clock gates given a leaf buffer"
+
+# Hang each macro on the register tree
+# The macro takes a buffer of its own, fed from the net above the leaf buffer nearest its clock pin among
+# those of its former clock, so that it is clocked like those registers.
+proc tree_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_buffer [[$inst getMaster] getName]] || [string match *_clock_buffer [$inst getName]]} continue
+            set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+            set below [$output getNet]
+            if {$below eq "NULL"} continue
+            set drives_register 0
+            foreach load [$below getITerms] {
+                if {[$load isInputSignal] && ![is_buffer [[[$load getInst] getMaster] getName]]} { set drives_register 1; break }
+            }
+            if {$drives_register} { lappend leaves [list $inst $current] }
+            lappend pending $below
+        }
+    }
+    return $leaves
+}
+set hung 0
+foreach entry $macro_clocks {
+    lassign $entry iterm net_name
+    set source_net [$block findNet $net_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [tree_leaves $source_net] {
+        lassign $leaf inst parent
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $leaf
+        }
+    }
+    if {$best eq ""} { error "cts: no leaf buffer under $net_name for [$iterm getName]" }
+    lassign $best leaf_inst parent_net
+    set macro_name [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_cell] "${macro_name}_${pin_name}_clock_buffer"]
+    set clock_net [odb::dbNet_create $block "${macro_name}_${pin_name}"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $clock_net
+    $iterm connect $clock_net
+    $buffer setLocation [expr {$pin_x - [microns 1.0]}] $pin_y
+    $buffer setPlacementStatus PLACED
+    incr hung
+    puts [format "cts: %s/%s on %s, %.1f um from leaf %s" $macro_name $pin_name [$parent_net getName] \
+        [expr {double($best_distance) / $dbu}] [$leaf_inst getName]]
+}
+global_connect
+detailed_placement
+puts "cts: $hung macro clock pins hung on the register tree"
+
+# Sort the clock sinks by the head cell above them
+proc head_of {net} {
+    global head_of_net head_gates root_name
+    set name [$net getName]
+    if {[dict exists $head_of_net $name]} { return [dict get $head_of_net $name] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        set head [expr {$name eq "clk_bb" ? "clk_bb" : "root"}]
+    } else {
+        set inst [$driver getInst]
+        if {[$inst getName] in $head_gates} {
+            set head [$inst getName]
+        } elseif {[$inst getName] eq $root_name} {
+            set head root
+        } else {
+            set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+            set head [head_of [$input getNet]]
+        }
+    }
+    dict set head_of_net $name $head
+    return $head
+}
+
+# Measure the mean arrival of each head's sinks at both corners
+# Derates are taken off, and the arrivals are read on clk_adc alone, since the divided clocks' latency mixes
+# the corners in one session. The constraints are read again before repair.
+proc measure_heads {} {
+    global head_of_net sinks
+    set head_of_net {}
+    unset_timing_derate
+    catch { delete_generated_clock [get_clocks {clk_h clk_q}] }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    global sink_counts
+    set figures {}
+    set sink_counts {}
+    foreach pin $sinks {
+        set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+        set head [head_of $net]
+        set slow [get_property $pin arrival_max_rise]
+        set fast [get_property $pin arrival_min_rise]
+        dict incr sink_counts $head
+        if {![dict exists $figures $head]} {
+            dict set figures $head [list 0 0.0 0.0 1e30 -1e30 1e30 -1e30]
+        }
+        lassign [dict get $figures $head] count slow_sum fast_sum slow_low slow_high fast_low fast_high
+        dict set figures $head [list [incr count] [expr {$slow_sum + $slow}] [expr {$fast_sum + $fast}] \
+            [expr {min($slow_low, $slow)}] [expr {max($slow_high, $slow)}] \
+            [expr {min($fast_low, $fast)}] [expr {max($fast_high, $fast)}]]
+    }
+    set means {}
+    foreach head [lsort [dict keys $figures]] {
+        lassign [dict get $figures $head] count slow_sum fast_sum slow_low slow_high fast_low fast_high
+        set slow_mean [expr {$slow_sum / $count}]
+        set fast_mean [expr {$fast_sum / $count}]
+        dict set means $head [list $slow_mean $fast_mean]
+        puts [format "cts: %-32s %5d sinks  slow %5.1f to %5.1f mean %5.1f  fast %5.1f to %5.1f mean %5.1f ps" \
+            $head $count $slow_low $slow_high $slow_mean $fast_low $fast_high $fast_mean]
+    }
+    return $means
+}
+
+proc has_head_below {net} {
+    global head_gates
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $head_gates} { return 1 }
+        if {[is_buffer [[$inst getMaster] getName]] && [has_head_below [[$inst findITerm Y] getNet]]} { return 1 }
+    }
+    return 0
+}
+
+# Collect the trunk pins of a head: the loads whose branches reach its own sinks alone
+proc trunk_pins {net} {
+    global head_gates
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $head_gates} continue
+        if {[is_buffer [[$inst getMaster] getName]] && [has_head_below [[$inst findITerm Y] getNet]]} {
+            set pins [concat $pins [trunk_pins [[$inst findITerm Y] getNet]]]
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# Balance the heads of clk_adc, clk_h and clk_q
+# Registers of the three clocks meet at crossing pairs all over the die, so every head's mean arrival is
+# brought to that of the latest large head. A delay cell goes on the trunk of each head that is early at
+# the slow corner by more than the tolerance, unless that would make it late at the fast corner.
+set sinks [all_registers -clock_pins]
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set large_head 100
+for {set round 1} {$round <= 4} {incr round} {
+    puts "cts: balance round $round"
+    set means [measure_heads]
+    set slow_target -1e30
+    set fast_target -1e30
+    foreach head [dict keys $means] {
+        if {$head eq "clk_bb"} continue
+        lassign [dict get $means $head] slow fast
+        if {$slow > $slow_target && [dict get $sink_counts $head] >= $large_head} {
+            set slow_target $slow
+            set fast_target $fast
+        }
+    }
+    set inserted 0
+    foreach head [dict keys $means] {
+        if {$head eq "clk_bb"} continue
+        lassign [dict get $means $head] slow fast
+        set slow_gap [expr {$slow_target - $slow}]
+        set fast_gap [expr {$fast_target - $fast}]
+        if {$slow_gap <= $tolerance || $fast_gap < $tolerance / 2} continue
+        if {$head eq "root"} {
+            set net [$block findNet [[[$block findInst $root_name] findITerm Y] getNet] getName]]
+        } else {
+            set net [[[$block findInst $head] findITerm GCLK] getNet]
+        }
+        set by_net {}
+        foreach iterm [trunk_pins $net] {
+            dict lappend by_net [[$iterm getNet] getName] [get_pins [$iterm getName]]
+        }
+        foreach {net_name pins} $by_net {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name clk_balance -net_name clk_balance
+            incr inserted
+        }
+        puts [format "cts: %s early by %.1f ps slow, %.1f ps fast, delay cells on %d trunk nets" \
+            $head $slow_gap $fast_gap [dict size $by_net]]
+    }
+    if {$inserted == 0} break
+    detailed_placement
+}
+
+# Time the tree with its real latencies
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# Repair setup, then hold at both corners
+# Hold is repaired with a margin, and the macros' inputs need about 50 ps of it, so buffers gather in
+# front of their pin columns.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $flow_dir/report_timing.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+write_verilog -remove_cells {TAPCELL*} $out_dir/cts.v

@@ -1,0 +1,127 @@
+# Floorplan
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+source $flow_dir/settings.tcl
+source $flow_dir/kit.tcl
+if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
+
+read_verilog $::env(NETLIST)
+link_design $top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core for the target utilization, snapped to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    set site_master [$lib findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {round(sqrt($core_aspect * $core_area) / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Place the macro rows
+# Each macro is preceded by its pin channel on the west, and the row ends at the core's east edge.
+# Path 1 is the mirror image of path 0 about the core's horizontal center line.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+foreach path {0 1} {
+    set row {}
+    set row_width 0.0
+    foreach entry $macro_row {
+        lassign $entry master_name pattern
+        set name [format $pattern $path]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+            error "floorplan: no $master_name named $name"
+        }
+        lappend row $inst
+        set row_width [expr {$row_width + double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+    set channel [expr {($core_right - $core_left - $macro_row_start - $row_width) / [llength $row]}]
+    if {$channel < $macro_channel} {
+        set channel $macro_channel
+    }
+
+    # Work from the east edge, rounding each edge down to a site so that no channel shrinks
+    set right $core_right
+    foreach inst [lreverse $row] {
+        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        set left [expr {floor(($right - $width - $core_left) / $site_width + 1e-6) * $site_width + $core_left}]
+        if {$path == 0} {
+            set orient R0
+            set bottom [expr {$core_top - $height}]
+        } else {
+            set orient MX
+            set bottom $core_bottom
+        }
+        $inst setOrient $orient
+        $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
+        $inst setPlacementStatus FIRM
+        puts [format "floorplan: %s %s at %.3f %.3f, channel %.2f um" [$inst getName] $orient $left $bottom $channel]
+        set right [expr {$left - $channel}]
+    }
+    set row_west $right
+}
+
+# Place the pins
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk_adc -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
+place_pin -pin_name clk_bb -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
+set band [expr {$die_height / 4}]
+set_io_pin_constraint -region left:[expr {$middle - $band}]-[expr {$middle + $band}] \
+    -pin_names [get_ports [lsearch -all -inline -not $pins_west clk_adc]]
+set_io_pin_constraint -region right:[expr {$middle - $band}]-[expr {$middle + $band}] \
+    -pin_names [get_ports [lsearch -all -inline -not $pins_east clk_bb]]
+set_io_pin_constraint -region bottom:[expr {$core_margin}]-[expr {$row_west - $macro_channel}] \
+    -pin_names [get_ports $pins_south]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# Insert taps, with the macro halo kept free of rows
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Swap the flops for their scan twins
+source $flow_dir/scan_swap.tcl
+
+# Read the constraints on the scan netlist
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+
+# Build the power grid
+source $flow_dir/pdn.tcl
+
+# Report and save
+report_design_area
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def
+write_verilog $out_dir/floorplan.v

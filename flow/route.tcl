@@ -1,0 +1,90 @@
+# Routing
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(OUT_DIR)
+source $flow_dir/settings.tcl
+
+# Load the slow and fast corners
+# The kit script reads the slow Liberty into a single corner, so it gets an empty list here and the two
+# corners are read below. The macros have one view, used at both.
+define_corners slow fast
+set slow_libraries $::env(LIBRARIES)
+set ::env(LIBRARIES) {}
+source $flow_dir/kit.tcl
+foreach library $slow_libraries {
+    read_liberty -corner slow $library
+    read_liberty -corner fast [string map {_SS_ _FF_} $library]
+}
+if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
+
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $flow_dir/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+
+proc count_lines {file pattern} {
+    set count 0
+    if {![file exists $file]} { return 0 }
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[string match $pattern $line]} { incr count }
+    }
+    close $handle
+    return $count
+}
+
+# Route globally
+# M8 and M9 carry the power mesh alone, so signals stop at M7.
+set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] \
+    $::env(ROUTE_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+puts "route: global route overflow markers [count_lines $out_dir/congestion.rpt *violation*]"
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+source $flow_dir/report_timing.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Check antennas
+# The kit's technology LEF states no antenna rules and the library has no diode, so there is nothing to
+# repair. The check stays, to show that count.
+puts "route: antenna violations [check_antennas]"
+
+write_db $out_dir/groute.odb
+write_def $out_dir/groute.def
+
+# Route in detail
+# The time limit stops a route that does not converge, with its violations left in the report.
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -droute_time_limit $::env(ROUTE_TIME_LIMIT)
+set violations [count_lines $out_dir/route_drc.rpt {violation type*}]
+puts "route: detailed route violations $violations"
+
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
+
+# Report on extracted wires
+# Extraction drops the router's patches, so the database is written first. The two corners share one
+# set of extraction rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
+source $flow_dir/report_timing.tcl
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
