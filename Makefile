@@ -26,7 +26,7 @@ export LIBRARIES
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)"
 STAMP := python3 scripts/flow_stamp.py
 
-.PHONY: all synth floorplan place pictures equiv early check ci clean FORCE
+.PHONY: all synth floorplan place pictures equiv early check ci ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place pictures
@@ -98,12 +98,17 @@ check: $(FLOW_DIR)/place.odb
 	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(SYNTH_DIR)/$(TOP).v
 
 # Continuous integration
+# The function checks and the flow share nothing, so they run side by side, and so do the three checks of
+# the placed design.
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+ci-flow:
 	$(MAKE) place pictures
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
+	$(MAKE) -j3 equiv early check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
