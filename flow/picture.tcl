@@ -10,4 +10,9 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.05 $::env(IMAGE)
+# Draw at 0.05 um a pixel unless the caller asks for a smaller picture
+set resolution 0.05
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
