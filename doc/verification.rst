@@ -131,9 +131,9 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      - RF requests, NCO word and set changed at each start, erasure of each path in its own window and in the other's widened by ERASE_GUARD, and the load into the old set of path 1 accepted once the retune has started
      - retune, 8 per path
    * - collisions
-     - workload with requests a to e, g and h as soon as S is known, then request f after the RF request of request a and request i at once (table below)
-     - MOVED with the final start, REFUSED with the requested start, an RF request for every granted window that starts before 40000, and erasures while the table holds four windows of each path
-     - collisions, 16 per path
+     - workload with set 2 loaded into both paths, requests a to e, g and j as soon as S is known, then request f after the RF request of request a and request i at once (table below)
+     - MOVED with the final start, REFUSED with the requested start, an RF request for every granted window that starts before 40000, erasures while the table holds four windows of each path, the moved retune j at its granted start and the refused retune c without effect (see below)
+     - collisions, 17 and 16
    * - coefficients
      - path 0 as workload, with loads into the set in use, into set 5 while a retune to it at 14000 (settling 256) is held and after it starts, and into set 0 two samples after that start, besides accepted loads into sets 5 and 6 before the retune
      - COEF_REFUSED for every protected set. A refused load carries other values, so a load taken by mistake also changes the samples
@@ -224,13 +224,6 @@ The collision requests are these.
      - 500
      - 1
      - 60000
-   * - h
-     - 0
-     - gap
-     - 52000
-     - 500
-     - 1
-     - 60000
    * - i
      - 1
      - gap
@@ -238,12 +231,42 @@ The collision requests are these.
      - 500
      - 1
      - 60000
+   * - j
+     - 0
+     - retune, set 2
+     - 31500
+     - 256
+     - 3
+     - 33000
 
 The outcome of each request (granted, moved, refused or late, with its start)
 comes from the reference file, so the bench carries no copy of the window
-rules. Requests g, h and i lie beyond the compared packets. They only fill the
-table, so that the windows of requests a and f are in force while the table is
-full, and their RF requests would fall after the run ends.
+rules. Requests g and i lie beyond the compared packets. Together with request
+j they fill the table, so that the windows of requests a and f are in force
+while the table is full. The RF requests of g and i would fall after the run
+ends.
+
+Both retunes go to 122 x 2^22. Request j overlaps the window of request e,
+which has the higher priority and whose RF request has not been sent yet, so j
+is moved to 32000, the end of that window. The bench checks that the granted
+start is used for everything:
+
+* The last MOVED status of j and its RF request carry 32000, and the RF
+  request arrives within the bounds that 32000 - RF_LEAD sets.
+* A path 0 packet begins at 32015, the first sample at or after 32000, and
+  none begins at 31503, the first sample at or after 31500.
+* The samples from 31503 to 31983 match the reference, which keeps the old
+  NCO word and set 0 there, and the packet from 32015 matches the reference
+  with the retune at 32000.
+
+Request c is refused, so the reference of path 1 holds no retune. The bench
+checks that no RF request is sent for it and that the 64 path 1 samples from
+its requested start were compared. The generator counts the reference samples
+that a retune landing at its requested start would change, and stops when
+there are none. The counts are noted in ``collisions_windows.hex``: 14 of the
+16 samples between the requested and granted start of j (14 for its NCO word
+alone and 12 for its set alone), and 63 of the 64 samples after the start of
+c.
 
 Known weaknesses
 ----------------

@@ -132,6 +132,7 @@ def flush_ratio(adc, sets):
 
 def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1), layouts=None):
     granted = table.granted()
+    results = {}
     for path in paths:
         path_settings = settings(path, **(layouts or {}).get(path, {}))
         retunes = [model.Retune(window.start, window.freq, window.coef_set)
@@ -143,6 +144,8 @@ def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1), layouts=No
                                                                  window.tag)
                     for window in granted]
         write_path(scenario, path, result, comments)
+        results[path] = result
+    return results
 
 
 def retune(adc, sets):
@@ -168,7 +171,7 @@ COLLISION_REQUESTS = [
     ("d", 8384, model.Window(0, 1, 30000, 1000, 4, 40000, 0x0D)),
     ("e", 8448, model.Window(1, 1, 30500, 1000, 4, 40000, 0x0E)),
     ("g", 8512, model.Window(0, 1, 50000, 500, 1, 60000, 0x10)),
-    ("h", 8576, model.Window(0, 1, 52000, 500, 1, 60000, 0x11)),
+    ("j", 8576, model.Window(0, 0, 31500, 256, 3, 33000, 0x13, freq=F2, coef_set=2)),
     ("f", 21400, model.Window(1, 1, 23900, 300, 7, 33000, 0x0F)),
     ("i", 21464, model.Window(1, 1, 54000, 500, 1, 60000, 0x12)),
 ]
@@ -176,11 +179,57 @@ COLLISION_REQUESTS = [
 OUTCOME_CODES = {"granted": 1, "moved": 2, "refused": 3, "late": 4}
 
 
+def sample_times(result):
+    return [model.sample_stamp(result.settings, packet, position) >> 16
+            for packet in result.packets for position in range(packet.count)]
+
+
+def differing(result, retunes, adc, sets, low, high):
+    other = model.run_path(result.settings, adc, sets, len(result.packets), retunes=retunes)
+    chosen = [index for index, moment in enumerate(sample_times(result)) if low <= moment < high]
+    return sum(result.samples[index] != other.samples[index] for index in chosen), len(chosen)
+
+
+def retune_sensitivity(table, results, requests, adc, sets):
+    # Count the reference samples that a retune landing at its requested
+    # start would change, and stop when there are none, because the bench
+    # could then not tell a moved or refused retune from one that landed.
+    lines = []
+    for label, _, window in requests:
+        outcome = table.outcome(window)
+        if window.kind != 0 or outcome not in ("moved", "refused"):
+            continue
+        result = results[window.path]
+        base = result.settings
+        if outcome == "moved":
+            low, high = window.requested, window.start
+            final = model.Retune(window.start, window.freq, window.coef_set)
+            variants = [("", [model.Retune(low, window.freq, window.coef_set)]),
+                        ("its NCO word alone ", [model.Retune(low, window.freq, base.coef_set), final]),
+                        ("its set alone ", [model.Retune(low, base.nco_freq, window.coef_set), final])]
+        else:
+            low, high = window.requested, window.requested + 2048
+            variants = [("", [model.Retune(low, window.freq, window.coef_set)])]
+        counts = []
+        for name, retunes in variants:
+            changed, total = differing(result, retunes, adc, sets, low, high)
+            if changed == 0:
+                raise SystemExit("request %s: %sat %d changes no sample of path %d in [%d, %d)"
+                                 % (label, name, low, window.path, low, high))
+            counts.append("%s%d" % (name, changed))
+        lines.append("request %s %s: of the %d path %d samples in [%d, %d), the retune landing at %d would change %s"
+                     % (label, outcome, total, window.path, low, high, low, ", ".join(counts)))
+        print("  " + lines[-1])
+    return lines
+
+
 def collisions(adc, sets):
     table = model.WindowTable(MIN_LEAD, RF_LEAD)
     for _, now, window in COLLISION_REQUESTS:
         table.request(now, window)
     table.finish(1 << 40)
+
+    results = windowed_paths("collisions", adc, sets, table, 18)
 
     # requests and outcomes
     lines = []
@@ -193,6 +242,7 @@ def collisions(adc, sets):
         lines.append("%x%016x" % (OUTCOME_CODES[outcome], start))
         comments.append("request %s tag 0x%02x taken at rel %d: %s %d"
                         % (label, window.tag, now, outcome, start))
+    comments += retune_sensitivity(table, results, COLLISION_REQUESTS, adc, sets)
     write_lines("collisions_windows.hex", comments, lines)
 
     # status packets and RF requests in sending order
@@ -201,7 +251,7 @@ def collisions(adc, sets):
                 "status <time> <code> <name> <path> <tag> <value>",
                 "rf <time> <path> <kind> <priority> <tag> <start> <duration> <freq>",
                 "A status time is the time its request is taken. An RF request time is start - RF_LEAD.",
-                "MIN_LEAD %d, RF_LEAD %d. Requests a to e, g and h must be taken before rel %d, in order,"
+                "MIN_LEAD %d, RF_LEAD %d. Requests a to e, g and j must be taken before rel %d, in order,"
                 % (MIN_LEAD, RF_LEAD, 20000 - MIN_LEAD),
                 "and request f between rel %d (RF request of a sent) and rel %d (its own lead), then i,"
                 % (22000 - RF_LEAD, 23900 - MIN_LEAD),
@@ -221,8 +271,6 @@ def collisions(adc, sets):
                          % (item.time, window.path, "retune" if window.kind == 0 else "gap",
                             window.priority, window.tag, window.start, window.duration, window.freq))
     write_lines("collisions_expected.txt", comments, lines, marker="#")
-
-    windowed_paths("collisions", adc, sets, table, 18)
 
 
 def main():

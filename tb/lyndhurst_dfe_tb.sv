@@ -1168,16 +1168,19 @@ module lyndhurst_dfe_tb;
   task automatic run_collisions();
     longint start;
     logic [7:0] tags [9];
-    byte labels [9] = '{"a", "b", "c", "d", "e", "g", "h", "f", "i"};
+    byte labels [9] = '{"a", "b", "c", "d", "e", "g", "j", "f", "i"};
     int paths [9] = '{0, 1, 1, 0, 1, 0, 0, 1, 1};
-    int kinds [9] = '{1, 1, 0, 1, 1, 1, 1, 1, 1};
-    int priorities [9] = '{2, 5, 1, 4, 4, 1, 1, 7, 1};
-    longint requested [9] = '{20000, 21000, 22500, 30000, 30500, 50000, 52000, 23900, 54000};
-    longint durations [9] = '{2000, 1000, 500, 1000, 1000, 500, 500, 300, 500};
-    longint deadlines [9] = '{30000, 40000, 22600, 40000, 40000, 60000, 60000, 33000, 60000};
+    int kinds [9] = '{1, 1, 0, 1, 1, 1, 0, 1, 1};
+    int priorities [9] = '{2, 5, 1, 4, 4, 1, 3, 7, 1};
+    longint requested [9] = '{20000, 21000, 22500, 30000, 30500, 50000, 31500, 23900, 54000};
+    longint durations [9] = '{2000, 1000, 500, 1000, 1000, 500, 256, 300, 500};
+    longint deadlines [9] = '{30000, 40000, 22600, 40000, 40000, 60000, 33000, 33000, 60000};
+    int moved_retunes = 0;
+    int refused_retunes = 0;
 
     configure_workload(0);
     configure_workload(1);
+    load_coefficients(0, 2, 2);
     load_coefficients(1, 2, 2);
     set_leads();
     enable_path(0, 0);
@@ -1199,7 +1202,7 @@ module lyndhurst_dfe_tb;
         4: expect_status(LATE, paths[request], tags[request], 0, 64'(start + requested[request]), 1'b1, label);
         default: fail($sformatf("collisions_windows.hex line %0d has outcome %0d", request + 1, result));
       endcase
-      // Requests g, h and i only fill the table, and their RF requests fall after the run.
+      // Requests g and i only fill the table, and their RF requests fall after the run.
       if (result <= 2) begin
         if (requested[request] < 40000)
           expect_rf(paths[request], kinds[request], priorities[request], tags[request], durations[request], granted,
@@ -1216,18 +1219,81 @@ module lyndhurst_dfe_tb;
                   FREQ_2, durations[request], start + deadlines[request]);
     end
 
-    wait_packets(0, 16);
+    wait_packets(0, 17);
     wait_packets(1, 16);
     while (rf_outstanding()) @(posedge clk_bb);
     for (int request = 0; request < 9; request++) begin
-      if (int'(window_outcome[request][67:64]) == 2) begin
+      int result = int'(window_outcome[request][67:64]);
+      longint granted = longint'(window_outcome[request][63:0]);
+      string label = $sformatf("request %c", labels[request]);
+      if (result == 2) begin
         int found = last_status_tagged(MOVED, paths[request], tags[request]);
-        longint granted = start + longint'(window_outcome[request][63:0]);
-        if (found < 0 || longint'(received[found].value) != granted)
-          fail($sformatf("request %c: last MOVED status gives %0d, granted start %0d", labels[request],
-                         found < 0 ? 0 : received[found].value, granted));
+        if (found < 0 || longint'(received[found].value) != start + granted)
+          fail($sformatf("%s: last MOVED status gives %0d, granted start %0d", label,
+                         found < 0 ? 0 : received[found].value, start + granted));
+      end
+      if (kinds[request] != 0) continue;
+      if (result == 2) begin
+        if (!rf_received(paths[request], tags[request]))
+          fail($sformatf("%s: no RF request for the moved retune", label));
+        check_moved_retune(label, paths[request], requested[request], granted);
+        moved_retunes++;
+      end
+      if (result == 3) begin
+        check_refused_retune(label, paths[request], requested[request]);
+        refused_retunes++;
       end
     end
+    if (moved_retunes == 0 || refused_retunes == 0)
+      fail($sformatf("collisions_windows.hex gives %0d moved and %0d refused retunes, the run needs one of each",
+                     moved_retunes, refused_retunes));
+  endtask
+
+  // moved and refused retunes
+  function automatic int first_sample_from(int path, longint moment);
+    for (int index = 0; index < model_time[path].size(); index++)
+      if (model_time[path][index] >= 80'(moment) << 16) return index;
+    return -1;
+  endfunction
+
+  function automatic bit packet_begins(int path, int index);
+    foreach (log_time[path][packet])
+      if (log_time[path][packet] == model_time[path][index] + (80'(start_index[path]) << 16)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_moved_retune(input string label, input int path, input longint requested,
+                                    input longint granted);
+    int requested_index = first_sample_from(path, requested);
+    int granted_index = first_sample_from(path, granted);
+    if (requested_index < 0 || granted_index < 0 || cursor[path] < granted_index + PACKET_SAMPLES)
+      fail($sformatf("%s: path %0d samples up to a packet after the granted start %0d were not compared", label,
+                     path, granted));
+    if (mp_first[path][model_packet_of[path][granted_index]] != granted_index)
+      fail($sformatf("%s: %s splits no packet at the granted start %0d", label, model_name[path], granted));
+
+    // packet split
+    if (!packet_begins(path, granted_index))
+      fail($sformatf("%s: no path %0d packet begins at time %0d, the first sample at or after the granted start %0d",
+                     label, path, model_time[path][granted_index] >> 16, granted));
+    if (mp_first[path][model_packet_of[path][requested_index]] != requested_index &&
+        packet_begins(path, requested_index))
+      fail($sformatf("%s: a path %0d packet begins at time %0d, at the requested start %0d", label, path,
+                     model_time[path][requested_index] >> 16, requested));
+
+    note($sformatf("%s: path %0d split at %0d for the granted start %0d, %0d samples from the requested start %0d",
+                   label, path, model_time[path][granted_index] >> 16, granted, granted_index - requested_index,
+                   requested));
+  endtask
+
+  task automatic check_refused_retune(input string label, input int path, input longint requested);
+    int first_index = first_sample_from(path, requested);
+    int end_index = first_sample_from(path, requested + 2048);
+    if (first_index < 0 || end_index < 0 || cursor[path] < end_index)
+      fail($sformatf("%s: path %0d samples from the requested start %0d to %0d were not compared", label, path,
+                     requested, requested + 2048));
+    note($sformatf("%s: %0d path %0d samples from the refused start %0d compared with no retune", label,
+                   end_index - first_index, path, requested));
   endtask
 
   task automatic run_coefficients();
@@ -1605,7 +1671,7 @@ module lyndhurst_dfe_tb;
       "rates": plan("rates_p0", 3, "rates_p1", 3, 25000);
       "fractional": plan("fractional_p0", 3, "", 0, 25000);
       "retune": plan("retune_p0", 8, "retune_p1", 8, 45000);
-      "collisions": plan("collisions_p0", 16, "collisions_p1", 16, 70000);
+      "collisions": plan("collisions_p0", 17, "collisions_p1", 16, 70000);
       "coefficients": plan("coefficients_p0", 8, "", 0, 45000);
       "backpressure": plan("workload_p0", 6, "workload_p1", 3, 40000);
       "adc_reset": plan("workload_p0", 3, "workload_p1", 3, 40000);
