@@ -146,7 +146,7 @@ Second review
      - A retune whose RF window was moved by arbitration had two landing times.
      - The granted start is the retune's start for the RF request, the NCO, the coefficients and the packet split. A refused retune changes nothing, and the NCO word is staged only after the RF request has been sent.
      - Bench run ``collisions`` (moved and refused retunes)
-     - refused retune passes in ``collisions``. A moved retune that lands is not in the bench
+     - ``collisions`` passes with a moved retune that lands at its granted start and a refused one that changes nothing
    * - S5
      - serious
      - ``bb_rst_n`` could not clear the readback FIFO of an idle path whose capture clock was stopped, so stale packets were sent.
