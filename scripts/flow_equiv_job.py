@@ -27,4 +27,5 @@ shutil.copytree(stages, folder / "in" / "hints", dirs_exist_ok=True)
 
 libraries = ", ".join(f"'{path}'" for path in os.environ["LIBRARIES"].split())
 job = Path(template).read_text().replace("@TOP@", top).replace("@LIBRARIES@", libraries)
+job = job.replace("@THREADS@", os.environ["THREADS"])
 (folder / "job.yaml").write_text(job)
