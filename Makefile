@@ -85,7 +85,7 @@ equiv: $(FLOW_DIR)/place.odb $(SYNTH_DIR)/$(TOP).v
 	$(SYNTH_REF) --top $(TOP) $(foreach lib,$(LIBRARIES),--lib $(lib)) \
 	    $(foreach cell,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,--blackbox $(cell)) \
 	    -o $(EQUIV_DIR)/in/ref.v -f $(EQUIV_DIR)/in/files.f > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 scripts/flow_equiv_job.py $(EQUIV_TEMPLATE) $(FLOW_DIR)/place.v $(SYNTH_DIR)/hints $(EQUIV_DIR) $(SCAN_OUTPUTS)
+	THREADS=$(THREADS) python3 scripts/flow_equiv_job.py $(EQUIV_TEMPLATE) $(FLOW_DIR)/place.v $(SYNTH_DIR)/hints $(EQUIV_DIR) $(SCAN_OUTPUTS)
 	cd $(EQUIV_DIR) && $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
 # Constraints and taps on the placed design
@@ -96,6 +96,9 @@ early: $(FLOW_DIR)/place.odb
 check: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place.def --floorplan $(FLOW_DIR)/floorplan.def \
 	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(SYNTH_DIR)/$(TOP).v
+
+# Clock tree, routing, GDS and sign-off
+include flow/backend.mk
 
 # Continuous integration
 # The function checks and the flow share nothing, so they run side by side, and so do the three checks of
