@@ -26,7 +26,7 @@ export LIBRARIES
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)"
 STAMP := python3 scripts/flow_stamp.py
 
-.PHONY: all synth floorplan place pictures equiv early check ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan place pictures equiv early check own-checks ci ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place pictures
@@ -99,6 +99,23 @@ check: $(FLOW_DIR)/place.odb
 
 # Clock tree, routing, GDS and sign-off
 include flow/backend.mk
+
+# The project's own checks beside sign-off: each runs, and the target fails if any of them failed
+CHECKS_DIR := build/checks
+own-checks: $(FINAL_GDS)
+	@mkdir -p $(CHECKS_DIR); failed=""; \
+	python3 scripts/check_utilization.py --def $(FLOW_DIR)/floorplan.def || failed="$$failed utilization"; \
+	python3 scripts/check_slvt.py $(BACKEND_DIR)/final.v || failed="$$failed slvt"; \
+	python3 scripts/scan_trace.py --netlist $(BACKEND_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	    --threads $(THREADS) || failed="$$failed scan"; \
+	scripts/four_state_reset.sh || failed="$$failed four-state"; \
+	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \
+	    --spef-fast $(BACKEND_DIR)/final.spef --out $(CHECKS_DIR)/clocks || failed="$$failed clocks"; \
+	python3 scripts/crossing_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \
+	    --spef-fast $(BACKEND_DIR)/final.spef --out $(CHECKS_DIR)/crossings $(CHECKS_DIR)/crossing_report.rst \
+	    || failed="$$failed crossing-report"; \
+	python3 scripts/ir_feed_points.py --def $(FINAL_DEF) || failed="$$failed feed-points"; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 
 # Continuous integration
 # The function checks and the flow share nothing, so they run side by side, and so do the three checks of

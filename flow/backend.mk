@@ -8,15 +8,15 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 LOG_CHECK := python3 scripts/flow_log_check.py
 
-.PHONY: cts route finish gds backend clocks signoff-timing signoff
+.PHONY: cts route finish gds views backend clocks signoff-timing signoff
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(BACKEND_COMMON) flow/cts.tcl "$(PNR)"
+	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON) flow/cts.tcl "$(PNR)"
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp $(FLOW_DIR)/place.odb
 	@mkdir -p $(BACKEND_DIR)
-	OUT_DIR=$(BACKEND_DIR) PLACE_DB=$(FLOW_DIR)/place.odb SDC=$(SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
+	OUT_DIR=$(BACKEND_DIR) PLACE_DB=$(FLOW_DIR)/place.odb SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) \
 	    $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
 	$(LOG_CHECK) $(BACKEND_DIR)/cts.log
 	@grep -E "^(cts: [0-9]|timing:|worst slack)" $(BACKEND_DIR)/cts.log
@@ -33,7 +33,7 @@ $(BACKEND_DIR)/route.stamp: FORCE $(BACKEND_DIR)/cts.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/cts.stamp $(BACKEND_COMMON) flow/route.tcl "$(PNR)"
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
-	OUT_DIR=$(BACKEND_DIR) CTS_DB=$(BACKEND_DIR)/cts.odb SDC=$(SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
+	OUT_DIR=$(BACKEND_DIR) CTS_DB=$(BACKEND_DIR)/cts.odb SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) \
 	    $(PNR) flow/route.tcl > $(BACKEND_DIR)/route.log 2>&1 || { tail -20 $(BACKEND_DIR)/route.log; exit 1; }
 	$(LOG_CHECK) $(BACKEND_DIR)/route.log
 	@grep -E "^(route:|timing:|worst slack)" $(BACKEND_DIR)/route.log
@@ -66,12 +66,23 @@ $(FINAL_GDS): $(BACKEND_DIR)/final.odb flow/gds.py
 
 gds: $(FINAL_GDS)
 
-backend: gds
+# Hand-off LEF and Liberty, one corner a session
+VIEW_CORNERS := slow fast
+$(BACKEND_DIR)/$(TOP)_%.lib: $(BACKEND_DIR)/final.odb flow/views.tcl
+	OUT_DIR=$(BACKEND_DIR) CORNER=$* FINAL_DB=$(BACKEND_DIR)/final.odb SPEF=$(BACKEND_DIR)/final.spef SDC=$(SDC_FUNC) \
+	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$*.log 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/views_$*.log; exit 1; }
+	@grep "^views:" $(BACKEND_DIR)/views_$*.log
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_DIR)/$(TOP)_$(corner).lib)
+
+backend: gds views
 
 # Sign-off: timing between layouts, everything once the layout is complete
 signoff-timing: $(BACKEND_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	    --out build/signoff_timing
 
-signoff: $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff
+signoff: $(FINAL_GDS) views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	    $(MAKE) own-checks || status=1; exit $$status

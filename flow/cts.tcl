@@ -3,21 +3,26 @@ set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source $flow_dir/settings.tcl
 
-# Load the slow and fast corners
-# The kit script reads the slow Liberty into a single corner, so it gets an empty list here and the two
-# corners are read below. The macros have one view, used at both.
-define_corners slow fast
+# Load both corners in both modes
+# Each mode keeps its own constraints and each corner its own Liberty, so that repair sees every corner
+# alone and the hold of scan shift, which the functional constraints switch off. The kit script gets an
+# empty list, since the libraries of both corners are read here. The macros have one view for both.
 set slow_libraries $::env(LIBRARIES)
+set fast_libraries [string map {_SS_ _FF_} $slow_libraries]
 set ::env(LIBRARIES) {}
 source $flow_dir/kit.tcl
-foreach library $slow_libraries {
-    read_liberty -corner slow $library
-    read_liberty -corner fast [string map {_SS_ _FF_} $library]
+foreach library [concat $slow_libraries $fast_libraries] {
+    read_liberty $library
 }
 if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
 
 read_db $::env(PLACE_DB)
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+}
 source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
@@ -25,7 +30,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DH
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -46,9 +50,60 @@ set head_gates {
     u_clock_gen.u_gate_coef_p0.u_icg u_clock_gen.u_gate_coef_p1.u_icg
 }
 
+# Netlist helpers
 proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+set buffer_masters {}
+proc is_buffer {master_name} {
+    global buffer_masters
+    if {![dict exists $buffer_masters $master_name]} {
+        set cell [lindex [get_lib_cells -quiet */$master_name] 0]
+        dict set buffer_masters $master_name [expr {$cell ne "" && [get_property $cell is_buffer]}]
+    }
+    return [dict get $buffer_masters $master_name]
+}
+
+# Buffer the bare ports
+# Sign-off wants a buffer at every port that switches. Placement's repair gave some ports one, and each
+# of the others gets one here, after the port or after the cell that drives it.
+set port_cell BUFx4f_ASAP7_75t_R
+set buffered 0
+set port_buffers {}
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getName] in {clk_adc clk_bb}} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set driver [driver_of $net]
+    if {[$term getIoType] eq "INPUT"} {
+        if {[llength $loads] == 1 && [is_buffer [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            lappend port_buffers [[lindex $loads 0] getInst]
+            continue
+        }
+    } else {
+        if {[llength $loads] == 0 && $driver ne "NULL" && [is_buffer [[[$driver getInst] getMaster] getName]]} {
+            lappend port_buffers [$driver getInst]
+            continue
+        }
+    }
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_cell -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers [[ord::get_db_block] findInst [get_full_name $buffer]]
+    incr buffered
+}
+
+# Keep the port buffers through repair, which takes out buffers that it finds useless
+foreach inst $port_buffers {
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "cts: $buffered ports given a buffer, [llength $port_buffers] port buffers kept"
 
 # Take the macros' clock pins off their nets
 # The tree builder would put the twelve macros on a tree of their own, clocked well before the registers
@@ -88,9 +143,10 @@ foreach name $head_gates {
 # Build the trees
 # Each gate drives the small root cell of its own tree, since the one-finger gate loses 15 ps or more
 # into the larger input of a tree cell.
+set max_skew 30
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_cell -tree_buf $tree_cell -buf_list $tree_cells \
-    -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
+    -max_skew $max_skew -no_gate_clones
 
 # Move the root buffer into the head
 set root_net [$block findNet clk_adc]
@@ -105,21 +161,6 @@ puts "cts: root buffer $root_name ([[$root getMaster] getName]) in the clock hea
 # Give every register behind a clock gate a leaf buffer
 # The tree builder leaves some of the inferred clock gates driving their registers directly. Each such
 # group gets a buffer of its own, so that every register pin hangs below a tree cell.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-set buffer_masters {}
-proc is_buffer {master_name} {
-    global buffer_masters
-    if {![dict exists $buffer_masters $master_name]} {
-        set cell [lindex [get_lib_cells -quiet */$master_name] 0]
-        dict set buffer_masters $master_name [expr {$cell ne "" && [get_property $cell is_buffer]}]
-    }
-    return [dict get $buffer_masters $master_name]
-}
 set bare 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -143,8 +184,8 @@ foreach inst [$block getInsts] {
 puts "cts: $bare register clock pins on $gates clock gates given a leaf buffer"
 
 # Hang each macro on the register tree
-# The macro takes a buffer of its own, fed from the net above the leaf buffer nearest its clock pin among
-# those of its former clock, so that it is clocked like those registers.
+# The macro takes a buffer of its own at its clock pin, fed from the net above the leaf buffer nearest
+# that pin among those of its former clock, so that it is clocked like those registers.
 proc tree_leaves {net} {
     set leaves {}
     set pending [list $net]
@@ -227,13 +268,17 @@ proc head_of {net} {
 }
 
 # Measure the mean arrival of each head's sinks at both corners
-# Derates are taken off, and the arrivals are read on clk_adc alone, since the divided clocks' latency mixes
-# the corners in one session. The constraints are read again before repair.
+# Derates are taken off and the divided clocks removed, so that every sink is timed on clk_adc through the
+# gates, as in scan shift. The constraints are read again before repair.
 proc measure_heads {} {
     global head_of_net sinks
     set head_of_net {}
+    set_mode shift
     unset_timing_derate
-    catch { delete_generated_clock [get_clocks {clk_h clk_q}] }
+    set_propagated_clock [all_clocks]
+    set_mode func
+    unset_timing_derate
+    delete_generated_clock [get_clocks {clk_h clk_q}]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     global sink_counts
@@ -258,7 +303,7 @@ proc measure_heads {} {
         lassign [dict get $figures $head] count slow_sum fast_sum slow_low slow_high fast_low fast_high
         set slow_mean [expr {$slow_sum / $count}]
         set fast_mean [expr {$fast_sum / $count}]
-        dict set means $head [list $slow_mean $fast_mean]
+        dict set means $head [list $slow_mean $fast_mean $slow_high]
         puts [format "cts: %-32s %5d sinks  slow %5.1f to %5.1f mean %5.1f  fast %5.1f to %5.1f mean %5.1f ps" \
             $head $count $slow_low $slow_high $slow_mean $fast_low $fast_high $fast_mean]
     }
@@ -293,65 +338,132 @@ proc trunk_pins {net} {
     return $pins
 }
 
+# Move a pin up its padding chain
+# The pin climbs to the input net of each buffer above it until it has gained what it needs, as long as
+# the gain stays within what it may take, and buffers left without loads are removed.
+proc climb {iterm needed allowed} {
+    global root_name
+    set block [ord::get_db_block]
+    set gained 0.0
+    while {1} {
+        set net [$iterm getNet]
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[$inst getName] eq $root_name || ![is_buffer [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        set delay [expr {[get_property [get_pins [$driver getName]] arrival_max_rise]
+            - [get_property [get_pins [$input getName]] arrival_max_rise]}]
+        if {$gained >= $needed || $gained + $delay > $allowed} break
+        $iterm disconnect
+        $iterm connect [$input getNet]
+        set gained [expr {$gained + $delay}]
+        while {[llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]] == 0} {
+            set above [$input getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set net $above
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[$inst getName] eq $root_name || ![is_buffer [[$inst getMaster] getName]]} break
+            set input [$inst findITerm A]
+        }
+    }
+    return $gained
+}
+
 # Balance the heads of clk_adc, clk_h and clk_q
-# Registers of the three clocks meet at crossing pairs all over the die, so every head's mean arrival is
-# brought to that of the latest large head. A delay cell goes on the trunk of each head that is early at
-# the slow corner by more than the tolerance, unless that would make it late at the fast corner.
+# Registers of the three clocks meet at crossing pairs all over the die. The divided heads are brought to
+# the mean arrival of the latest large one, with a delay cell on the trunk of each that is early at the
+# slow corner by more than the tolerance, unless that would make it late at the fast corner. The clk_adc
+# heads would be padded to the same latency, over the clk_adc insertion limit, so they are held below that
+# limit instead, by moving them up the tree builder's padding chains, and no further ahead of the divided
+# heads than the crossing allowance. The cap leaves 15 ps of the 350 ps limit to routing.
 set sinks [all_registers -clock_pins]
-set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set tolerance 10.0
 set large_head 100
+set adc_heads {root u_clock_gen.u_gate_adc_p0.u_icg u_clock_gen.u_gate_adc_p1.u_icg}
+set adc_insertion_cap 335.0
+set crossing_allowance 40.0
 for {set round 1} {$round <= 4} {incr round} {
     puts "cts: balance round $round"
     set means [measure_heads]
     set slow_target -1e30
     set fast_target -1e30
     foreach head [dict keys $means] {
-        if {$head eq "clk_bb"} continue
+        if {$head eq "clk_bb" || $head in $adc_heads} continue
         lassign [dict get $means $head] slow fast
         if {$slow > $slow_target && [dict get $sink_counts $head] >= $large_head} {
             set slow_target $slow
             set fast_target $fast
         }
     }
-    set inserted 0
+    set changes 0
     foreach head [dict keys $means] {
         if {$head eq "clk_bb"} continue
-        lassign [dict get $means $head] slow fast
-        set slow_gap [expr {$slow_target - $slow}]
-        set fast_gap [expr {$fast_target - $fast}]
-        if {$slow_gap <= $tolerance || $fast_gap < $tolerance / 2} continue
+        lassign [dict get $means $head] slow fast latest
+        set head_target $slow_target
+        set head_fast_target $fast_target
+        if {$head in $adc_heads} {
+            set head_target [expr {max(min($slow_target, $adc_insertion_cap - ($latest - $slow)),
+                $slow_target - $crossing_allowance)}]
+            set head_fast_target [expr {$fast_target - ($slow_target - $head_target)}]
+        }
+        set slow_gap [expr {$head_target - $slow}]
+        set fast_gap [expr {$head_fast_target - $fast}]
         if {$head eq "root"} {
-            set net [$block findNet [[[$block findInst $root_name] findITerm Y] getNet] getName]]
+            set net [[[$block findInst $root_name] findITerm Y] getNet]
         } else {
             set net [[[$block findInst $head] findITerm GCLK] getNet]
         }
+        if {$slow_gap < -$tolerance} {
+            if {$head eq "root"} {
+                set pins [trunk_pins $net]
+            } else {
+                set pins [list [[$block findInst $head] findITerm CLK]]
+            }
+            set allowed [expr {$slow - ($slow_target - $crossing_allowance)}]
+            set gained 0.0
+            foreach iterm $pins {
+                set gained [expr {max($gained, [climb $iterm [expr {-$slow_gap}] $allowed])}]
+            }
+            if {$gained > 0} { incr changes }
+            puts [format "cts: %s late by %.1f ps slow, up to %.1f ps taken off its padding" $head [expr {-$slow_gap}] $gained]
+            continue
+        }
+        if {$slow_gap <= $tolerance || $fast_gap < $tolerance / 2} continue
         set by_net {}
         foreach iterm [trunk_pins $net] {
             dict lappend by_net [[$iterm getNet] getName] [get_pins [$iterm getName]]
         }
         foreach {net_name pins} $by_net {
             insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name clk_balance -net_name clk_balance
-            incr inserted
+            incr changes
         }
         puts [format "cts: %s early by %.1f ps slow, %.1f ps fast, delay cells on %d trunk nets" \
             $head $slow_gap $fast_gap [dict size $by_net]]
     }
-    if {$inserted == 0} break
+    if {$changes == 0} break
     detailed_placement
 }
 
 # Time the tree with its real latencies
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
 source $flow_dir/rc.tcl
 estimate_parasitics -placement
-report_clock_skew -digits 1
 
-# Repair setup, then hold at both corners
+# Repair the nets that the moved clock head stretched
+repair_design
+
+# Repair setup, then hold in every scene
 # Hold is repaired with a margin, and the macros' inputs need about 50 ps of it, so buffers gather in
 # front of their pin columns.
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

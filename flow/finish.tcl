@@ -37,7 +37,7 @@ detailed_route -check_only -output_drc $out_dir/final_drc.rpt
 set violations 0
 set report [open $out_dir/final_drc.rpt]
 while {[gets $report line] >= 0} {
-    if {[string match {violation type*} $line]} { incr violations }
+    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
 }
 close $report
 puts "finish: router check after fill, $violations violations"

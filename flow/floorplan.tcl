@@ -11,11 +11,17 @@ link_design $top
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Measure the netlist
+# Measure the netlist, each flip-flop at the size of its scan twin
+# The swap to scan flip-flops comes after sizing and adds about 7 points of utilization, so the core is
+# sized for the scan netlist that placement starts from.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set twin [[ord::get_db] findMaster [string map {DFFHQN SDFH} [$master getName]]]
+    if {$twin ne "NULL"} {
+        set master $twin
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -84,8 +90,25 @@ foreach path {0 1} {
             set orient MX
             set bottom $core_bottom
         }
+        # Snap the M4 pins onto tracks: down for the top row, up for the bottom one
+        set master [$inst getMaster]
+        set pin_y ""
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} continue
+            foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} { set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]; break }
+            }
+            if {$pin_y ne ""} break
+        }
+        set origin_y [expr {round($bottom * $dbu)}]
+        set height_dbu [$master getHeight]
+        set design_pin_y [expr {$orient eq "R0" ? $origin_y + $pin_y : $origin_y + $height_dbu - $pin_y}]
+        set shift [expr {(12 - $design_pin_y) % 48}]
+        if {$path == 0 && $shift > 0} { set shift [expr {$shift - 48}] }
+        set origin_y [expr {$origin_y + $shift}]
+        set bottom [expr {double($origin_y) / $dbu}]
         $inst setOrient $orient
-        $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
+        $inst setLocation [expr {round($left * $dbu)}] $origin_y
         $inst setPlacementStatus FIRM
         puts [format "floorplan: %s %s at %.3f %.3f, channel %.2f um" [$inst getName] $orient $left $bottom $channel]
         set right [expr {$left - $channel}]

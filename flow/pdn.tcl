@@ -12,7 +12,12 @@ lassign $strap_m5 width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $strap_m6 width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
+# Join M6 to M8 through vertical M7 straps twice per mesh pitch, since both are horizontal.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch [expr {$mesh_pitch / 2}] -offset [expr {$mesh_pitch / 4}]
+
+# Run the M8 mesh to the core's east edge, where the readback FIFO macros sit.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] \
+    -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
@@ -21,7 +26,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the stacked cuts up to the mesh wider than pdngen's default, which breaks the V6 spacing rule,
 # and those between M8 and M9 likewise.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.12 0.12}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros: the core's M5 straps cross their M4 supply pins

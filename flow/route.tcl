@@ -3,50 +3,44 @@ set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source $flow_dir/settings.tcl
 
-# Load the slow and fast corners
-# The kit script reads the slow Liberty into a single corner, so it gets an empty list here and the two
-# corners are read below. The macros have one view, used at both.
-define_corners slow fast
+# Load both corners in both modes
+# Each mode keeps its own constraints and each corner its own Liberty, so that repair sees every corner
+# alone and the hold of scan shift, which the functional constraints switch off. The kit script gets an
+# empty list, since the libraries of both corners are read here. The macros have one view for both.
 set slow_libraries $::env(LIBRARIES)
+set fast_libraries [string map {_SS_ _FF_} $slow_libraries]
 set ::env(LIBRARIES) {}
 source $flow_dir/kit.tcl
-foreach library $slow_libraries {
-    read_liberty -corner slow $library
-    read_liberty -corner fast [string map {_SS_ _FF_} $library]
+foreach library [concat $slow_libraries $fast_libraries] {
+    read_liberty $library
 }
 if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
 
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries
+}
 source $flow_dir/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
 
-proc count_lines {file pattern} {
-    set count 0
-    if {![file exists $file]} { return 0 }
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {[string match $pattern $line]} { incr count }
-    }
-    close $handle
-    return $count
-}
-
 # Route globally
-# M8 and M9 carry the power mesh alone, so signals stop at M7.
-set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] \
-    $::env(ROUTE_LAYER_ADJUSTMENT)
+# M8 and M9 carry the power mesh alone, so signals stop at M7. The router stops with an error on overflow
+# that it cannot remove, and writes the congestion report only then.
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
-puts "route: global route overflow markers [count_lines $out_dir/congestion.rpt *violation*]"
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -69,9 +63,15 @@ write_def $out_dir/groute.def
 
 # Route in detail
 # The time limit stops a route that does not converge, with its violations left in the report.
-detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -droute_time_limit $::env(ROUTE_TIME_LIMIT)
-set violations [count_lines $out_dir/route_drc.rpt {violation type*}]
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 -droute_time_limit 5400
+
+# Count the violations left
+set violations 0
+set report [open $out_dir/route_drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
+}
+close $report
 puts "route: detailed route violations $violations"
 
 write_db $out_dir/route.odb

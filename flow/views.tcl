@@ -13,14 +13,21 @@ source $flow_dir/kit.tcl
 if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
 
 read_db $::env(FINAL_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
 
-# Take the drivers off the ports
-# A port's driving cell would be counted into every arc of the model, so the top gets ideal drivers here
-# and adds its own.
-set_drive 0 [all_inputs]
+# Drop the port drivers from a copy of the constraints
+# A driving cell would be counted into every arc of the model, so the views are timed with ideal drivers
+# and the top adds its own.
+set handle [open $::env(SDC)]
+set text [string map [list "\\\n" " "] [read $handle]]
+close $handle
+set handle [open $out_dir/views_$corner.sdc w]
+foreach line [split $text \n] {
+    if {![string match "set_driving_cell *" [string trimleft $line]]} { puts $handle $line }
+}
+close $handle
+set ::clock_tree_built 1
+read_sdc $out_dir/views_$corner.sdc
+read_spef $::env(SPEF)
 
 write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_$corner.lib
 if {$corner eq "slow"} {

@@ -58,3 +58,43 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - \-
      - \-
      - r4_bench_and_mutants.rst
+   * - R5
+     - cc6480c
+     - global route (detailed route stopped)
+     - +33.6 (after the tree)
+     - 0
+     - +10.0 (estimate)
+     - 0
+     - \-
+     - 21,810
+     - r5_first_route.rst
+   * - R6
+     - cc6480c
+     - GDS, timing sign-off
+     - +86.4 (clk_adc)
+     - 0
+     - -78.4 (shift, scan_in)
+     - 0
+     - 0 (router)
+     - 22,137
+     - r6_first_timing_signoff.rst
+   * - R7
+     - 6dfb7d7
+     - full sign-off
+     - +75.6 (clk_adc)
+     - 0
+     - +8.9 (shift, FF)
+     - 0
+     - 2,920 (V6.S, M7.W.2)
+     - 21,957
+     - r7_first_full_signoff.rst
+   * - R8
+     - 6dfb7d7
+     - sign-off without the RTL checks
+     - +73.5 (clk_adc)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 22,081
+     - r8_grid_straps.rst

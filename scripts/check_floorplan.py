@@ -97,6 +97,12 @@ def read_def(path):
 
 def read_netlist_area(path, sizes):
     counts = Counter(re.findall(r"^\s*(\w+)\s+\\?\S+\s*\($", Path(path).read_text(), re.M))
+
+    # Count each flip-flop at the size of the scan twin that the floorplan stage puts in its place
+    for master in [name for name in counts if name.startswith("DFFHQN")]:
+        twin = master.replace("DFFHQN", "SDFH")
+        if twin in sizes:
+            counts[twin] += counts.pop(master)
     cells = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items()
                 if master in sizes and not master.startswith("fake"))
     macros = sum(count * sizes[master][0] * sizes[master][1] for master, count in counts.items() if master.startswith("fake"))

@@ -15,6 +15,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Bumps of the modem, one feed point each, on every other M9 strap of each rail and 50 um apart along it
+[power]
+sources.VDD = [
+    ["M9", 18.26, 3.03], ["M9", 18.26, 53.03], ["M9", 18.26, 103.03], ["M9", 18.26, 153.03],
+    ["M9", 68.26, 3.03], ["M9", 68.26, 53.03], ["M9", 68.26, 103.03], ["M9", 68.26, 153.03],
+    ["M9", 118.26, 3.03], ["M9", 118.26, 53.03], ["M9", 118.26, 103.03], ["M9", 118.26, 153.03],
+    ["M9", 168.26, 3.03], ["M9", 168.26, 53.03], ["M9", 168.26, 103.03], ["M9", 168.26, 153.03],
+    ["M9", 218.26, 3.03], ["M9", 218.26, 53.03], ["M9", 218.26, 103.03], ["M9", 218.26, 153.03],
+]
+sources.VSS = [
+    ["M9", 14.66, 3.03], ["M9", 14.66, 53.03], ["M9", 14.66, 103.03], ["M9", 14.66, 153.03],
+    ["M9", 64.66, 3.03], ["M9", 64.66, 53.03], ["M9", 64.66, 103.03], ["M9", 64.66, 153.03],
+    ["M9", 114.66, 3.03], ["M9", 114.66, 53.03], ["M9", 114.66, 103.03], ["M9", 114.66, 153.03],
+    ["M9", 164.66, 3.03], ["M9", 164.66, 53.03], ["M9", 164.66, 103.03], ["M9", 164.66, 153.03],
+    ["M9", 214.66, 3.03], ["M9", 214.66, 53.03], ["M9", 214.66, 103.03], ["M9", 214.66, 153.03],
+]
+
 # kit macros with the project's own simulation models
 [[macro]]
 name = "fakeram_256x64"
@@ -34,3 +51,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
+
+# clock-domain crossings between clk_bb and the clk_adc family
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "bb_rst_n"]
+reason = "Both resets are asynchronous at the pins, and each is released through a two-flop synchronizer in its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_stream.u_cfg_fifo.wgray", "u_stream.u_cfg_fifo.rgray",
+    "u_stream.u_status_fifo.wgray", "u_stream.u_status_fifo.rgray",
+    "u_stream.u_rf_fifo.wgray", "u_stream.u_rf_fifo.rgray",
+    "u_path0.u_store.u_rb_fifo.wgray", "u_path0.u_store.u_rb_fifo.rgray", "u_path0.u_store.u_rb_fifo.pgray",
+    "u_path1.u_store.u_rb_fifo.wgray", "u_path1.u_store.u_rb_fifo.rgray", "u_path1.u_store.u_rb_fifo.pgray",
+]
+gated_by = ["u_clock_gen.rst_q"]
+reason = "Gray-coded FIFO pointers and published-packet counts change one bit per step. The clk_q synchronizers take the retimed clk_q reset as a synchronous clear."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_control.ready",
+    "u_stream.u_cfg_fifo.u_flush_w.req", "u_stream.u_cfg_fifo.u_flush_w.ack",
+    "u_stream.u_cfg_fifo.u_flush_r.req", "u_stream.u_cfg_fifo.u_flush_r.ack",
+    "u_stream.u_status_fifo.u_flush_w.req", "u_stream.u_status_fifo.u_flush_w.ack",
+    "u_stream.u_status_fifo.u_flush_r.req", "u_stream.u_status_fifo.u_flush_r.ack",
+    "u_stream.u_rf_fifo.u_flush_w.req", "u_stream.u_rf_fifo.u_flush_w.ack",
+    "u_stream.u_rf_fifo.u_flush_r.req", "u_stream.u_rf_fifo.u_flush_r.ack",
+    "u_path0.u_store.u_rb_fifo.u_flush_q.req", "u_path0.u_store.u_rb_fifo.u_flush_q.ack",
+    "u_path0.u_store.u_rb_fifo.u_flush_bb.req", "u_path0.u_store.u_rb_fifo.u_flush_bb.ack",
+    "u_path1.u_store.u_rb_fifo.u_flush_q.req", "u_path1.u_store.u_rb_fifo.u_flush_q.ack",
+    "u_path1.u_store.u_rb_fifo.u_flush_bb.req", "u_path1.u_store.u_rb_fifo.u_flush_bb.ack",
+]
+gated_by = ["u_clock_gen.rst_q"]
+reason = "Levels are held until the far side answers through its own synchronizer. The clk_q synchronizers take the retimed clk_q reset as a synchronous clear."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream.u_cfg_fifo.mem", "u_stream.u_status_fifo.mem", "u_stream.u_rf_fifo.mem"]
+reason = "A FIFO word is read only after the write pointer that publishes it has passed the reader's synchronizer."
