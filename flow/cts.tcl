@@ -278,7 +278,10 @@ proc measure_heads {} {
     set_propagated_clock [all_clocks]
     set_mode func
     unset_timing_derate
-    delete_generated_clock [get_clocks {clk_h clk_q}]
+    set divided [get_clocks -quiet {clk_h clk_q}]
+    if {[llength $divided] > 0} {
+        delete_generated_clock $divided
+    }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     global sink_counts
