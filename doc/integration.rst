@@ -2,21 +2,18 @@ Lyndhurst-DFE integration
 =========================
 
 Lyndhurst-DFE is delivered as one flat hard block, ``lyndhurst_dfe``, of
-231.930 x 156.060 um on ASAP7, with one supply pair and signals on M1 to M7.
-It takes the ADC data and ``clk_adc`` on its west edge and talks to the modem
-fabric on its east edge, so you place it between the ADC interface and the
-fabric. The ports and registers are given in the Lyndhurst-DFE interface
-document, and the floorplan, power grid and scan in the Lyndhurst-DFE
-specification (sections Floorplan, Power and Test).
+239.706 x 161.190 um on ASAP7 (core 235.386 x 156.870 um), with one supply
+pair and signals on M1 to M7. It takes the ADC data and ``clk_adc`` on its
+west edge and talks to the modem fabric on its east edge, so you place it
+between the ADC interface and the fabric. The ports and registers are given
+in the Lyndhurst-DFE interface document, and the floorplan, power grid and
+scan in the Lyndhurst-DFE specification (sections Floorplan, Power and Test).
 
 Views
 -----
 
-Every view but the constraints is built by ``make`` from a clean checkout.
-The flow currently ends at placement, so the views that need the clock tree
-and the routed database are not built yet. They are written by
-``make signoff`` and the hand-off targets once those stages are in the flow. ``tools/README.rst`` lists the tool
-that runs each step.
+Every view but the constraints is built by ``make`` targets from a clean
+checkout. ``tools/README.rst`` lists the tool that runs each step.
 
 .. list-table::
    :header-rows: 1
@@ -24,43 +21,31 @@ that runs each step.
    * - View
      - Where
      - Built by
-     - State
    * - Constraints, modes ``func`` and ``shift``
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - source files
-     - available
    * - Synthesized netlist
      - ``build/synth/lyndhurst_dfe.v``
      - ``make synth``
-     - available
    * - Placed netlist and DEF, scan chain list
      - ``build/flow/place.v``, ``place.def``, ``scan_chains.tsv``
      - ``make place``
-     - available
-   * - Floorplan and placement pictures
-     - ``build/flow/floorplan.png``, ``place.png``
-     - ``make pictures``
-     - available
-   * - GDS and routed DEF
-     - ``build/flow/final.gds``, ``final.def``
-     - ``make signoff``
-     - after routing
-   * - LEF abstract
-     -
-     - hand-off target
-     - after routing
-   * - Liberty, slow and fast corners, each mode
-     -
-     - hand-off target
-     - after routing
-   * - Routed netlist and SPEF, slow and fast corners
-     -
-     - hand-off target
-     - after routing
+   * - Routed database, DEF, netlist and SPEF
+     - ``build/backend/final.odb``, ``build/flow/final.def``, ``build/backend/final.v``, ``final.spef``
+     - ``make finish``
+   * - GDS
+     - ``build/flow/final.gds``
+     - ``make gds``
+   * - LEF abstract, Liberty at SS and FF
+     - ``build/backend/lyndhurst_dfe.lef``, ``lyndhurst_dfe_slow.lib``, ``lyndhurst_dfe_fast.lib``
+     - ``make views``
    * - Crossing report and clock report
-     -
-     - ``make signoff``
-     - not yet produced
+     - ``build/checks/crossing_report.rst``, ``build/checks/clocks/``
+     - ``make own-checks``, also run by ``make signoff``
+
+The Liberty views are written one corner a run from a copy of the
+functional constraints without ``set_driving_cell``, so that the clock
+port's driver is not counted into every arc.
 
 The constraints source the sign-off command's SDC procedures, which place the
 port delays against the mean clock arrival at the block's registers. Source

@@ -294,22 +294,23 @@ Floorplan
 ---------
 
 The core is sized from the synthesized netlist so that standard cells and
-macros fill 56% of it, in a rectangle of 3:2, wider than tall. With the cell
-area A_c and the macro area A_m, the core width and height are
+macros fill 56% of it, in a rectangle of 3:2, wider than tall. Each
+flip-flop counts at the size of the scan flip-flop that replaces it in the
+floorplan stage, because the swap adds about 7 points of utilization and
+placement starts from the scan netlist. With the cell area A_c and the macro
+area A_m, the core width and height are
 
 .. code-block:: text
 
    W = sqrt(1.5 x (A_c + A_m) / 0.56)
    H = (A_c + A_m) / (0.56 x W)
 
-For the netlist of the first placement of the full RTL (81,522 cells),
-A_c = 12,536.6 um2 and A_m = 6,808.4 um2, so
-W = sqrt(1.5 x 19,345.0 / 0.56) = 227.63 um and H = 151.76 um. Snapped to
-the 0.054 um site and the 0.27 um row, the core is 227.610 x 151.740 um
-(34,537.5 um2) at 56.0%. A margin of 2.16 um on every side gives a die of
-231.930 x 156.060 um. The cell area is measured before the scan flip-flops,
-taps and end caps are added, so the same run reports 60% after the floorplan
-stage and 61.5% after placement.
+For the netlist of commit 21bae5e (81,291 cells), A_c = 13,872.2 um2 and
+A_m = 6,808.4 um2, so W = sqrt(1.5 x 20,680.6 / 0.56) = 235.36 um and
+H = 156.9 um. Snapped to the 0.054 um site and the 0.27 um row, the core is
+235.386 x 156.870 um at 56.0%. A margin of 2.16 um on every side gives a die
+of 239.706 x 161.190 um. With the taps, the utilization check reads 56.5% at
+the floorplan stage.
 
 Macros
 ~~~~~~
@@ -343,9 +344,9 @@ Every macro has its pins on its west edge on M4 and blocks M1 to M4, so each
 one is preceded by a channel on its west side for its pin wiring and hold
 buffers. A row ends at the core's east edge and begins about 56 um from the
 core's west edge, and the six channels share what the 91.96 um of macros
-leave: (227.61 - 56 - 91.96) / 6 = 13.28 um each, against a minimum of
+leave: (235.39 - 56 - 91.96) / 6 = 14.57 um each, against a minimum of
 8 um. The band between the capture RAMs of the two rows is
-151.74 - 2 x 42.0 = 67.74 um tall. A halo of 1.08 um around every macro is
+156.87 - 2 x 42.0 = 72.87 um tall. A halo of 1.08 um around every macro is
 kept free of cell rows.
 
 Ports
@@ -515,12 +516,12 @@ Size
      - 2,800
    * - Total
      - about 52,000
-     - 81,522
-     - 18,600
+     - 81,291
+     - 18,598
 
-The total is that of the synthesis with inferred clock gating whose netlist
-the first placement of the full RTL uses. The unit figures are rounded from the
-synthesis reports, and the registers are counted from the register list. The
+The total is that of the synthesis of commit 21bae5e, with inferred clock
+gating. The unit figures are estimates from synthesis runs of the units
+alone, rounded, and the registers are counted from the register list. The
 planned size is 50,000 cells, and the sign-off limits set a ceiling of
 100,000.
 
@@ -528,11 +529,11 @@ The units that hold most state are the furthest above their planned size.
 On ASAP7, every register with an enable costs a scan flip-flop with only a QN
 output, an inverter and a hold multiplexer. Synthesis therefore gates the clock of every
 enabled register set of 32 bits or more. The first synthesis, without that
-gating, gave 93,838 cells and 18,800 registers, and the gating brought the
-count to 81,522 cells and 18,600 registers.
+gating, gave 93,838 cells and 18,800 registers. On the same RTL as the total
+above, the gating brings 92,415 cells down to 81,291.
 
 ``FIR_MULTIPLIERS`` (multipliers per rail, 1 or 2) is the size parameter, and
-it is set to 1. The block is already above the planned size at 1, and 2 adds
-about 2,500 cells per path. At 1, the testbench's workload run measures one
+it is set to 1. The block is already above the planned size at 1, and 2
+gives 85,673 cells (runs R1 and R2). At 1, the testbench's workload run measures one
 output per 16 clk_h cycles on a path with no ADC sample lost, which is the
 rate given in section Datapath.
