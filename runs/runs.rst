@@ -98,3 +98,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 22,081
      - r8_grid_straps.rst
+   * - R9
+     - 3a13a2d
+     - full sign-off from a clean checkout
+     - +67.1 (clk_adc)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 21,814
+     - r9_clean_signoff.rst
