@@ -12,6 +12,9 @@ LEFS = ["asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         "fakeram_256x64.lef", "fakeram7_128x64.lef", "fakeregfile_64x64.lef"]
 TOLERANCE = 0.002
 
+# The floorplan moves each macro by less than one M4 track to put its pins on tracks
+TRACK_SNAP = 0.048
+
 
 class Report:
     def __init__(self):
@@ -162,7 +165,7 @@ def check_macros(report, settings, design, core, sizes):
             wanted = "N" if path == 0 else "FS"
             report.result(orient == wanted, f"macro {name} orientation {orient}, pins west (wanted {wanted})")
             edge = core[3] if path == 0 else core[1]
-            flush = abs((box[3] if path == 0 else box[1]) - edge) <= TOLERANCE
+            flush = abs((box[3] if path == 0 else box[1]) - edge) < TRACK_SNAP
             report.result(flush, f"macro {name} on the {'north' if path == 0 else 'south'} edge of the core")
             left_neighbour = previous_right if previous_right is not None else core[0]
             gap = box[0] - left_neighbour
@@ -176,7 +179,7 @@ def check_macros(report, settings, design, core, sizes):
         north, south = placed.get(pattern.replace("%d", "0")), placed.get(pattern.replace("%d", "1"))
         if north and south:
             mirrored = abs(north[0] - south[0]) <= TOLERANCE \
-                and abs((north[3] - core[3]) + (south[1] - core[1])) <= TOLERANCE
+                and abs((north[3] - core[3]) + (south[1] - core[1])) < TRACK_SNAP
             report.result(mirrored, f"{pattern.replace('%d', '1')} mirrors {pattern.replace('%d', '0')}")
 
     # Keep-outs: no macro overlaps another, and no cell enters a macro's halo
