@@ -448,8 +448,8 @@ read_sdc -mode shift $::env(SHIFT_SDC)
 source $flow_dir/rc.tcl
 estimate_parasitics -placement
 
-# Repair the nets that the moved clock head stretched
-repair_design
+# Repair the nets that the moved clock head stretched, the test controls' too
+source $flow_dir/test_controls.tcl
 
 # Repair setup, then hold in every scene
 # Hold is repaired with a margin, and the macros' inputs need about 50 ps of it, so buffers gather in

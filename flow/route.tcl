@@ -31,6 +31,7 @@ report_worst_slack -min -digits 1
 repair_timing -setup -skip_pin_swap
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
+source $flow_dir/test_controls.tcl
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
