@@ -26,7 +26,7 @@ export LIBRARIES
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)"
 STAMP := python3 scripts/flow_stamp.py
 
-.PHONY: all synth floorplan place pictures equiv early check own-checks ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan place pictures equiv early check bumps own-checks ci ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place pictures
@@ -100,6 +100,10 @@ check: $(FLOW_DIR)/place.odb
 # Clock tree, routing, GDS and sign-off
 include flow/backend.mk
 
+# Feed points of the drop analysis, written into the sign-off configuration from the floorplan's grid
+bumps: $(FLOW_DIR)/floorplan.odb
+	python3 scripts/bump_points.py --def $(FLOW_DIR)/floorplan.def --out signoff/bumps.toml
+
 # The project's own checks beside sign-off: each runs, and the target fails if any of them failed
 CHECKS_DIR := build/checks
 own-checks: $(FINAL_GDS)
@@ -114,6 +118,8 @@ own-checks: $(FINAL_GDS)
 	python3 scripts/crossing_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \
 	    --spef-fast $(BACKEND_DIR)/final.spef --out $(CHECKS_DIR)/crossings $(CHECKS_DIR)/crossing_report.rst \
 	    || failed="$$failed crossing-report"; \
+	python3 scripts/bump_points.py --def $(FLOW_DIR)/floorplan.def --out $(CHECKS_DIR)/bumps.toml \
+	    --compare signoff/bumps.toml || failed="$$failed bumps"; \
 	python3 scripts/ir_feed_points.py --def $(FINAL_DEF) || failed="$$failed feed-points"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 

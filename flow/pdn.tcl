@@ -12,10 +12,13 @@ lassign $strap_m5 width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $strap_m6 width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-# Join M6 to M8 through vertical M7 straps twice per mesh pitch, since both are horizontal.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch [expr {$mesh_pitch / 2}] -offset [expr {$mesh_pitch / 4}]
+# Join M6 to M8 through vertical M7 straps, since both are horizontal
+lassign $strap_m7 width spacing pitch offset
+add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
 
-# Run the M8 mesh to the core's east edge, where the readback FIFO macros sit.
+# Run the M8 mesh to the core's east edge, where the readback FIFO macros sit
+# M8 and M9 carry no signal, so the mesh is dense: from a bump, the current spreads through the mesh's sheet
+# resistance, which at a 25 um pitch gave most of the drop.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] \
     -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}] \

@@ -39,8 +39,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 2.16 1.50}
 set strap_m6 {0.288 0.096 4.32 1.504}
+set strap_m7 {0.544 2.0 12.5 6.25}
 set mesh_width 1.6
-set mesh_pitch 25.0
+set mesh_pitch 10.0
 set mesh_spacing 2.0
 
 # Routing

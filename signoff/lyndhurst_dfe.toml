@@ -1,5 +1,5 @@
 # Lyndhurst-DFE sign-off configuration
-include = "signoff/lyndhurst_dfe.limits.toml"
+include = ["signoff/lyndhurst_dfe.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -14,23 +14,6 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# Bumps of the modem, one feed point each, on every other M9 strap of each rail and 50 um apart along it
-[power]
-sources.VDD = [
-    ["M9", 18.26, 3.03], ["M9", 18.26, 53.03], ["M9", 18.26, 103.03], ["M9", 18.26, 153.03],
-    ["M9", 68.26, 3.03], ["M9", 68.26, 53.03], ["M9", 68.26, 103.03], ["M9", 68.26, 153.03],
-    ["M9", 118.26, 3.03], ["M9", 118.26, 53.03], ["M9", 118.26, 103.03], ["M9", 118.26, 153.03],
-    ["M9", 168.26, 3.03], ["M9", 168.26, 53.03], ["M9", 168.26, 103.03], ["M9", 168.26, 153.03],
-    ["M9", 218.26, 3.03], ["M9", 218.26, 53.03], ["M9", 218.26, 103.03], ["M9", 218.26, 153.03],
-]
-sources.VSS = [
-    ["M9", 14.66, 3.03], ["M9", 14.66, 53.03], ["M9", 14.66, 103.03], ["M9", 14.66, 153.03],
-    ["M9", 64.66, 3.03], ["M9", 64.66, 53.03], ["M9", 64.66, 103.03], ["M9", 64.66, 153.03],
-    ["M9", 114.66, 3.03], ["M9", 114.66, 53.03], ["M9", 114.66, 103.03], ["M9", 114.66, 153.03],
-    ["M9", 164.66, 3.03], ["M9", 164.66, 53.03], ["M9", 164.66, 103.03], ["M9", 164.66, 153.03],
-    ["M9", 214.66, 3.03], ["M9", 214.66, 53.03], ["M9", 214.66, 103.03], ["M9", 214.66, 153.03],
-]
 
 # kit macros with the project's own simulation models
 [[macro]]
