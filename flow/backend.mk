@@ -8,7 +8,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 LOG_CHECK := python3 scripts/flow_log_check.py
 
-.PHONY: cts route finish gds views backend clocks signoff-timing signoff
+.PHONY: cts route finish gds views backend layout-picture clocks signoff-timing signoff
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
@@ -77,6 +77,11 @@ $(BACKEND_DIR)/$(TOP)_%.lib: $(BACKEND_DIR)/final.odb flow/views.tcl
 views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_DIR)/$(TOP)_$(corner).lib)
 
 backend: gds views
+
+# Picture of the routed layout for the README
+layout-picture: $(BACKEND_DIR)/final.odb flow/picture.tcl
+	DEF=$(FINAL_DEF) IMAGE=doc/images/layout.png RESOLUTION=0.45 $(VIEW) flow/picture.tcl \
+	    > $(BACKEND_DIR)/layout_picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/layout_picture.log; exit 1; }
 
 # Sign-off: timing between layouts, everything once the layout is complete
 signoff-timing: $(BACKEND_DIR)/final.odb

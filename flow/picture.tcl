@@ -15,4 +15,6 @@ set resolution 0.05
 if {[info exists ::env(RESOLUTION)]} {
     set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE)
+# Leave out the M8 and M9 mesh, which covers the whole die
+save_image -resolution $resolution -display_option {Layers/M8 false} -display_option {Layers/V8 false} \
+    -display_option {Layers/M9 false} $::env(IMAGE)
