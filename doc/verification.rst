@@ -123,9 +123,9 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      -
      - rates, 3 per path
    * - fractional
-     - path 0 at R 3, D 2, FARROW_RATIO 94444
-     -
-     - fractional, 3
+     - path 0 at R 3, D 2, FARROW_RATIO 94444, and path 1 at R 3, D 2, FARROW_RATIO 100000 with gaps at 5000 (300 samples), 7600 (500) and 10100 (200) from path 1's start, priority 2
+     - RF requests of the gaps, and the erasure run of every packet of both paths against the window rule and the reference. At R 3 and a fractional ratio, two samples reach the capture writer 6, 9 or 12 clk_q cycles apart, so erasure positions are also counted across odd intervals, and each gap begins and ends inside a path 1 packet
+     - fractional, 5 per path
    * - retune
      - workload with path 1 at FARROW_RATIO 70000, a retune of path 0 to 122 x 2^22 and set 2 at 12288, and a retune of path 1 to 122 x 2^22 and set 3 at 14500 (from path 1's start), both with settling 512, priority 3 and deadline 20000. A load into set 0 of path 1 follows at 16000
      - RF requests, NCO word and set changed at each start, erasure of each path in its own window and in the other's widened by ERASE_GUARD, and the load into the old set of path 1 accepted once the retune has started
@@ -139,8 +139,8 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      - COEF_REFUSED for every protected set. A refused load carries other values, so a load taken by mistake also changes the samples
      - coefficients, 8
    * - backpressure
-     - workload with ``out_tready`` low and 72 pairs of FLUSH writes to both paths, 60 samples apart, then ``out_tready`` high
-     - on each path, packets dropped, the last OVERFLOW value equal to the sequence numbers skipped, and normal flow for two full packets after the flushes
+     - workload with ``out_tready`` low and 72 pairs of FLUSH writes to both paths, 60 samples apart, then ``out_tready`` high for 20 beats of path 1, low again for 24 more pairs of FLUSH writes, and high
+     - on each path, packets dropped, the last OVERFLOW value equal to the sequence numbers skipped, and normal flow for two full packets after the last flush within 4096 samples. The first flushes fill the bank that the reader does not hold. After the release the reader copies its own bank and takes the full one, and the second stall keeps it there, so the second flushes fill the other bank, and all 15 slots of both banks of path 1 are read back
      - workload, 6 and 3
    * - adc_reset
      - workload with ``out`` stalled for 2500 samples and then ready every other cycle, ``adc_rst_n`` low for 100 cycles three beats into a coefficient load and inside a sample packet, then a full reconfiguration
@@ -279,14 +279,10 @@ a value at the ports that the runs can reach.
 
    * - Mutant
      - Reason it passes
-   * - ``eval_index[2]`` of the capture writer inverted at its flop output
-     - The stored bit flips in every cycle in which no sample is taken, so the position goes wrong only after an odd number of clk_q cycles between two samples. Every erasure run of path 1 still matched, also at the fractional ratio 70000 of the retune run, which points to even intervals in every configuration the runs use.
    * - ``stray`` of the capture writer stuck at 1
-     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same.
+     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
    * - Reset value of the capture writer's bank inverted
-     - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks.
-   * - Bit 6 of the readback address stuck at 1 in the capture RAM address multiplexer of path 1
-     - It still passes with both banks of path 1 filled with short packets in the backpressure run. The cause was not found.
+     - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks, which are built and addressed alike.
    * - ``q_busy`` of the readback FIFO stuck at 1
      - It only keeps the capture clock gate of its path open.
    * - Test enable of the coefficient clock gate of path 0 inverted

@@ -24,6 +24,14 @@ RF_LEAD = 1024
 FLUSH_OUTPUT = 100
 FLUSH_RATIO = 70000
 RETUNE_RATIO_P1 = 70000
+FRACTIONAL_RATIO_P0 = 94444
+FRACTIONAL_RATIO_P1 = 100000
+
+# Gaps of path 1 in the fractional run: (start, duration, tag), from S. At
+# R = 3 and a fractional ratio, two FIR outputs lie 6, 9 or 12 clk_q cycles
+# apart, so the capture writer sees odd intervals between samples, and each
+# gap begins and ends inside a packet of path 1.
+FRACTIONAL_GAPS = [(5000, 300, 0x41), (7600, 500, 0x42), (10100, 200, 0x43)]
 
 
 # stimulus
@@ -111,8 +119,15 @@ def rates(adc, sets):
 
 
 def fractional(adc, sets):
-    result = model.run_path(settings(0, cic_factor=3, farrow_ratio=94444), adc, sets, 8)
-    write_path("fractional", 0, result, [])
+    # Both paths at R = 3 and D = 2, path 1 with three gaps that also erase
+    # path 0 within ERASE_GUARD. Gaps change no sample value.
+    table = model.WindowTable(MIN_LEAD, RF_LEAD)
+    for start, duration, tag in FRACTIONAL_GAPS:
+        table.request(2560, model.Window(1, 1, start, duration, 2, start + 4000, tag))
+    table.finish(1 << 40)
+    windowed_paths("fractional", adc, sets, table, 8,
+                   layouts={0: dict(cic_factor=3, farrow_ratio=FRACTIONAL_RATIO_P0),
+                            1: dict(cic_factor=3, farrow_ratio=FRACTIONAL_RATIO_P1)})
 
 
 def restart(adc, sets):

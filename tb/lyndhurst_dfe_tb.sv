@@ -51,6 +51,9 @@ module lyndhurst_dfe_tb;
   // path 1 ratio of the retune run
   localparam int RETUNE_RATIO = 70000;
 
+  // path 1 ratio of the fractional run
+  localparam int FRACTIONAL_RATIO = 100000;
+
   localparam int PACKET_SAMPLES = 64;
   localparam int SEQUENCE_RANGE = 2048;
   localparam longint START_ALIGN = 1024;
@@ -688,6 +691,7 @@ module lyndhurst_dfe_tb;
   realtime header_offered = 0;
   bit header_pending = 0;
   int sample_headers = 0;
+  int sample_beats [2] = '{0, 0};
 
   always @(posedge clk_bb) begin
     if (monitor_on) monitor_edge();
@@ -739,6 +743,7 @@ module lyndhurst_dfe_tb;
 
     // packet framing
     packet_beats.push_back(out_tdata);
+    if (packet_beats[0][63:60] == OUT_SAMPLE) sample_beats[int'(packet_beats[0][59])]++;
     if (packet_beats.size() == 1) begin
       header_pending = 1'b0;
       case (out_tdata[63:60])
@@ -1121,10 +1126,34 @@ module lyndhurst_dfe_tb;
     wait_packets(1, 3);
   endtask
 
+  // Both paths at R = 3, D = 2 and a fractional ratio, where two samples
+  // reach the capture writer 6, 9 or 12 clk_q cycles apart. Gaps of path 1
+  // begin and end inside its packets, so every erasure run is placed after
+  // odd intervals too, and they erase path 0 within ERASE_GUARD.
   task automatic run_fractional();
+    longint start;
+    longint gap_start [3] = '{5000, 7600, 10100};
+    longint gap_duration [3] = '{300, 500, 200};
     configure(0, FREQ_0, 3, 1, 0, 94444);
+    configure(1, FREQ_1, 3, 1, 0, FRACTIONAL_RATIO);
+    set_leads();
     enable_path(0, 0);
-    wait_packets(0, 3);
+    enable_path(1, 1);
+    erase_from_model = '{1'b1, 1'b1};
+    erase_reference = '{1, 0};
+    wait_start(1);
+    start = start_index[1];
+    for (int gap = 0; gap < 3; gap++) begin
+      logic [7:0] tag = new_tag();
+      expect_rf(1, 1, 2, tag, gap_duration[gap], start + gap_start[gap], 32'd0, 1'b1);
+      add_window(1, start + gap_start[gap], gap_duration[gap]);
+      send_window(1, 1, 2, tag, 0, start + gap_start[gap], 32'd0, gap_duration[gap],
+                  start + gap_start[gap] + 4000);
+    end
+    wait_packets(0, 5);
+    wait_packets(1, 5);
+    if (start_index[1] != start_index[0])
+      note("the paths started on different samples, so their erasures are checked against the window rule only");
   endtask
 
   task automatic run_retune();
@@ -1327,6 +1356,7 @@ module lyndhurst_dfe_tb;
   endtask
 
   task automatic run_backpressure();
+    int beats_before;
     configure_workload(0);
     configure_workload(1);
     ready_hold_low = 1'b1;
@@ -1350,13 +1380,37 @@ module lyndhurst_dfe_tb;
     ready_hold_low = 1'b0;
     note("output released");
 
+    // The flushes filled the bank that the writer was in while the reader
+    // was held in the other. The reader takes the full bank once it has
+    // copied its own, so a stall after 20 more beats of path 1 holds it in
+    // the full bank, and more flushes fill the other bank as well. Every
+    // slot of both banks of path 1 is then read back.
+    beats_before = sample_beats[1];
+    while (sample_beats[1] < beats_before + 20) @(posedge clk_bb);
+    ready_hold_low = 1'b1;
+    note("output stalled again, flushing both paths");
+    for (int flush = 0; flush < 24; flush++) begin
+      write_register(0, REG_FLUSH, 0);
+      write_register(1, REG_FLUSH, 0);
+      cfg_sync();
+      wait_index(cfg_accept_index + 60);
+    end
+    ready_hold_low = 1'b0;
+    note("output released again");
+
     // two whole packets of each path after the flushes, then the drop counts
     for (int path = 0; path < 2; path++) begin
       int found;
       wait_start(path);
       while (cursor[path] < model_time[path].size() &&
-             start_index[path] + longint'(model_time[path][cursor[path]] >> 16) < cut_index[path][71] + 4300)
+             start_index[path] + longint'(model_time[path][cursor[path]] >> 16) <
+             cut_index[path][cut_index[path].size() - 1] + 4300) begin
+        // A packet reaches the bench about one packet time after its last sample.
+        if (adc_now() > cut_index[path][cut_index[path].size() - 1] + 4300 + 4096)
+          fail($sformatf("path %0d: reference sample %0d never arrived after the output was released", path,
+                         cursor[path]));
         @(posedge clk_bb);
+      end
       if (cursor[path] >= model_time[path].size())
         fail($sformatf("%s ends before two whole packets followed the flushes", model_name[path]));
       if (seq_skipped[path] == 0) fail($sformatf("no packet of path %0d was dropped, the banks never filled", path));
@@ -1669,7 +1723,7 @@ module lyndhurst_dfe_tb;
     case (test_name)
       "workload": plan("workload_p0", 6, "workload_p1", 6, 40000);
       "rates": plan("rates_p0", 3, "rates_p1", 3, 25000);
-      "fractional": plan("fractional_p0", 3, "", 0, 25000);
+      "fractional": plan("fractional_p0", 5, "fractional_p1", 5, 25000);
       "retune": plan("retune_p0", 8, "retune_p1", 8, 45000);
       "collisions": plan("collisions_p0", 17, "collisions_p1", 16, 70000);
       "coefficients": plan("coefficients_p0", 8, "", 0, 45000);
