@@ -60,7 +60,7 @@ First review
      - A readback pointer that moved by a whole packet could be read mid-change in clk_bb.
      - Gray pointer per word and a separate Gray count of published packets.
      - Sign-off crossings check, bench run ``workload`` with random ``out_tready``
-     - ``workload`` passes, crossings check not yet run
+     - ``workload`` passes, sign-off crossings check passes (R9)
    * - R8
      - serious
      - Per-packet timestamps and erasure masks held in flops cost about 8,200 flip-flops.

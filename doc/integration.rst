@@ -189,24 +189,23 @@ access. Every stage of a chain inverts, and ``build/flow/scan_chains.tsv``
 gives each chain's order, its inversions and the synchronizer first stages for
 pattern generation. Only shift is constrained, and no capture mode is timed.
 
-The chains of the first placement of the full RTL are longer than the
-specification allows (section Test), so their number and the width of
-``scan_in`` and ``scan_out`` can still change.
+There are 30 chains, 27 on clk_adc and 3 on clk_bb, none longer than 650
+flops. The project's scan trace follows each chain through the final netlist
+and shifts a pattern through all of them.
 
 Power
 -----
 
 Connect VDD and VSS to the block's M9 mesh. The block's supply pins are its
-M9 straps, at a pitch of 25 um for each pair, and the drop analysis feeds them
-at points 50 um apart on each rail, which stand for the modem's bumps. Keep
-your own signals off the block above M7, because M8 and M9 carry the block's
-mesh.
+M9 straps, 1.6 um wide at a pitch of 10 um for each pair. Keep your own
+signals off the block above M7, because M8 and M9 carry the block's mesh.
 
 The specification's drop limit of 3% per rail applies from the bumps to the
 block's cells, because the feed points stand for the bumps and the block is
-flat. Your bump plan must place a VDD and a VSS bump at least every 50 um over
-the block, as the analysis assumes. The block's drop has not been analyzed
-yet, because it needs the routed database.
+flat. The drop analysis assumes bumps 50 um apart on each rail, VSS offset by
+25 um in both directions from VDD, each a 16 um pad on the M9 straps of its
+rail. Your bump plan must give the block at least that. The feed points are
+in the sign-off configuration, generated from the grid.
 
 Crossing report
 ---------------
@@ -218,7 +217,8 @@ report is part of the hand-off. It lists every path group among the three
 clocks by launch and capture clock, with the worst setup and hold slack at the
 slow and fast corners, and for each multicycle path the RTL enable that holds
 its data. It fails on an unconstrained path or an exception without an
-enable. It has not been produced for the first placement of the full RTL.
+enable. The report of the last sign-off run stands beside the sign-off
+excerpts in the repository.
 
 clk_bb is crossed only by the five FIFOs, the control unit's ready flag and
 the reset synchronizers (specification, section Clocks). The constraints bound
@@ -244,5 +244,3 @@ Known limitations
   still comes from the old ratio.
 * At fractional ratios the Farrow has unity gain on average only. Single
   outputs ripple by about 2%.
-* The clock tree, routing, the drop analysis and timing at the fast corner
-  have not been run.
