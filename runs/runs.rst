@@ -108,3 +108,23 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 21,814
      - r9_clean_signoff.rst
+   * - R10
+     - 7223fa0, dd2d183
+     - trial layouts, electrical and drop checks
+     - +86.0 (trial B)
+     - 0
+     - +2.3 (FF, trial B)
+     - 0
+     - 0
+     - 21,870
+     - r10_slew_and_drop.rst
+   * - R11
+     - dd2d183
+     - full sign-off from a clean checkout, SIGNOFF PASS
+     - +86.0 (clk_adc)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 21,870
+     - r11_clean_signoff.rst
