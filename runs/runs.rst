@@ -128,3 +128,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 21,870
      - r11_clean_signoff.rst
+   * - R12
+     - e71bff8
+     - full sign-off on the final bench, SIGNOFF PASS
+     - +86.0 (clk_adc)
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 21,870
+     - r12_final_signoff.rst
