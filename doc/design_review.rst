@@ -60,19 +60,19 @@ First review
      - A readback pointer that moved by a whole packet could be read mid-change in clk_bb.
      - Gray pointer per word and a separate Gray count of published packets.
      - Sign-off crossings check, bench run ``workload`` with random ``out_tready``
-     - ``workload`` passes, sign-off crossings check passes (R9)
+     - ``workload`` passes, sign-off crossings check passes (sign-off run R12)
    * - R8
      - serious
      - Per-packet timestamps and erasure masks held in flops cost about 8,200 flip-flops.
      - Packet header and timestamp are written into the capture RAM slot at packet close. Only the open packet's metadata is held in flops.
      - Bench checks of every packet's timestamp and erasure run, first synthesis flip-flop count
-     - every packet checked, 18,598 registers in all (R2)
+     - every packet checked, 18,598 registers in all (run R2)
    * - R9
      - serious
      - A macro row with its channels did not fit the east half of the core.
      - Row from about x = 56 um to the east edge, datapath west of the rows.
      - Floorplan script and the floorplan check in CI, placed layout picture
-     - floorplan check passes (R3)
+     - floorplan check passes (run R3)
    * - R10
      - minor
      - The divider counter could not both be cleared by reset and count through it.
@@ -108,7 +108,7 @@ First review
      - A 200 x 134 um core gives 53.4% utilization.
      - Core derived from the synthesized area at 56%.
      - Floorplan script and the utilization check
-     - 56.0% at the floorplan (R3)
+     - 56.0% at the floorplan (run R3)
 
 Second review
 -------------
