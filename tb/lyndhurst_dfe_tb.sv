@@ -1355,6 +1355,16 @@ module lyndhurst_dfe_tb;
     wait_packets(0, 8);
   endtask
 
+  // Flush both paths in pairs, 60 samples apart
+  task automatic flush_both(int pairs);
+    for (int flush = 0; flush < pairs; flush++) begin
+      write_register(0, REG_FLUSH, 0);
+      write_register(1, REG_FLUSH, 0);
+      cfg_sync();
+      wait_index(cfg_accept_index + 60);
+    end
+  endtask
+
   task automatic run_backpressure();
     int beats_before;
     configure_workload(0);
@@ -1371,12 +1381,7 @@ module lyndhurst_dfe_tb;
     // against 34 for a full one, so many more are needed than banks hold.
     wait_index(enable_index[1] + START_MARGIN + START_ALIGN + CONTROL_DELAY);
     note("flushing both paths with the output stalled");
-    for (int flush = 0; flush < 72; flush++) begin
-      write_register(0, REG_FLUSH, 0);
-      write_register(1, REG_FLUSH, 0);
-      cfg_sync();
-      wait_index(cfg_accept_index + 60);
-    end
+    flush_both(72);
     ready_hold_low = 1'b0;
     note("output released");
 
@@ -1389,12 +1394,7 @@ module lyndhurst_dfe_tb;
     while (sample_beats[1] < beats_before + 20) @(posedge clk_bb);
     ready_hold_low = 1'b1;
     note("output stalled again, flushing both paths");
-    for (int flush = 0; flush < 24; flush++) begin
-      write_register(0, REG_FLUSH, 0);
-      write_register(1, REG_FLUSH, 0);
-      cfg_sync();
-      wait_index(cfg_accept_index + 60);
-    end
+    flush_both(24);
     ready_hold_low = 1'b0;
     note("output released again");
 
