@@ -109,3 +109,8 @@ max = 16.0
 [[goal]]
 figure = "bench_adc_samples_lost"
 max = 0
+
+# outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 38700
