@@ -26,7 +26,7 @@ unset_timing_derate
 puts "clocks: corner $corner, parasitics from $parasitics"
 
 set report [open $report_file w]
-puts $report "corner\titem\tclock\tpins\tmin_ps\tmax_ps\tskew_ps\tlimit_ps\tresult\tdetail"
+puts $report "corner\titem\tclock\tpins\tmin_ps\tmean_ps\tmax_ps\tskew_ps\tlimit_ps\tresult\tfirst_pin\tsecond_pin\tdetail"
 
 # Sort the register clock pins by the clock they see, the divided one where the master reaches too
 set domains {}
@@ -69,11 +69,11 @@ foreach clock [dict keys $insertion_limits] {
     }
     if {[llength $pins] == 0} {
         puts "clocks: FAIL, $clock reaches no register"
-        puts $report "$corner\ttree\t$clock\t0\t\t\t\t\tFAIL\tno register"
+        puts $report "$corner\ttree\t$clock\t0\t\t\t\t\t\tFAIL\t\t\tno register"
         incr misses
     } elseif {$untreed} {
         puts "clocks: FAIL, $clock has no built tree at $untreed of [llength $pins] register clock pins, such as $example"
-        puts $report "$corner\ttree\t$clock\t[llength $pins]\t\t\t\t\tFAIL\t$untreed pins without a tree"
+        puts $report "$corner\ttree\t$clock\t[llength $pins]\t\t\t\t\t\tFAIL\t$example\t\t$untreed pins without a tree"
         incr misses
     }
 }
@@ -89,9 +89,11 @@ foreach clock [dict keys $insertion_limits] {
     set pins [dict get $domains $clock]
     set low 1e30
     set high -1e30
+    set sum 0.0
     foreach pin $pins {
         set value [get_property $pin arrival_max_rise]
         dict set arrival [get_full_name $pin] $value
+        set sum [expr {$sum + $value}]
         if {$value < $low} { set low $value; set early [get_full_name $pin] }
         if {$value > $high} { set high $value; set late [get_full_name $pin] }
     }
@@ -99,14 +101,15 @@ foreach clock [dict keys $insertion_limits] {
     set skew [expr {$high - $low}]
     set result [expr {$high <= $limit ? "pass" : "FAIL"}]
     if {$result eq "FAIL"} { incr misses }
-    puts [format "clocks: %-8s %5d pins  insertion %6.1f to %6.1f ps (limit %3.0f)  %s" \
-        $clock [llength $pins] $low $high $limit $result]
-    puts $report [format "%s\tinsertion\t%s\t%d\t%.1f\t%.1f\t\t%.0f\t%s\tearliest %s, latest %s" \
-        $corner $clock [llength $pins] $low $high $limit $result $early $late]
+    set mean [expr {$sum / [llength $pins]}]
+    puts [format "clocks: %-8s %5d pins  insertion %6.1f to %6.1f ps, mean %6.1f (limit %3.0f)  %s" \
+        $clock [llength $pins] $low $high $mean $limit $result]
+    puts $report [format "%s\tinsertion\t%s\t%d\t%.1f\t%.1f\t%.1f\t\t%.0f\t%s\t%s\t%s\t" \
+        $corner $clock [llength $pins] $low $mean $high $limit $result $early $late]
     set result [expr {$skew <= $skew_limit ? "pass" : "FAIL"}]
     if {$result eq "FAIL"} { incr misses }
     puts [format "clocks: %-8s %5d pins  skew %6.1f ps (limit %3.0f)  %s" $clock [llength $pins] $skew $skew_limit $result]
-    puts $report [format "%s\tskew\t%s\t%d\t\t\t%.1f\t%.0f\t%s\t%s to %s" \
+    puts $report [format "%s\tskew\t%s\t%d\t\t\t\t%.1f\t%.0f\t%s\t%s\t%s\t" \
         $corner $clock [llength $pins] $skew $skew_limit $result $early $late]
 }
 
@@ -119,7 +122,8 @@ foreach launch $related {
             -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e30]
         set pairs 0
         set worst 0.0
-        set worst_pair ""
+        set worst_launch ""
+        set worst_capture ""
         set unclocked 0
         foreach path $paths {
             set endpoint [get_property $path endpoint]
@@ -139,9 +143,10 @@ foreach launch $related {
                 if {![dict exists $owner $start_name] || [dict get $owner $start_name] ne $launch} continue
                 set skew [expr {$capture_time - [dict get $arrival $start_name]}]
                 incr pairs
-                if {abs($skew) > abs($worst) || $worst_pair eq ""} {
+                if {abs($skew) > abs($worst) || $worst_launch eq ""} {
                     set worst $skew
-                    set worst_pair "$start_name to $capture_name"
+                    set worst_launch $start_name
+                    set worst_capture $capture_name
                 }
             }
         }
@@ -153,8 +158,8 @@ foreach launch $related {
         if {$result eq "FAIL"} { incr misses }
         puts [format "clocks: %-8s to %-8s %6d register pairs  worst skew %+7.1f ps (limit %3.0f)  %s" \
             $launch $capture $pairs $worst $skew_limit $result]
-        puts $report [format "%s\tcrossing\t%s>%s\t%d\t\t\t%.1f\t%.0f\t%s\t%s" \
-            $corner $launch $capture $pairs $worst $skew_limit $result $worst_pair]
+        puts $report [format "%s\tcrossing\t%s>%s\t%d\t\t\t\t%.1f\t%.0f\t%s\t%s\t%s\t%d clock gate enables left out" \
+            $corner $launch $capture $pairs $worst $skew_limit $result $worst_launch $worst_capture $unclocked]
     }
 }
 close $report
