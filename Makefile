@@ -158,3 +158,5 @@ ci-flow:
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
+# Faults planted for the own checks
+include tests/faults/faults.mk

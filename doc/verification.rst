@@ -268,6 +268,81 @@ there are none. The counts are noted in ``collisions_windows.hex``: 14 of the
 alone and 12 for its set alone), and 63 of the 64 samples after the start of
 c.
 
+Planted faults of the own checks
+--------------------------------
+
+Each of the project's own checks has been seen to fail on a bad input. The
+input is made from a copy of a built file, or from a copy of a source where the
+check reads the sources, so the real build is never changed. The table gives
+the fault, the bad input and the failure message that the check printed, cut
+to its first problem where it names several.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Message
+   * - Utilization
+     - Floorplan DEF with every row cut back 10 um at the east edge of the core, as a core drawn too narrow would be
+     - ``utilization: FAIL, 58.98% is more than 1 point from 56%``
+   * - SLVT share
+     - Final netlist with every RVT cell swapped for its SLVT twin, as a library list that names SLVT in place of RVT would give
+     - ``slvt: FAIL, SLVT is 92.14% of 93118 standard cells, over 32%``
+   * - Scan trace
+     - Final netlist in which the SI pin of the flop at position 300 of chain 5 is tied low, as an unstitched replacement would leave it
+     - ``scan: FAIL, 2 problems: chain 5 breaks after u_path0.u_filter.u_fir.line[30][19]$_DFFE_PP_: the net reaches no scan input``
+   * - Four-state reset
+     - RTL in which ``out_tlast`` has no reset, on the reasoning that ``out_tvalid`` qualifies it
+     - ``four-state: 23 unknown values after reset``
+   * - Clock insertion and skew
+     - Final SPEF with 10 kohm and 20 fF of detour wire in front of the clock pin of ``u_adc_input.adc_sample[11]``
+     - ``clocks: clk_adc 587 pins skew 162.6 ps (limit 80) FAIL``
+   * - Crossing report
+     - Functional constraints with a multicycle path from clk_adc to clk_h whose comment names no enable
+     - ``crossing report: FAIL, func.sdc:134 set_multicycle_path has no enable in its comment``
+   * - Bump points
+     - Committed bump points with one VDD point moved 1 um along its strap, as a hand edit would leave them
+     - ``bump points: FAIL, build/faults/bumps/bumps.toml differs from build/faults/bumps/generated.toml``
+   * - Feed points
+     - Committed bump points without the VDD bump nearest the middle of the die, at (105.8, 105.6) um
+     - ``feed points: FAIL, VDD pitch 61.11 um over 50 um``
+   * - Floorplan
+     - Placed DEF with ``u_path0.u_store.u_capture_ram2.u_macro`` flipped from N to FN, so that its pins face east
+     - ``FAIL  macro u_path0.u_store.u_capture_ram2.u_macro orientation FN, pins west (wanted N)``
+
+Note that the crossing report judges exceptions and unconstrained endpoints,
+not slack. The planted multicycle path also leaves the clk_adc to clk_h hold
+slack at -884 ps, which the report lists in its table without failing on it.
+
+Repeating the faults
+~~~~~~~~~~~~~~~~~~~~
+
+You plant every fault and run its check with one target, from the repository
+root.
+
+.. code-block:: sh
+
+   make own-check-faults THREADS=3
+
+The target needs the built synthesis netlist, the floorplan, placed and final
+DEF, the scan chain table and the final netlist and SPEF, and it rebuilds none
+of them. Each fault gets a folder under ``build/faults`` with its input, the
+log of the planting step and the log of the check. The target prints one line
+for each fault with the check, the input, the message seen and ``CAUGHT`` or
+``MISSED``, and it fails if any fault is missed or any input could not be made.
+It takes about 23 minutes with three threads, most of it in the clock and
+crossing reports. ``tests/faults/plant.py`` makes the damaged files, and its
+options choose another chain, macro, rail or size of fault.
+
+A release run of the sign-off command plants seven of the faults through
+``signoff/faults.toml``. There each fault damages the built file of a copy of
+the project in place, and the check must pass on a clean copy before it is run
+on the damaged one. The clock and crossing faults stay in the make target
+alone, because each takes four timing sessions of 8 to 10 minutes. With all
+nine entries, the sign-off command's faults check alone took 21 minutes with
+``-j 3``.
+
 Known weaknesses
 ----------------
 

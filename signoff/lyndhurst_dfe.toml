@@ -1,5 +1,5 @@
 # Lyndhurst-DFE sign-off configuration
-include = ["signoff/lyndhurst_dfe.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/lyndhurst_dfe.limits.toml", "signoff/bumps.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
