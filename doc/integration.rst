@@ -12,44 +12,178 @@ scan in the Lyndhurst-DFE specification (sections Floorplan, Power and Test).
 Views
 -----
 
-Every view but the constraints is built by ``make`` targets from a clean
-checkout. ``tools/README.rst`` lists the tool that runs each step.
+``make handoff`` gathers every view of the routed block in ``build/handoff/``,
+with a manifest, ``MANIFEST.tsv``, that gives each file's view, mode, corner,
+SHA-256 and the ``make`` target that built it. The target builds the
+stand-alone constraints, the Liberty views and their two checks itself, and
+the routed layout if there is none yet. The GDS, the project's own checks and
+the sign-off report come from ``make gds``, ``make own-checks`` and ``make
+signoff``, which it does not start. It stops if one of their files is missing
+or older than the layout, or if a file that the sign-off run read has changed
+since. ``tools/README.rst`` lists the tool that runs each step.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Where
-     - Built by
-   * - Constraints, modes ``func`` and ``shift``
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - source files
-   * - Synthesized netlist
-     - ``build/synth/lyndhurst_dfe.v``
-     - ``make synth``
-   * - Placed netlist and DEF, scan chain list
-     - ``build/flow/place.v``, ``place.def``, ``scan_chains.tsv``
-     - ``make place``
-   * - Routed database, DEF, netlist and SPEF
-     - ``build/backend/final.odb``, ``build/flow/final.def``, ``build/backend/final.v``, ``final.spef``
-     - ``make finish``
-   * - GDS
-     - ``build/flow/final.gds``
-     - ``make gds``
-   * - LEF abstract, Liberty at SS and FF
-     - ``build/backend/lyndhurst_dfe.lef``, ``lyndhurst_dfe_slow.lib``, ``lyndhurst_dfe_fast.lib``
-     - ``make views``
-   * - Crossing report and clock report
-     - ``build/checks/crossing_report.rst``, ``build/checks/clocks/``
-     - ``make own-checks``, also run by ``make signoff``
+   * - File
+     - Mode
+     - Corner
+     - Use
+   * - ``final.odb``
+     - all
+     - all
+     - Routed database of the router, for an ECO on the block
+   * - ``final.def``
+     - all
+     - all
+     - Placement and routing, for the top's router and DRC
+   * - ``final.gds``
+     - all
+     - all
+     - Layout of the cells and wires. The macros stay black boxes, because
+       the kit has no GDS for them
+   * - ``lyndhurst_dfe.lef``
+     - all
+     - all
+     - Abstract for placement and routing at the top, with each layer that
+       the block uses blocked over the die
+   * - ``lyndhurst_dfe_func_slow.lib``, ``lyndhurst_dfe_func_fast.lib``
+     - ``func``
+     - SS, FF
+     - Timing model for the top's functional timing
+   * - ``lyndhurst_dfe_shift_slow.lib``, ``lyndhurst_dfe_shift_fast.lib``
+     - ``shift``
+     - SS, FF
+     - Timing model for scan shift through the block
+   * - ``final.v``
+     - all
+     - all
+     - Netlist without supply pins, for flat timing and simulation
+   * - ``final_power.v``
+     - all
+     - all
+     - Netlist with supply pins, for LVS and simulation with supplies
+   * - ``final.spef``
+     - all
+     - all
+     - Parasitics for flat timing
+   * - ``lyndhurst_dfe_func_slow.sdc``, ``lyndhurst_dfe_func_fast.sdc``,
+       ``lyndhurst_dfe_shift_slow.sdc``, ``lyndhurst_dfe_shift_fast.sdc``
+     - ``func``, ``shift``
+     - SS, FF
+     - Stand-alone constraints, for flat timing of the block in the top
+   * - ``scan_chains.tsv``
+     - ``shift``
+     - all
+     - Order, inversions and synchronizer first stages of each chain, for
+       pattern generation
+   * - ``crossing_report.rst``, ``crossings_slow.tsv``, ``crossings_fast.tsv``
+     - ``func``
+     - SS, FF
+     - Crossing report and its tables
+   * - ``clock_report.rst``, ``clocks_slow.tsv``, ``clocks_fast.tsv``
+     - ``func``
+     - SS, FF
+     - Clock insertion and skew of every domain
+   * - ``report.json``, ``lyndhurst_dfe.log``
+     - all
+     - all
+     - Verdict, figures and checks of the sign-off run, and its printed
+       output if you kept it in ``build/signoff/lyndhurst_dfe.log``
+   * - ``sdc_check.txt``, ``views_check.txt``
+     - all
+     - all
+     - Results of the two hand-off checks below
 
-The Liberty views are written one corner a run from a copy of the
-functional constraints without ``set_driving_cell``, so that the clock
-port's driver is not counted into every arc.
+Both corners read the one extraction, ``final.spef``, because the kit has one
+RC set. The slow corner is SS and the fast corner FF.
 
-The constraints source the sign-off command's SDC procedures, which place the
-port delays against the mean clock arrival at the block's registers. Source
-the same procedures when you read the constraints in the top.
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraints source the sign-off command's SDC procedures, which
+place the port delays against the mean clock arrival at the block's
+registers. You read stand-alone copies in the top instead, one for each mode
+and corner, which need no sourced file and no Tcl variable. In them, every
+port delay counts from the clock pin of one named register
+(``-reference_pin``), the one that the procedures choose at that corner. Every
+clock, exception and comment of the project's constraints is kept in place,
+and the first line names the script and the netlist and SPEF that they were
+written from. Read the slow file in your SS scenario and the fast file in
+your FF scenario, and give the pin names with the block's instance path.
+
+A reference pin is used, not a number, because a number counts from the clock
+edge at the pin and stays fixed, while the mean insertion of clk_adc is about
+312 ps at SS and 186 ps at FF. One pin for both corners was tried first. The
+best such pin is 0.9 ps from the mean at FF, and its common clock path with
+the launching registers differs from that of the pin chosen at each corner,
+so the worst slack of port paths moved by up to 7.0 ps (``scan_out`` hold,
+``shift`` at SS). Each corner therefore has its own file.
+
+``make handoff-sdc-check`` times the routed netlist and SPEF in a fresh session
+for each mode and corner, once with the project's constraints and once with
+the stand-alone ones, in the timer that sign-off runs. It compares the worst
+setup and hold slack of all paths, of the paths from the inputs and of the
+paths to the outputs, and fails where one differs by more than 0.5 ps. All 24
+differences are 0.000 ps.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, with only its corner's
+libraries loaded, so that it holds that corner's delays alone. A view is
+written from a copy of its mode and corner's stand-alone constraints without
+``set_driving_cell``, so that the clock port's driver is not counted into
+every arc. The library is named after the view's file (for example
+``lyndhurst_dfe_shift_fast``), and the cell is ``lyndhurst_dfe`` in all four.
+The LEF is written once, with the functional view at SS.
+
+The ``shift`` views time scan shift at 100 MHz, with ``test_mode`` and
+``scan_en`` held at 1. Chains 0 to 26 shift on clk_adc and chains 27 to 29
+on clk_bb. Use them with the ``shift`` constraints of your own scan mode.
+
+Note these properties of the views when you time the top with them:
+
+* The setup and hold checks at the inputs hold the block's own derates, 5% on
+  cells and wires and 10% on the macros. Clock-to-output and the clock tree
+  delays are nominal, and your derates apply to them as to any cell.
+* No arc holds a clock uncertainty. Set your own on the top's clocks.
+* The model writer leaves out exceptions that name ``-to`` or ``-through``.
+  ``adc_rst_n`` and ``bb_rst_n`` therefore carry setup and hold arcs against
+  their clocks, where the block bounds them to one period and checks no hold.
+  Give them the same exceptions at the top.
+* The clock tree delays of ``clk_adc`` cover clk_h and clk_q too, because
+  they are divided inside the block.
+
+``make views-check`` compares each view with the routed block, timed at the
+view's corner under the constraints that wrote it, on these arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Ports
+     - View value
+     - Block value
+   * - Setup and hold
+     - ``adc_data[0]`` and ``cfg_tvalid`` in ``func``, ``adc_data[0]``,
+       ``scan_in[0]`` and ``scan_in[27]`` in ``shift``
+     - Constraint at 0 ps input and clock slew
+     - Data delay and library check against the capture clock latency
+   * - Clock to output, latest and earliest
+     - ``out_tvalid`` and ``cfg_tready`` in ``func``, ``scan_out[0]``,
+       ``scan_out[27]`` and ``out_tvalid`` in ``shift``
+     - Delay at 0 ps clock slew and 20 fF plus the pin's own capacitance
+     - Arrival at the port without derates
+   * - Least and greatest clock insertion, rise and fall
+     - ``clk_adc``, ``clk_bb``
+     - ``min_clock_tree_path``, ``max_clock_tree_path`` at 0 ps slew
+     - ``report_clock_latency`` without derates
+
+The check fails where a view is more than 2 ps optimistic or more than 5 ps
+pessimistic against the block. All 72 arcs agree within 0.34 ps, but for the
+setup of ``cfg_tvalid`` at SS, where the view is 3.38 ps pessimistic (0.77 ps
+at FF) for a reason inside the model writer.
 
 Clocks
 ------
@@ -185,9 +319,10 @@ Scan
 
 Shift runs at 100 MHz on both clocks. ``scan_out`` is held low while
 ``test_mode`` is 0, so you can leave it unconnected in a product without scan
-access. Every stage of a chain inverts, and ``build/flow/scan_chains.tsv``
-gives each chain's order, its inversions and the synchronizer first stages for
-pattern generation. Only shift is constrained, and no capture mode is timed.
+access. Every stage of a chain inverts, and ``scan_chains.tsv`` in the
+hand-off folder gives each chain's order, its inversions and the synchronizer
+first stages for pattern generation. Only shift is constrained, and no capture
+mode is timed.
 
 There are 30 chains, 27 on clk_adc and 3 on clk_bb, none longer than 650
 flops. The project's scan trace follows each chain through the final netlist

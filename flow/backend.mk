@@ -66,15 +66,123 @@ $(FINAL_GDS): $(BACKEND_DIR)/final.odb flow/gds.py
 
 gds: $(FINAL_GDS)
 
-# Hand-off LEF and Liberty, one corner a session
+# Hand-off: stand-alone constraints, LEF and Liberty, their checks and the folder
+# Once the routed layout exists it is taken as it stands, through a stamp of its content. The flow's own
+# stamps hold the thread count, so a THREADS setting on the command line would otherwise start it again.
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
+VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
-$(BACKEND_DIR)/$(TOP)_%.lib: $(BACKEND_DIR)/final.odb flow/views.tcl
-	OUT_DIR=$(BACKEND_DIR) CORNER=$* FINAL_DB=$(BACKEND_DIR)/final.odb SPEF=$(BACKEND_DIR)/final.spef SDC=$(SDC_FUNC) \
-	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$*.log 2>&1 \
-	    || { tail -20 $(BACKEND_DIR)/views_$*.log; exit 1; }
-	@grep "^views:" $(BACKEND_DIR)/views_$*.log
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner)))
+VIEWS := $(foreach name,$(VIEW_NAMES),$(BACKEND_DIR)/$(name).lib)
+HANDOFF_SDC := $(foreach name,$(VIEW_NAMES),$(BACKEND_DIR)/$(name).sdc)
+ROUTED := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final_power.v
+SDC_CHECK := $(HANDOFF_WORK)/sdc_check.txt
+VIEWS_CHECK := $(HANDOFF_WORK)/views_check.txt
+SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
+SIGNOFF_LOG := build/signoff/$(TOP).log
+TIMER = $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BACKEND_DIR)/$(TOP)_$(corner).lib)
+.PHONY: handoff handoff-sdc handoff-sdc-check views-check
+
+$(HANDOFF_WORK)/routed.stamp: FORCE $(if $(wildcard $(BACKEND_DIR)/final.odb),,$(BACKEND_DIR)/final.odb)
+	@ls $(ROUTED) > /dev/null
+	@$(STAMP) $@ $(ROUTED)
+
+# Stand-alone constraints of one mode and corner a session, with the port delays fixed
+# They are written by the timer that sign-off runs, since the reference pin that the project's constraints
+# choose is the one that its sessions take.
+define write_sdc
+MODE=$(1) CORNER=$(2) SDC=$(3) OUT=$(BACKEND_DIR)/$(TOP)_$(1)_$(2).sdc NETLIST=$(BACKEND_DIR)/final.v \
+    SPEF=$(BACKEND_DIR)/final.spef $(TIMER) flow/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log 2>&1 \
+    || { tail -20 $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log; exit 1; }
+@grep "^handoff:" $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log
+endef
+
+$(BACKEND_DIR)/$(TOP)_func_%.sdc: $(SDC_FUNC) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+	$(call write_sdc,func,$*,$<)
+
+$(BACKEND_DIR)/$(TOP)_shift_%.sdc: $(SDC_SHIFT) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+	$(call write_sdc,shift,$*,$<)
+
+handoff-sdc: $(HANDOFF_SDC)
+
+# Liberty of one mode and corner a session, and the LEF once
+define write_view
+MODE=$(1) CORNER=$(2) OUT_DIR=$(BACKEND_DIR) SDC=$(BACKEND_DIR)/$(TOP)_$(1)_$(2).sdc FINAL_DB=$(BACKEND_DIR)/final.odb \
+    SPEF=$(BACKEND_DIR)/final.spef $(if $(filter func_slow,$(1)_$(2)),LEF=$(BACKEND_DIR)/$(TOP).lef) \
+    THREADS=$(THREADS) PNR_HOOK=$(PNR_HOOK) $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$(1)_$(2).log 2>&1 \
+    || { tail -20 $(BACKEND_DIR)/views_$(1)_$(2).log; exit 1; }
+@grep "^views:" $(BACKEND_DIR)/views_$(1)_$(2).log
+endef
+
+$(BACKEND_DIR)/$(TOP)_func_%.lib: $(BACKEND_DIR)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/routed.stamp flow/views.tcl
+	$(call write_view,func,$*)
+
+$(BACKEND_DIR)/$(TOP)_shift_%.lib: $(BACKEND_DIR)/$(TOP)_shift_%.sdc $(HANDOFF_WORK)/routed.stamp flow/views.tcl
+	$(call write_view,shift,$*)
+
+$(BACKEND_DIR)/$(TOP).lef: $(BACKEND_DIR)/$(TOP)_func_slow.lib
+	@test -f $@ || { echo "views: $@ is missing, remove $< and make views again"; exit 1; }
+
+views: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef
+
+# Stand-alone constraints timed against the project's, a fresh session for each file
+$(SDC_CHECK): $(HANDOFF_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_WORK)/routed.stamp flow/handoff_timing.tcl \
+    scripts/handoff.py
+	python3 scripts/handoff.py sdc-check --tool "$(VIEW_TOOL) -exit -no_init -no_splash -threads 1" --jobs $(THREADS) \
+	    --netlist $(BACKEND_DIR)/final.v \
+	    --spef $(BACKEND_DIR)/final.spef $(foreach corner,$(VIEW_CORNERS),\
+	    --case func $(corner) $(SDC_FUNC) $(BACKEND_DIR)/$(TOP)_func_$(corner).sdc \
+	    --case shift $(corner) $(SDC_SHIFT) $(BACKEND_DIR)/$(TOP)_shift_$(corner).sdc) \
+	    --out $(HANDOFF_WORK)/sdc_check --table $@
+
+handoff-sdc-check:
+	@rm -f $(SDC_CHECK)
+	@$(MAKE) --no-print-directory $(SDC_CHECK)
+
+# Liberty views against the routed block on a few port paths
+# A view may be pessimistic by more than it may be optimistic, because the model writer puts the setup of
+# cfg_tvalid 3.4 ps above the block's at the slow corner, for a reason of its own.
+VIEWS_CHECK_PORTS := --ports func "adc_data[0] cfg_tvalid" "out_tvalid cfg_tready" \
+    --ports shift "adc_data[0] scan_in[0] scan_in[27]" "scan_out[0] scan_out[27] out_tvalid"
+$(VIEWS_CHECK): $(VIEWS) $(HANDOFF_WORK)/routed.stamp flow/views_check.tcl scripts/handoff.py
+	THREADS=$(THREADS) PNR_HOOK=$(PNR_HOOK) python3 scripts/handoff.py views-check --tool "$(PNR)" --top $(TOP) \
+	    --db $(BACKEND_DIR)/final.odb --spef $(BACKEND_DIR)/final.spef --views $(BACKEND_DIR) $(VIEWS_CHECK_PORTS) \
+	    --clocks clk_adc clk_bb --tolerance 2 --pessimism 5 --out $(HANDOFF_WORK)/views_check --table $@
+
+views-check:
+	@rm -f $(VIEWS_CHECK)
+	@$(MAKE) --no-print-directory $(VIEWS_CHECK)
+
+# Hand-off folder and its manifest
+# The GDS, the project's checks and the sign-off report come from their own targets, which are not started
+# here, so a missing one stops this target.
+handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_CHECK)
+	python3 scripts/handoff.py folder --top $(TOP) --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT) \
+	    --made-after $(BACKEND_DIR)/final.odb gds --made-after $(FINAL_DEF) own-checks \
+	    --file $(BACKEND_DIR)/final.odb "routed database" all all finish \
+	    --file $(FINAL_DEF) DEF all all finish \
+	    --file $(FINAL_GDS) GDS all all gds \
+	    --file $(BACKEND_DIR)/$(TOP).lef "LEF abstract" all all views \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    --file $(BACKEND_DIR)/$(TOP)_$(mode)_$(corner).lib Liberty $(mode) $(corner) views)) \
+	    --file $(BACKEND_DIR)/final.v netlist all all finish \
+	    --file $(BACKEND_DIR)/final_power.v "netlist with supply pins" all all finish \
+	    --file $(BACKEND_DIR)/final.spef SPEF all all finish \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    --file $(BACKEND_DIR)/$(TOP)_$(mode)_$(corner).sdc constraints $(mode) $(corner) handoff-sdc)) \
+	    --file $(FLOW_DIR)/scan_chains.tsv "scan chains" shift all place \
+	    --file $(CHECKS_DIR)/crossing_report.rst "crossing report" func all own-checks \
+	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/crossings/crossings_$(corner).tsv \
+	    "crossing table" func $(corner) own-checks) \
+	    --file $(CHECKS_DIR)/clock_report.rst "clock report" func all own-checks \
+	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/clocks/clocks_$(corner).tsv \
+	    "clock table" func $(corner) own-checks) \
+	    --file $(SIGNOFF_REPORT) "sign-off report" all all signoff \
+	    --file $(SIGNOFF_LOG) "sign-off output" all all signoff \
+	    --file $(SDC_CHECK) "constraints check" all all handoff-sdc-check \
+	    --file $(VIEWS_CHECK) "views check" all all views-check
 
 backend: gds views
 
@@ -88,6 +196,9 @@ signoff-timing: $(BACKEND_DIR)/final.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
 	    --out build/signoff_timing
 
+# The run's output is kept beside its folder for the hand-off.
 signoff: $(FINAL_GDS) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	@mkdir -p build/signoff
+	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
+	    | tee $(SIGNOFF_LOG); status=$$(cat $(SIGNOFF_LOG).status 2>/dev/null || echo 1); \
 	    $(MAKE) own-checks || status=1; exit $$status
