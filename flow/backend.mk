@@ -187,9 +187,13 @@ handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_
 backend: gds views
 
 # Picture of the routed layout for the README
-layout-picture: $(BACKEND_DIR)/final.odb flow/picture.tcl
-	DEF=$(FINAL_DEF) IMAGE=doc/images/layout.png RESOLUTION=0.45 $(VIEW) flow/picture.tcl \
-	    > $(BACKEND_DIR)/layout_picture.log 2>&1 || { tail -20 $(BACKEND_DIR)/layout_picture.log; exit 1; }
+# The cells are drawn from the final DEF with routing and fill left out, so that the macros, the placement,
+# the clock tree buffers and the clock head stand apart at README size.
+PICTURE_LEFS := $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+layout-picture: $(BACKEND_DIR)/final.odb flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $(FINAL_DEF) $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+	    --out doc/images/layout.png
 
 # Sign-off: timing between layouts, everything once the layout is complete
 signoff-timing: $(BACKEND_DIR)/final.odb
