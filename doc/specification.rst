@@ -232,6 +232,15 @@ period between clk_h and clk_q. Data between clk_h and clk_q pass with a toggle
 and held data, so each word is stable for several cycles of the capturing
 clock, but they are still timed at the default relationship.
 
+The flow repairs hold at the clock tree with a margin of 10 ps, and again
+after global routing with a margin of 13 ps, as its last repair before
+detailed routing. The routing margin is the 6.7 ps that FF endpoints lost at
+most from the global-route estimate to extraction in run R13, at the macros'
+data inputs, and 6 ps for the hold that timing in the modem top takes from a
+block's inner paths. The macros need 50 ps of hold at their data inputs, and
+a capture macro of path 1 is clocked 44 ps after the registers that feed it
+at FF, so its data inputs hold the thinnest margin.
+
 clk_bb is asynchronous to the other three. Only the five FIFOs
 (configuration, status, RF request and the two readback FIFOs), the
 synchronizer of the control unit's ready flag and the reset synchronizers

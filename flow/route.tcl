@@ -28,10 +28,15 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_timing -setup -skip_pin_swap
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
 source $flow_dir/test_controls.tcl
+repair_timing -setup -skip_pin_swap
+
+# Repair hold last
+# Run after the test-control repair, whose resizing took up to 5 ps of repaired hold at the macros' data
+# inputs. The margin covers what FF endpoints lose from these estimates to extraction (6.7 ps at most) and
+# the 6 ps that timing inside a top costs.
+set hold_margin 13
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
