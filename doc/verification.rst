@@ -346,22 +346,46 @@ nine entries, the sign-off command's faults check alone took 21 minutes with
 Known weaknesses
 ----------------
 
-The mutants below pass every run. Each was examined, and none of them changes
-a value at the ports that the runs can reach.
+The mutants below pass every run of the mutation check with its first three
+seeds (``--seed`` 1 to 3, numbers as in that seed's ``mutants.csv``). Each was
+examined with a trace of the ports in all twelve runs. Most change nothing at
+the ports. The others change only a timing that the interface leaves open, or
+need reference cases that the generator does not make yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason it passes
-   * - ``stray`` of the capture writer stuck at 1
+   * - ``stray`` of the capture writer stuck at 1 (seed 1, 95)
      - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
-   * - Reset value of the capture writer's bank inverted
+   * - Reset value of the capture writer's bank inverted (seed 1, 104)
      - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks, which are built and addressed alike.
-   * - ``q_busy`` of the readback FIFO stuck at 1
-     - It only keeps the capture clock gate of its path open.
-   * - Test enable of the coefficient clock gate of path 0 inverted
-     - ``scan_en`` is 0 in every run, so the gate stays open and the coefficient RAM is only clocked more often. No run drives ``scan_en``, because the scan chains exist only in the netlist.
+   * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (seed 2, 6)
+     - The write side then takes words in the cycles after a flush in which it still acknowledges the other side, and no clear comes in those cycles. ``cfg_tready`` rises two clk_bb cycles earlier after the power-on reset, which the interface allows, and the packet offered in the first cycle after each reset is still executed.
+   * - Bit 13 of the retune word of path 0 stuck at 0 (seed 2, 20)
+     - No run retunes to a word with any of bits 0 to 21 set, because every frequency word of the reference cases is a multiple of 2^22. Catching it needs reference cases with such a retune word.
+   * - ``rf_full`` ignores ``rf_ready`` (seed 2, 27)
+     - The RF request FIFO already reports no free entry while it is not ready, so the term is redundant. The prover showed this in one run with seed 2 and ran out of time in another, which then counted it as a survivor.
+   * - Taps 1 and 2 of the even delay line of halfband 1 shift instead of clearing (seed 2, 91)
+     - The clear lasts from the enable to the start sample, at least 256 samples with the clk_h gate open, and shifts in the cleared tap 0, so the line is empty at the start as before.
+   * - The RF request scan takes the last due window instead of the earliest (seed 2, 94), or issues the window it scans instead of the chosen one (seed 3, 100)
+     - Both change only the order of RF requests that are due in the same sweep of the table, which the interface leaves open. Each request still leaves within the RF request delay.
+   * - Coefficient writes of path 0 paced every clk_h cycle (seed 2, 97), or of path 1 every second cycle (seed 2, 109), instead of every fourth
+     - Every word was still written before the control logic took it as done, also in the load of path 1 during FIR reads in the retune run. Only the time at which ``cfg_tready`` rises after a load moves, which the interface leaves open.
+   * - ``busy`` of the reader of path 1 ignores ``active`` (seed 3, 12)
+     - The flag then drops only in the clk_q cycle between taking a bank and the first word. The capture gate stays open for two clk_q cycles after its enable falls, which covers that cycle, and the flag has no other use.
+   * - ``out_toggle`` of the gain of path 0 flips on the other phases (seed 3, 23)
+     - It then flips in every clk_h cycle except the one that brings a sample. clk_q sees every second clk_h edge, so the capture still sees one change per sample, at the same clk_q edge and with the same held data.
+   * - The acknowledge of the status FIFO's clk_bb flush side skips its reset (seed 3, 94)
+     - Its synchronized request input is reset and clears it one cycle later. It can differ only in the first clk_bb cycle of a ``bb_rst_n`` pulse that falls into the flush after an ``adc_rst_n`` pulse.
+   * - The retune search keeps running while a retune is staged (seed 3, 97)
+     - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped.
+
+The clock gate checks run on the RTL and in the mutation runs, where the gate
+model counts the edges at each gate output. The gate netlists take their cells
+from Liberty, so the checks do not run there, and a gate that a netlist leaves
+open would show only as power.
 
 Figures
 -------

@@ -504,6 +504,7 @@ module lyndhurst_dfe_tb;
     if (cfg_tvalid && cfg_tready) begin
       cfg_beats_accepted++;
       cfg_current.push_back(cfg_queue[0]);
+      if (cfg_current[0][31:28] == TYPE_COEF) coef_busy_until[int'(cfg_current[0][27])] = adc_now() + CONTROL_DELAY;
       if (cfg_queue_last[0]) begin
         cfg_accept_index = adc_now();
         if (cfg_queue_effective[0]) packet_accepted();
@@ -542,10 +543,12 @@ module lyndhurst_dfe_tb;
         if (value[0]) begin
           open_session(path);
           enable_index[path] = cfg_accept_index;
+          gates_enabled(path);
           note($sformatf("path %0d enabled, compared against %s", path, model_name[path]));
         end else begin
           disable_index[path] = cfg_accept_index;
           closing[path] = 1'b1;
+          gates_disabled(path);
           add_cut(path, 1'b1);
           note($sformatf("path %0d disabled", path));
         end
@@ -670,6 +673,7 @@ module lyndhurst_dfe_tb;
                        path, disable_index[path], cursor[path], next_moment));
     end
     live[path] = 1'b0;
+    gates_drained(path, GATE_SETTLE);
     note($sformatf("path %0d drained after %0d compared packets", path, compared[path]));
   endtask
 
@@ -731,6 +735,10 @@ module lyndhurst_dfe_tb;
         fail($sformatf("out beat changed while stalled: %h/%0b became %h/%0b",
                        previous_data, previous_last, out_tdata, out_tlast));
     end
+    // The clk_bb side starts only a whole packet, so it never waits for a word inside one.
+    if (packet_beats.size() > 0 && !out_tvalid)
+      fail($sformatf("out_tvalid fell after beat %0d of a packet with header %h", packet_beats.size() - 1,
+                     packet_beats[0]));
     if (out_tvalid && packet_beats.size() == 0 && !header_pending) begin
       header_pending = 1'b1;
       header_offered = $realtime;
@@ -1054,6 +1062,163 @@ module lyndhurst_dfe_tb;
     wanted_rf[match].seen = 1'b1;
   endtask
 
+  // clock gate checks
+  // The gate model counts the edges at each gate output by instance name, so
+  // the bench names no signal inside the design. The gate netlists take their
+  // cells from Liberty and hold no model, so the checks skip them.
+  localparam longint GATE_WINDOW = 64;
+  localparam int GATE_KINDS = 5;
+  localparam longint QUIET_END = 320;
+
+  // Bounds in samples. A gate follows its enable register within a few clk_q
+  // cycles, and the FIFO flush handshake takes a few cycles of each clock.
+  localparam longint GATE_SETTLE = 16;
+  localparam longint FLUSH_DELAY = 128;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
+
+  string gate_kind [GATE_KINDS] = '{"adc", "h", "q", "cap", "coef"};
+  longint gate_rate [GATE_KINDS] = '{1, 2, 4, 4, 2};
+  int path_gate [2][GATE_KINDS];
+  int divider_gate [2];
+  bit gates_found = 1'b0;
+  longint gate_before [$];
+  bit gate_window_open = 1'b0;
+  longint gate_window_start = 0;
+  int idle_windows = 0;
+  int running_windows = 0;
+
+  // what each path's gates must do, in samples since the last adc reset
+  bit gate_run [2] = '{0, 0};
+  longint run_from [2] = '{NEVER, NEVER};
+  longint core_quiet_from [2] = '{0, 0};
+  longint cap_quiet_from [2] = '{0, 0};
+  longint coef_quiet_from [2] = '{0, 0};
+  longint coef_busy_until [2] = '{0, 0};
+  longint bb_busy_until = 0;
+
+  task automatic find_gate(input string gate, output int found);
+    string suffix = {"u_clock_gen.", gate, ".u_icg"};
+    found = -1;
+    foreach (clock_gate_edges::names[index]) begin
+      string name = clock_gate_edges::names[index];
+      if (name.len() >= suffix.len() && name.substr(name.len() - suffix.len(), name.len() - 1) == suffix) begin
+        if (found >= 0) fail($sformatf("clock gate %s is found twice, so the gate checks cannot run", gate));
+        found = index;
+      end
+    end
+    if (found < 0) fail($sformatf("clock gate %s is not found, so the gate checks cannot run", gate));
+  endtask
+
+  task automatic find_gates();
+    if (clock_gate_edges::names.size() == 0) begin
+      note("no clock gate model in this build, so the clock gate checks do not run");
+      return;
+    end
+    for (int path = 0; path < 2; path++)
+      for (int kind = 0; kind < GATE_KINDS; kind++)
+        find_gate($sformatf("u_gate_%s_p%0d", gate_kind[kind], path), path_gate[path][kind]);
+    find_gate("u_gate_h", divider_gate[0]);
+    find_gate("u_gate_q", divider_gate[1]);
+    gates_found = 1'b1;
+    note($sformatf("clock gate checks on 12 of %0d gates", clock_gate_edges::names.size()));
+  endtask
+
+  function automatic void gates_reset_released();
+    for (int path = 0; path < 2; path++) begin
+      gate_run[path] = 1'b0;
+      run_from[path] = NEVER;
+      core_quiet_from[path] = GATE_SETTLE;
+      coef_quiet_from[path] = GATE_SETTLE;
+      cap_quiet_from[path] = live[path] ? NEVER : FLUSH_DELAY;
+      coef_busy_until[path] = 0;
+    end
+    bb_busy_until = 0;
+  endfunction
+
+  function automatic void gates_enabled(int path);
+    gate_run[path] = 1'b1;
+    run_from[path] = cfg_accept_index + CONTROL_DELAY + GATE_SETTLE;
+  endfunction
+
+  function automatic void gates_disabled(int path);
+    gate_run[path] = 1'b0;
+    core_quiet_from[path] = cfg_accept_index + CONTROL_DELAY + GATE_SETTLE;
+    coef_quiet_from[path] = core_quiet_from[path];
+    cap_quiet_from[path] = NEVER;
+  endfunction
+
+  function automatic void gates_drained(int path, longint delay);
+    cap_quiet_from[path] = adc_now() + delay;
+  endfunction
+
+  task automatic expect_edges(input int gate, input string name, input longint wanted, input string why);
+    longint passed = clock_gate_edges::counts[gate] - gate_before[gate];
+    if (passed != wanted)
+      fail($sformatf("clock gate %s passed %0d edges in samples %0d to %0d, %0d expected %s", name, passed,
+                     gate_window_start, adc_now() - 1, wanted, why));
+  endtask
+
+  task automatic check_gate_window();
+    longint start = gate_window_start;
+    expect_edges(divider_gate[0], "u_gate_h", GATE_WINDOW / 2, "from the divider");
+    expect_edges(divider_gate[1], "u_gate_q", GATE_WINDOW / 4, "from the divider");
+    for (int path = 0; path < 2; path++) begin
+      if (gate_run[path] && run_from[path] <= start) begin
+        for (int kind = 0; kind < GATE_KINDS; kind++)
+          expect_edges(path_gate[path][kind], $sformatf("u_gate_%s_p%0d", gate_kind[kind], path),
+                       GATE_WINDOW / gate_rate[kind], "while the path runs");
+        running_windows++;
+      end
+      if (gate_run[path] || core_quiet_from[path] > start) continue;
+      for (int kind = 0; kind < 3; kind++)
+        expect_edges(path_gate[path][kind], $sformatf("u_gate_%s_p%0d", gate_kind[kind], path), 0,
+                     "on an idle path");
+      if (cap_quiet_from[path] <= start && bb_busy_until <= start)
+        expect_edges(path_gate[path][3], $sformatf("u_gate_cap_p%0d", path), 0,
+                     "on an idle path with every packet sent and no clk_bb reset");
+      if (coef_quiet_from[path] <= start && coef_busy_until[path] <= start)
+        expect_edges(path_gate[path][4], $sformatf("u_gate_coef_p%0d", path), 0,
+                     "on an idle path with no coefficient load");
+      idle_windows++;
+    end
+  endtask
+
+  // count edges in windows between falling clk_adc edges, while adc_rst_n is high
+  always @(negedge clk_adc) begin
+    if (!adc_rst_n || !gates_found) begin
+      gate_window_open = 1'b0;
+    end else if (adc_now() >= 0 && adc_now() % GATE_WINDOW == 0) begin
+      if (gate_window_open) check_gate_window();
+      gate_before = clock_gate_edges::counts;
+      gate_window_start = adc_now();
+      gate_window_open = 1'b1;
+    end
+  end
+
+  always @(posedge clk_adc)
+    if (adc_rst_n && !bb_rst_n) bb_busy_until = adc_now() + FLUSH_DELAY;
+
+  // Every gated clock edge is a clk_adc edge, so no count moves while clk_adc is high.
+  longint gate_high [$];
+
+  always @(posedge clk_adc) begin
+    #(period_ns / 4.0);
+    gate_high = clock_gate_edges::counts;
+  end
+
+  always @(negedge clk_adc) begin
+    #(period_ns / 4.0);
+    if (gates_found) begin
+      for (int path = 0; path < 2; path++)
+        for (int kind = 0; kind < GATE_KINDS; kind++)
+          if (clock_gate_edges::counts[path_gate[path][kind]] != gate_high[path_gate[path][kind]])
+            fail($sformatf("clock gate u_gate_%s_p%0d has an edge between clk_adc edges", gate_kind[kind], path));
+      foreach (divider_gate[index])
+        if (clock_gate_edges::counts[divider_gate[index]] != gate_high[divider_gate[index]])
+          fail($sformatf("divider gate %0d has an edge between clk_adc edges", index));
+    end
+  end
+
   // resets
   int power_on_status = 0;
 
@@ -1061,6 +1226,7 @@ module lyndhurst_dfe_tb;
     adc_rst_n = 1'b0;
     bb_rst_n = 1'b0;
     reset_settings();
+    find_gates();
     repeat (64) @(posedge clk_adc);
     monitor_on = 1'b1;
     @(negedge clk_bb);
@@ -1068,9 +1234,20 @@ module lyndhurst_dfe_tb;
     repeat (4) @(posedge clk_bb);
     @(negedge clk_adc);
     adc_rst_n = 1'b1;
+    gates_reset_released();
     power_on_status = wanted.size();
     expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b1, "power-on reset", 1'b1);
     note("resets released");
+
+    // offer a packet in the first cycle after the reset
+    request_status(0, 1'b0, 64'd0, 1'b1);
+
+    // hold the configuration while every path gate is checked closed
+    while (adc_now() < QUIET_END) @(posedge clk_bb);
+    if (gates_found) begin
+      if (idle_windows == 0) fail("no clock gate window was checked after the power-on reset");
+      note($sformatf("clock gates of both idle paths closed after the power-on reset (%0d windows)", idle_windows));
+    end
   endtask
 
   task automatic adc_reset_pulse(input int cycles);
@@ -1080,6 +1257,7 @@ module lyndhurst_dfe_tb;
     repeat (cycles) @(posedge clk_adc);
     @(negedge clk_adc);
     adc_rst_n = 1'b1;
+    gates_reset_released();
     reset_settings();
     note("adc_rst_n released");
   endtask
@@ -1163,7 +1341,7 @@ module lyndhurst_dfe_tb;
     configure_workload(0);
     load_coefficients(0, 2, 2);
     configure(1, FREQ_1, 4, 1, 0, RETUNE_RATIO);
-    load_coefficients(1, 3, 3);
+    load_coefficients(1, 3, 0);
     set_leads();
     enable_path(0, 0);
     enable_path(1, 1);
@@ -1176,9 +1354,13 @@ module lyndhurst_dfe_tb;
     add_window(0, start + 12288, 512);
     send_window(0, 0, 3, tag, 2, start + 12288, FREQ_2, 512, start + 20000);
 
-    // path 1 retune, held in the second table entry
+    // Load the retune's set of path 1 over other values while the FIR reads,
+    // so that a word lost between reads shows after the retune.
     wait_start(1);
     start_path1 = start_index[1];
+    load_coefficients(1, 3, 3);
+
+    // path 1 retune, held in the second table entry
     tag = new_tag();
     expect_rf(1, 0, 3, tag, 512, start_path1 + 14500, FREQ_2, 1'b1);
     add_window(1, start_path1 + 14500, 512);
@@ -1462,6 +1644,8 @@ module lyndhurst_dfe_tb;
     note("cut configuration packet drained");
     while (packet_beats.size() > 0 || header_pending) @(posedge clk_bb);
     live = '{1'b0, 1'b0};
+    gates_drained(0, FLUSH_DELAY);
+    gates_drained(1, FLUSH_DELAY);
     ready_mask = 16'hFFFF;
 
     configure_workload(0);
@@ -1603,9 +1787,14 @@ module lyndhurst_dfe_tb;
     // R x D x ratio below 8
     configure(1, FREQ_1, 1, 1, 0, 65536);
     write_refused(1, REG_PATH_ENABLE, 1, "enable with R x D = 2");
+    cfg_sync();
+
+    // Stall the output, so that the status FIFO fills and the window table
+    // has to hold its statuses while later packets wait.
+    ready_hold_low = 1'b1;
+    note("output stalled, statuses queue up");
     request_status(1, 1'b0, 64'd0, 1'b1);
     request_status(0, 1'b1, 64'd0, 1'b1);
-    cfg_sync();
 
     // late requests
     tag = new_tag();
@@ -1615,6 +1804,7 @@ module lyndhurst_dfe_tb;
     tag = new_tag();
     expect_status(LATE, 1, tag, 0, 64'(now_index / 2), 1'b1, "gap in the past");
     send_window(1, 1, 3, tag, 0, now_index / 2, 32'd0, 100, now_index + 5000);
+    write_refused(0, REG_GAIN, 70000, "GAIN above 16 bits, behind a table status");
 
     // a fifth window on one path
     for (int window = 0; window < 5; window++) begin
@@ -1623,7 +1813,30 @@ module lyndhurst_dfe_tb;
       if (window == 4) expect_status(TABLE_FULL, 0, tag, 0, 64'(start), 1'b1, "fifth window");
       send_window(1, 0, 0, tag, 0, start, 32'd0, 100, start + 5000);
     end
+
+    // a gap that loses to a held window and would pass its deadline
+    tag = new_tag();
+    send_window(1, 1, 7, tag, 0, now_index + 300000, 32'd0, 1000, now_index + 305000);
+    tag = new_tag();
+    expect_status(REFUSED, 1, tag, 0, 64'(now_index + 300100), 1'b1, "gap past its deadline");
+    send_window(1, 1, 1, tag, 0, now_index + 300100, 32'd0, 100, now_index + 300200);
+    wait_index(adc_now() + 800);
+    ready_hold_low = 1'b0;
+    note("output released");
+    cfg_sync();
     wait_packets(0, 3);
+
+    // statuses leave in the order of their packets
+    begin
+      int previous = 0;
+      foreach (received[index]) begin
+        if (received[index].tag == 0) continue;
+        if (received[index].tag < previous)
+          fail($sformatf("status %02h tag %02h arrived after tag %02h, out of the order of their packets",
+                         received[index].code, received[index].tag, previous));
+        previous = received[index].tag;
+      end
+    end
   endtask
 
   task automatic run_restart();
@@ -1674,9 +1887,10 @@ module lyndhurst_dfe_tb;
     // Measure the delay from an accepted FLUSH to the output it splits,
     // with flushes at spread phases of the 32-sample output grid. They
     // all fall in packet 0, late enough that its next natural start lies
-    // beyond output 100, where the reference splits.
+    // beyond output 100, where the reference splits. FLUSH has no bits, so
+    // the valid FARROW_RATIO value that each write carries must change nothing.
     for (int flush = 0; flush < 6; flush++) begin
-      post('{header_word(TYPE_REGISTER, 0, 0, REG_FLUSH, new_tag(), 0), 32'd0}, start + 1200 + 105 * flush);
+      post('{header_word(TYPE_REGISTER, 0, 0, REG_FLUSH, new_tag(), 0), 32'd70000}, start + 1200 + 105 * flush);
       cfg_sync();
     end
     while (cut_split[0][5] < 0 && adc_now() < start + 3000) @(posedge clk_bb);
@@ -1767,6 +1981,8 @@ module lyndhurst_dfe_tb;
       if (!wanted_rf[index].seen && !wanted_rf[index].forbidden)
         fail($sformatf("RF request for path %0d window at %0d never arrived", wanted_rf[index].path,
                        wanted_rf[index].start));
+    if (gates_found)
+      note($sformatf("clock gates checked in %0d idle and %0d running path windows", idle_windows, running_windows));
     $display("BENCH PASS");
     $finish;
   end

@@ -1,5 +1,17 @@
 // Integrated clock gate model
 
+// Output edges of every gate, by instance name, for the testbench's gate checks
+package clock_gate_edges;
+    string  names [$];
+    longint counts [$];
+
+    function automatic int enroll(string name);
+        names.push_back(name);
+        counts.push_back(0);
+        return names.size() - 1;
+    endfunction
+endpackage
+
 module ICGx1_ASAP7_75t_R (
     input  logic CLK,
     input  logic ENA,
@@ -17,5 +29,12 @@ module ICGx1_ASAP7_75t_R (
     end
 
     assign GCLK = CLK & enable_latch;
+
+    // Count the edges that pass
+    int edge_index = clock_gate_edges::enroll($sformatf("%m"));
+
+    always @(posedge GCLK) begin
+        clock_gate_edges::counts[edge_index]++;
+    end
 
 endmodule

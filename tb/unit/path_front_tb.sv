@@ -5,7 +5,7 @@
 module path_front_tb;
 
     localparam int SAMPLES  = 16384;
-    localparam int LATENCY  = 25;
+    localparam int LATENCY_LIMIT = 48;
     localparam int RUNS     = 2;
     localparam int FIELDS   = 7;
     localparam int MAX_ROWS = 4096;
@@ -53,6 +53,8 @@ module path_front_tb;
     int          retunes_done [2] = '{0, 0};
     bit          started_before [2] = '{1'b0, 1'b0};
     logic [63:0] current_start [2];
+    longint      latency [2] = '{-1, -1};
+    string       vectors;
 
     always #470 clk_adc = ~clk_adc;
 
@@ -177,7 +179,7 @@ module path_front_tb;
         end
     end
 
-    // Check the outputs and their latency
+    // Check the outputs, and measure the latency on the first of each path
     always @(posedge clk_q) begin
         if (rst_q === 1'b0 && $isunknown({cic_valid, started, retune_done})) begin
             $error("unknown control output of a path front at %0d", now);
@@ -195,13 +197,21 @@ module path_front_tb;
                 if (64'(row[path]) >= scenario[2*RUNS*FIELDS+path]) begin
                     $error("path %0d: output beyond the expected %0d", path, row[path]);
                     errors++;
-                end else if (cic_i[path] !== want[31:16] || cic_q[path] !== want[15:0] || now - want[95:32] != 64'(LATENCY)) begin
-                    if (errors < 10) begin
-                        $error("path %0d output %0d: got %0d %0d after %0d, want %0d %0d after %0d",
-                               path, row[path], $signed(cic_i[path]), $signed(cic_q[path]), now - want[95:32],
-                               $signed(want[31:16]), $signed(want[15:0]), LATENCY);
+                end else begin
+                    if (latency[path] < 0) begin
+                        latency[path] = longint'(now - want[95:32]);
+                        $display("%0d: path %0d latency %0d clk_adc cycles from sample %0d", now, path, latency[path],
+                                 want[95:32]);
                     end
-                    errors++;
+                    if (cic_i[path] !== want[31:16] || cic_q[path] !== want[15:0] ||
+                        longint'(now - want[95:32]) != latency[path]) begin
+                        if (errors < 10) begin
+                            $error("path %0d output %0d: got %0d %0d after %0d, want %0d %0d after %0d",
+                                   path, row[path], $signed(cic_i[path]), $signed(cic_q[path]), now - want[95:32],
+                                   $signed(want[31:16]), $signed(want[15:0]), latency[path]);
+                        end
+                        errors++;
+                    end
                 end
                 row[path]++;
             end
@@ -215,10 +225,11 @@ module path_front_tb;
     end
 
     initial begin
-        $readmemh("front_adc.hex", adc_memory);
-        $readmemh("front_scenario.hex", scenario);
-        $readmemh("front_expected0.hex", expected0);
-        $readmemh("front_expected1.hex", expected1);
+        if (!$value$plusargs("vectors=%s", vectors)) vectors = ".";
+        $readmemh({vectors, "/front_adc.hex"}, adc_memory);
+        $readmemh({vectors, "/front_scenario.hex"}, scenario);
+        $readmemh({vectors, "/front_expected0.hex"}, expected0);
+        $readmemh({vectors, "/front_expected1.hex"}, expected1);
         $display("path front bench: %0d and %0d outputs expected", scenario[2*RUNS*FIELDS], scenario[2*RUNS*FIELDS+1]);
 
         // Reset long enough for the dividers to hold
@@ -243,6 +254,17 @@ module path_front_tb;
                        retunes_done[path], scenario[2*RUNS*FIELDS+path], RUNS);
                 errors++;
             end
+        end
+
+        // The latency is fixed, alike on both paths and under the specification's limit
+        if (latency[0] < 0 || latency[0] != latency[1] || latency[0] >= LATENCY_LIMIT) begin
+            $error("latency %0d and %0d clk_adc cycles, one value under %0d expected", latency[0], latency[1],
+                   LATENCY_LIMIT);
+            errors++;
+        end
+        if (latency[0] >= 0) begin
+            $display("latency, adc_data pin to CIC output (Farrow input): %0d clk_adc cycles, %0.2f clk_q cycles",
+                     latency[0], real'(latency[0]) / 4.0);
         end
         if (errors != 0) begin
             $fatal(1, "path front bench FAILED with %0d errors", errors);
