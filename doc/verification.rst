@@ -32,7 +32,9 @@ low, at power-on and again in the reset runs.
 Checks
 ------
 
-Every run applies the checks below to each beat and packet. The last column
+Every run applies the checks below to each beat and packet. The clock gate
+checks count edges in the gate model, so they run on the RTL and in the
+mutation runs, and not on the netlists, whose cells come from Liberty. The last column
 names the section of the Lyndhurst-DFE interface or specification that sets
 the rule.
 
@@ -63,6 +65,12 @@ the rule.
      - Interface, Resets
    * - No unknown value on ``out_tvalid`` or ``cfg_tready``, nor on ``out_tdata`` and ``out_tlast`` while ``out_tvalid`` is high
      -
+   * - ``out_tvalid`` does not fall between the beats of a packet
+     - Interface, Ports
+   * - Statuses leave in the order of the packets that caused them
+     - Interface, Output packets
+   * - Each clock gate, counted in windows of 64 samples: the divider gates at their rates, every gate of a running path open, the clk_adc, clk_h and clk_q gates of an idle path closed, its capture gate closed once its packets are sent and no clk_bb reset is taken, its coefficient gate closed with no load pending, and no gated edge outside a clk_adc rising edge
+     - Specification, Clocks
 
 A packet is placed in the reference stream by its timestamp. A packet that a
 FLUSH or a disable closed early, or one that was dropped whole, is therefore
@@ -346,8 +354,9 @@ nine entries, the sign-off command's faults check alone took 21 minutes with
 Known weaknesses
 ----------------
 
-The mutants below pass every run of the mutation check with its first three
-seeds (``--seed`` 1 to 3, numbers as in that seed's ``mutants.csv``). Each was
+The mutants below pass every run of the mutation check with the default
+draw or with seeds 2 and 3 (``--seed``, numbers as in that draw's
+``mutants.csv``). Each was
 examined with a trace of the ports in all twelve runs. Most change nothing at
 the ports. The others change only a timing that the interface leaves open, or
 need reference cases that the generator does not make yet.
@@ -357,9 +366,9 @@ need reference cases that the generator does not make yet.
 
    * - Mutant
      - Reason it passes
-   * - ``stray`` of the capture writer stuck at 1 (seed 1, 95)
+   * - ``stray`` of the capture writer stuck at 1 (default draw, 95)
      - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
-   * - Reset value of the capture writer's bank inverted (seed 1, 104)
+   * - Reset value of the capture writer's bank inverted (default draw, 104)
      - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks, which are built and addressed alike.
    * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (seed 2, 6)
      - The write side then takes words in the cycles after a flush in which it still acknowledges the other side, and no clear comes in those cycles. ``cfg_tready`` rises two clk_bb cycles earlier after the power-on reset, which the interface allows, and the packet offered in the first cycle after each reset is still executed.
@@ -412,4 +421,4 @@ Build the bench with the RTL files and the bench files listed in
 ``+cases=DIR`` reads the reference files from another folder. A missing file,
 a line that is not hexadecimal or a file shorter than the run needs ends the
 run with ``BENCH FAIL``. Each run has a watchdog of 25,000 to 70,000 clk_adc
-cycles, and all twelve together take about 1.4 s on the RTL.
+cycles, and all twelve together take about 1.9 s on the RTL.

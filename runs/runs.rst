@@ -138,3 +138,23 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 21,870
      - r12_final_signoff.rst
+   * - R13
+     - d50a65a, 598ab58
+     - trial layout with hold repaired last, timing and layout checks
+     - +86.1 (clk_adc)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 21,998
+     - r13_hold_order.rst
+   * - R14
+     - 598ab58, 08eb135
+     - mutants and DRC windows with other seeds
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - r14_wider_draws.rst
