@@ -124,8 +124,8 @@ so the worst slack of port paths moved by up to 7.0 ps (``scan_out`` hold,
 for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
-paths to the outputs, and fails where one differs by more than 0.5 ps. All 24
-differences are 0.000 ps.
+paths to the outputs, and fails where one differs by more than 0.5 ps. In
+the hand-off of the release run R15, all 24 differences are 0.000 ps.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -181,9 +181,9 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. All 72 arcs agree within 0.34 ps, but for the
-setup of ``cfg_tvalid`` at SS, where the view is 3.38 ps pessimistic (0.77 ps
-at FF) for a reason inside the model writer.
+pessimistic against the block. In the hand-off of R15, all 72 arcs agree
+within 0.35 ps, but for the setup of ``cfg_tvalid`` at SS, where the view is
+3.18 ps pessimistic (0.74 ps at FF) for a reason inside the model writer.
 
 Clocks
 ------
@@ -224,9 +224,11 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-The clock tree is not built in the first placement of the full RTL, so no
-insertion delay or skew has been measured yet. The project's clock report
-gives both for every domain at the slow and fast corners once the tree is in.
+In the release run R15, the latest insertion at SS is 327 ps on clk_adc,
+369 ps on clk_h, 367 ps on clk_q and 151 ps on clk_bb (199, 216, 220 and
+88 ps at FF). Skew is at most 25.3 ps within a domain and 47.8 ps at a
+crossing register pair at SS, and 27.1 and 29.0 ps at FF. The clock report in
+``signoff/reports/clock_report.rst`` gives each figure with its registers.
 
 Port budgets
 ------------

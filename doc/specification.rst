@@ -454,9 +454,9 @@ analysis takes 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
 the activity of the testbench's workload run for the logic.
 
-In sign-off run R11 the workload draws 52.1 mW, of which sign-off puts 36.0 mW in the macros,
-and the worst static drop is 9.9 mV (1.42%) on VDD and 6.3 mV (0.89%) on VSS, both at
-the readback FIFO macros on the east edge.
+In the release run R15 the workload draws 51.4 mW, of which sign-off puts 35.8 mW in the
+macros, and the worst static drop is 9.9 mV (1.41%) on VDD and 6.2 mV (0.89%) on VSS, both
+at the readback FIFO macros on the east edge.
 
 Test
 ----

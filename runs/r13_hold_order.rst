@@ -119,7 +119,7 @@ Results
 
 The change was kept: hold improved by 7.8 ps while setup, slew, routing and
 drop still pass. Of the 13 ps that the repair aimed at, detailed routing and
-extraction took 2.9 ps at FF. The worst hold endpoint at FF is now a clk_q
-register of path 1's Farrow stage fed from the window table (+10.1 ps), and
-no capture macro input has less than +10.7 ps. The trial ran only the checks listed;
+extraction took 2.9 ps at FF. The worst hold endpoint at FF is now a scan
+input, that of a register of path 1's Farrow stage whose chain comes from the
+window table (+10.1 ps), and no capture macro input has less than +10.7 ps. The trial ran only the checks listed;
 the full sign-off of this layout is the release run R15.

@@ -158,3 +158,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - \-
      - r14_wider_draws.rst
+   * - R15
+     - 598ab58, 08eb135
+     - release sign-off from a fresh clone, SIGNOFF PASS with the release bars
+     - +86.1 (clk_adc)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 21,998
+     - r15_release.rst
