@@ -89,7 +89,7 @@ since. ``tools/README.rst`` lists the tool that runs each step.
      - all
      - all
      - Verdict, figures and checks of the sign-off run, and its printed
-       output if you kept it in ``build/signoff/lyndhurst_dfe.log``
+       output, which ``make signoff`` keeps in ``build/signoff/lyndhurst_dfe.log``
    * - ``sdc_check.txt``, ``views_check.txt``
      - all
      - all

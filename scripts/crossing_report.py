@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from clock_report import CORNERS, SCRIPTS, add_arguments, parasitics_note, run_corner
+from clock_report import CORNERS, SCRIPTS, add_arguments, parasitics_note, run_corner, table
 
 RELATED = ("clk_adc", "clk_h", "clk_q")
 ENABLE = re.compile(r"\benable\s+([A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*)", re.IGNORECASE)
@@ -26,14 +26,6 @@ def rtl_identifiers(patterns):
             with open(path) as source:
                 names.update(re.findall(r"[A-Za-z_]\w*", source.read()))
     return names
-
-
-def table(header, rows):
-    lines = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
-    return lines + [""]
 
 
 def main():

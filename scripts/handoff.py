@@ -434,11 +434,9 @@ def sha256(path):
 
 def folder(args):
     entries = [dict(zip(("path", "view", "mode", "corner", "target"), entry)) for entry in args.file]
-    entries += [dict(zip(("path", "view", "mode", "corner", "target"), entry)) | {"optional": True}
-                for entry in args.optional]
 
     # Check every input before the folder is touched
-    missing = [entry["path"] for entry in entries if not entry.get("optional") and not os.path.isfile(entry["path"])]
+    missing = [entry["path"] for entry in entries if not os.path.isfile(entry["path"])]
     for path in missing:
         print(f"handoff: missing {path}")
     names = [os.path.basename(entry["path"]) for entry in entries]
@@ -453,8 +451,7 @@ def folder(args):
     older = []
     for source, target in args.made_after:
         for entry in entries:
-            if entry["target"] == target and os.path.isfile(entry["path"]) \
-                    and os.path.getmtime(entry["path"]) < os.path.getmtime(source):
+            if entry["target"] == target and os.path.getmtime(entry["path"]) < os.path.getmtime(source):
                 older.append(entry["path"])
                 print(f"handoff: {entry['path']} is older than {source}, run make {target} again")
     if older:
@@ -485,9 +482,6 @@ def folder(args):
     os.makedirs(staging)
     rows = []
     for entry in entries:
-        if not os.path.isfile(entry["path"]):
-            print(f"handoff: {entry['path']} not present, left out")
-            continue
         name = os.path.basename(entry["path"])
         shutil.copy2(entry["path"], os.path.join(staging, name))
         digest = sha256(os.path.join(staging, name))
@@ -541,8 +535,6 @@ def main():
     handoff.add_argument("--top", required=True)
     handoff.add_argument("--out", required=True)
     handoff.add_argument("--file", nargs=5, action="append", default=[],
-                         metavar=("PATH", "VIEW", "MODE", "CORNER", "TARGET"))
-    handoff.add_argument("--optional", nargs=5, action="append", default=[],
                          metavar=("PATH", "VIEW", "MODE", "CORNER", "TARGET"))
     handoff.add_argument("--signoff-report", help="report.json, whose recorded inputs must all be unchanged")
     handoff.add_argument("--made-after", nargs=2, action="append", default=[], metavar=("FILE", "TARGET"),
