@@ -124,6 +124,19 @@ own-checks: $(FINAL_GDS)
 	python3 scripts/ir_feed_points.py --def $(FINAL_DEF) || failed="$$failed feed-points"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 
+# Cells, area and power by unit and kind, from the synthesized and final netlists and the power check's table
+BREAKDOWN_FROM ?= build
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: breakdown
+breakdown:
+	@test -n "$(RUN)" || { echo "breakdown: FAIL, no run named, e.g. make breakdown RUN=R15"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/breakdown.py --run $(RUN) --synth $(BREAKDOWN_FROM)/synth/$(TOP).v \
+	    --final $(BREAKDOWN_FROM)/backend/final.v --power $(BREAKDOWN_FROM)/signoff/$(TOP)/power/instances.tsv \
+	    $(foreach vt,R L,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,--lef $(LEF_DIR)/$(macro).lef) \
+	    --out $(CHECKS_DIR)/breakdown.rst --tsv $(CHECKS_DIR)/breakdown.tsv
+
 # Copy the crossing and clock reports of a run into signoff/reports/ with the run and commit on their first line
 COMMIT ?= $(shell git rev-parse --short HEAD)
 REPORTS := crossing_report clock_report
