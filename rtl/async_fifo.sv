@@ -7,6 +7,7 @@ module async_fifo #(
 ) (
     input  logic                  wclk,
     input  logic                  wrst,
+    input  logic                  scan_en,
     input  logic                  wr_valid,
     input  logic [WIDTH-1:0]      wr_data,
     input  logic                  wr_restart,
@@ -84,9 +85,23 @@ module async_fifo #(
     assign write_at = wr_restart ? wstart : wptr;
     assign published_next = published + 1'b1;
 
-    always_ff @(posedge wclk) begin
-        if (wr_valid)
-            mem[write_at[ADDR_BITS-1:0]] <= wr_data;
+    // Gate each storage row with its write strobe
+    for (genvar row = 0; row < DEPTH; row++) begin : g_row
+        logic row_write;
+        logic row_clk;
+
+        assign row_write = wr_valid && write_at[ADDR_BITS-1:0] == ADDR_BITS'(row);
+
+        clock_gate u_row_gate (
+            .clk         (wclk),
+            .enable      (row_write),
+            .test_enable (scan_en),
+            .gated_clk   (row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            mem[row] <= wr_data;
+        end
     end
 
     // Keep the pointers through a reset until the read side has answered

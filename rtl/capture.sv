@@ -6,6 +6,7 @@ module capture #(
 ) (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
     input  logic             run,
 
     input  logic             smp_toggle,
@@ -113,15 +114,33 @@ module capture #(
 
     assign info_next = take && smp_first;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            if (smp_first) begin
-                sample_ts <= info_ts[info_eval[INFO_BITS-1:0]];
-                spacing <= info_spacing[info_eval[INFO_BITS-1:0]];
-            end else begin
-                sample_ts <= sample_ts + 80'(spacing);
-            end
-        end
+    // Gate the timestamp with each sample taken, and the spacing with each packet start
+    logic stamp_clk;
+    logic spacing_clk;
+
+    clock_gate u_stamp_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (stamp_clk)
+    );
+
+    clock_gate u_spacing_gate (
+        .clk         (clk),
+        .enable      (info_next),
+        .test_enable (scan_en),
+        .gated_clk   (spacing_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+        if (smp_first)
+            sample_ts <= info_ts[info_eval[INFO_BITS-1:0]];
+        else
+            sample_ts <= sample_ts + 80'(spacing);
+    end
+
+    always_ff @(posedge spacing_clk) begin
+        spacing <= info_spacing[info_eval[INFO_BITS-1:0]];
     end
 
     // Check one window a cycle against the sample's integer timestamp

@@ -4,6 +4,7 @@ module fir #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               run,
   input  logic [1:0]         fir_decimation,
   input  logic [5:0]         fir_taps,
@@ -45,9 +46,22 @@ module fir #(
 
   assign arrival = in_toggle != seen_toggle;
 
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      line[write_pointer] <= {in_q, in_i};
+  // gate each line entry with its write strobe
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_line
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = arrival && write_pointer == 6'(entry);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line[entry] <= {in_q, in_i};
     end
   end
 
@@ -76,11 +90,24 @@ module fir #(
 
   assign group_done = arrival && group == last_in_group;
 
-  always_ff @(posedge clk) begin
-    if (arrival && group == 3'd0) begin
-      flag_first[arrive_index] <= in_first;
-      flag_switch[arrive_index] <= in_switch;
-      flag_set[arrive_index] <= in_set;
+  // gate each group's flags with the write at its first arrival
+  for (genvar slot = 0; slot < 4; slot++) begin : g_flags
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = arrival && group == 3'd0 && arrive_index == 2'(slot);
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      flag_first[slot] <= in_first;
+      flag_switch[slot] <= in_switch;
+      flag_set[slot] <= in_set;
     end
   end
 
@@ -116,7 +143,17 @@ module fir #(
   assign launch = ready != 3'd0 && (!busy || last_step);
   assign base_step = next_base + 6'(1 << fir_decimation);
 
-  always_ff @(posedge clk) begin
+  // gate the sequencer while it is idle
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (clear || launch || busy),
+    .test_enable (scan_en),
+    .gated_clk   (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk) begin
     if (clear) begin
       busy <= 1'b0;
       step <= '0;
@@ -128,8 +165,6 @@ module fir #(
     end else if (launch) begin
       busy <= 1'b1;
       step <= '0;
-      pointer_a <= next_base;
-      pointer_b <= (next_base >= 6'd31) ? next_base - 6'd31 : next_base + 6'd5;
       next_base <= (base_step >= 6'(ENTRIES)) ? base_step - 6'(ENTRIES) : base_step;
       start_index <= start_index + 2'd1;
       sequence_first <= flag_first[start_index];
@@ -137,9 +172,19 @@ module fir #(
       if (flag_switch[start_index]) begin
         current_set <= flag_set[start_index];
       end
-    end else if (busy) begin
+    end else begin
       busy <= !last_step;
       step <= step + 4'd1;
+    end
+  end
+
+  // The pointers also move while clear holds the gate open. Nothing reads them before the next launch
+  // loads them again, so they take no hold path.
+  always_ff @(posedge sequencer_clk) begin
+    if (launch) begin
+      pointer_a <= next_base;
+      pointer_b <= (next_base >= 6'd31) ? next_base - 6'd31 : next_base + 6'd5;
+    end else begin
       pointer_a <= (pointer_a < 6'(MULTIPLIERS)) ? pointer_a + 6'(ENTRIES - MULTIPLIERS) : pointer_a - 6'(MULTIPLIERS);
       pointer_b <= (pointer_b >= 6'(ENTRIES - MULTIPLIERS)) ? pointer_b - 6'(ENTRIES - MULTIPLIERS) : pointer_b + 6'(MULTIPLIERS);
     end
@@ -206,10 +251,18 @@ module fir #(
 
   assign word = s1_fresh ? coef_word : coef_hold;
 
-  always_ff @(posedge clk) begin
-    if (s1_fresh) begin
-      coef_hold <= coef_word;
-    end
+  // gate the held word with each fresh read
+  logic coef_clk;
+
+  clock_gate u_coef_hold_gate (
+    .clk         (clk),
+    .enable      (s1_fresh),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_hold <= coef_word;
   end
 
   always_ff @(posedge clk) begin

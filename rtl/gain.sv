@@ -2,6 +2,7 @@
 module gain (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               run,
   input  logic [15:0]        gain_word,
   input  logic               in_valid,
@@ -33,15 +34,34 @@ module gain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      factor <= $signed({1'b0, gain_word});
-      held_q <= in_q;
-      held_first <= in_first;
-    end
-    if (in_valid || phase[0]) begin
-      product <= operand * (in_valid ? $signed({1'b0, gain_word}) : factor);
-    end
+  // gate the held input with each sample
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    factor <= $signed({1'b0, gain_word});
+    held_q <= in_q;
+    held_first <= in_first;
+  end
+
+  // gate the product for its two cycles
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (in_valid || phase[0]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= operand * (in_valid ? $signed({1'b0, gain_word}) : factor);
   end
 
   // round and saturate
@@ -56,25 +76,46 @@ module gain (
     return rounded[15:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (phase[0]) begin
-      result_i <= limit(product);
-    end
+  // gate the I result
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (phase[0]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_i <= limit(product);
   end
 
   // hold the sample for capture
-  always_ff @(posedge clk) begin
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (rst || (run && phase[1])),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (rst) begin
-      out_toggle <= 1'b0;
       out_i <= '0;
       out_q <= '0;
       out_first <= 1'b0;
-    end else if (!run) begin
-      out_toggle <= 1'b0;
-    end else if (phase[1]) begin
+    end else begin
       out_i <= result_i;
       out_q <= limit(product);
       out_first <= held_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      out_toggle <= 1'b0;
+    end else if (phase[1]) begin
       out_toggle <= !out_toggle;
     end
   end

@@ -128,6 +128,7 @@ module lyndhurst_dfe (
     .rst_bb            (rst_bb),
     .clk_q             (clk_q),
     .rst_q             (rst_q),
+    .scan_en           (scan_en),
     .cfg_tdata         (cfg_tdata),
     .cfg_tvalid        (cfg_tvalid),
     .cfg_tlast         (cfg_tlast),

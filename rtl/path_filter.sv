@@ -96,6 +96,7 @@ module path_filter #(
   ) u_fir (
     .clk            (clk_h),
     .rst            (rst_h),
+    .scan_en        (scan_en),
     .run            (run),
     .fir_decimation (fir_decimation),
     .fir_taps       (fir_taps),
@@ -120,6 +121,7 @@ module path_filter #(
   gain u_gain (
     .clk        (clk_h),
     .rst        (rst_h),
+    .scan_en    (scan_en),
     .run        (run),
     .gain_word  (gain),
     .in_valid   (fir_valid),

@@ -57,6 +57,7 @@ module path_store #(
     ) u_capture (
         .clk         (clk_q),
         .rst         (rst_q),
+        .scan_en     (scan_en),
         .run         (run),
         .smp_toggle  (smp_toggle),
         .smp_i       (smp_i),

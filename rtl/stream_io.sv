@@ -5,6 +5,7 @@ module stream_io (
     input  logic              rst_bb,
     input  logic              clk_q,
     input  logic              rst_q,
+    input  logic              scan_en,
 
     input  logic [31:0]       cfg_tdata,
     input  logic              cfg_tvalid,
@@ -93,6 +94,7 @@ module stream_io (
     ) u_cfg_fifo (
         .wclk        (clk_bb),
         .wrst        (rst_bb),
+        .scan_en     (scan_en),
         .wr_valid    (cfg_write),
         .wr_data     (cfg_write_data),
         .wr_restart  (cfg_restart),
@@ -130,6 +132,7 @@ module stream_io (
     ) u_status_fifo (
         .wclk        (clk_q),
         .wrst        (rst_q),
+        .scan_en     (scan_en),
         .wr_valid    (status_push),
         .wr_data     ({status_beat1, status_beat0}),
         .wr_restart  (1'b0),
@@ -165,6 +168,7 @@ module stream_io (
     ) u_rf_fifo (
         .wclk        (clk_q),
         .wrst        (rst_q),
+        .scan_en     (scan_en),
         .wr_valid    (rf_push),
         .wr_data     ({rf_beat2, rf_beat1, rf_beat0}),
         .wr_restart  (1'b0),
