@@ -102,9 +102,9 @@ module control
   logic [1:0]  load_word;
   logic [1:0]  start_set_live;
   logic        packet_status_valid;
-  logic [7:0]  packet_status_code;
-  logic [39:0] packet_status_detail;
-  logic [63:0] packet_status_value;
+  logic [3:0]  packet_status_code;
+  logic [7:0]  packet_status_detail;
+  logic [31:0] packet_status_value;
   logic        packet_status_path;
   logic [7:0]  packet_status_tag;
 
@@ -254,33 +254,34 @@ module control
   assign coef_wr_data = {beats[{load_word, 1'b1}], beats[{load_word, 1'b0}]};
 
   // status of the packet
+  // The four statuses posted here use only code bits 3:0, detail bits 7:0 and value bits 31:0.
   logic        post;
-  logic [7:0]  post_code;
-  logic [39:0] post_detail;
-  logic [63:0] post_value;
+  logic [3:0]  post_code;
+  logic [7:0]  post_detail;
+  logic [31:0] post_value;
 
   always_comb begin
     post = 1'b0;
-    post_code = STATUS_MALFORMED;
+    post_code = STATUS_MALFORMED[3:0];
     post_detail = '0;
-    post_value = {32'b0, header};
+    post_value = header;
     if (state == EXECUTE) begin
       if (malformed) begin
         post = 1'b1;
       end else if (packet_type == CFG_REGISTER && write_refused) begin
         post = 1'b1;
-        post_code = STATUS_WRITE_REFUSED;
-        post_detail = {32'b0, address};
-        post_value = {32'b0, value};
+        post_code = STATUS_WRITE_REFUSED[3:0];
+        post_detail = address;
+        post_value = value;
       end else if (packet_type == CFG_REGISTER && write_report) begin
         post = 1'b1;
-        post_code = STATUS_REPORT;
-        post_detail = {39'b0, running[path]};
-        post_value = {32'b0, drop_count[path]};
+        post_code = STATUS_REPORT[3:0];
+        post_detail = {7'b0, running[path]};
+        post_value = drop_count[path];
       end else if (packet_type == CFG_COEF && set_protected) begin
         post = 1'b1;
-        post_code = STATUS_COEF_REFUSED;
-        post_detail = {35'b0, set};
+        post_code = STATUS_COEF_REFUSED[3:0];
+        post_detail = {3'b0, set};
         post_value = '0;
       end
     end
@@ -309,9 +310,9 @@ module control
 
   always_comb begin
     if (select_packet) begin
-      status_beat0 = {OUT_STATUS, packet_status_path, 3'b0, packet_status_code, packet_status_tag,
-                      packet_status_detail};
-      status_beat1 = packet_status_value;
+      status_beat0 = {OUT_STATUS, packet_status_path, 3'b0, 4'b0, packet_status_code, packet_status_tag,
+                      32'b0, packet_status_detail};
+      status_beat1 = {32'b0, packet_status_value};
     end else if (select_table) begin
       status_beat0 = table_status_beat0;
       status_beat1 = table_status_beat1;
@@ -418,6 +419,26 @@ module control
 
   assign register_write = state == EXECUTE && !malformed && packet_type == CFG_REGISTER && !write_refused;
 
+  // stored register fields
+  // Only the bits that an accepted value can change are stored. A start is a multiple of 1024, a ratio
+  // has bit 16 set and its step has bit 15 equal to the inverse of bit 16. CIC_FACTOR is stored modulo 8
+  // and FIR_TAPS / 2 modulo 16, so a stored 0 reads back as 8 and as 32 taps.
+  logic [1:0][53:0] start_block;
+  logic [1:0][2:0]  cic_code;
+  logic [1:0][3:0]  taps_code;
+  logic [1:0][15:0] ratio_fraction;
+  logic [1:0][15:0] step_code;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      start_at[p] = {start_block[p], 10'b0};
+      cic_factor[p] = {cic_code[p] == 3'd0, cic_code[p]};
+      fir_taps[p] = {taps_code[p] == 4'd0, taps_code[p], 1'b0};
+      ratio_word[p] = {1'b1, ratio_fraction[p]};
+      ratio_step[p] = {step_code[p][15], !step_code[p][15], step_code[p][14:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       min_lead <= RESET_MIN_LEAD;
@@ -426,14 +447,14 @@ module control
       start_set_live <= '0;
       flush_req <= '0;
       for (int p = 0; p < 2; p++) begin
-        start_at[p] <= '0;
+        start_block[p] <= '0;
         nco_freq[p] <= RESET_NCO_FREQ;
-        cic_factor[p] <= RESET_CIC_FACTOR;
+        cic_code[p] <= RESET_CIC_FACTOR[2:0];
         fir_decimation[p] <= RESET_FIR_DECIMATION;
-        fir_taps[p] <= RESET_FIR_TAPS;
+        taps_code[p] <= RESET_FIR_TAPS[4:1];
         coef_set[p] <= RESET_COEF_SET;
-        ratio_word[p] <= RESET_FARROW_RATIO;
-        ratio_step[p] <= RESET_RATIO_STEP;
+        ratio_fraction[p] <= RESET_FARROW_RATIO[15:0];
+        step_code[p] <= {RESET_RATIO_STEP[16], RESET_RATIO_STEP[14:0]};
         ratio_pending[p] <= 1'b0;
         gain[p] <= RESET_GAIN;
         erase_guard[p] <= RESET_ERASE_GUARD;
@@ -449,9 +470,9 @@ module control
       if (register_write) begin
         case (address)
           REG_NCO_FREQ: nco_freq[path] <= value;
-          REG_CIC_FACTOR: cic_factor[path] <= value[3:0];
+          REG_CIC_FACTOR: cic_code[path] <= value[2:0];
           REG_FIR_DECIMATION: fir_decimation[path] <= value[1:0];
-          REG_FIR_TAPS: fir_taps[path] <= value[5:0];
+          REG_FIR_TAPS: taps_code[path] <= value[4:1];
           REG_COEF_SET: coef_set[path] <= value[4:0];
           REG_GAIN: gain[path] <= value[15:0];
           REG_ERASE_GUARD: erase_guard[path] <= value[23:0];
@@ -463,7 +484,7 @@ module control
       // enable and disable
       if (register_write && write_enable) begin
         running[path] <= 1'b1;
-        start_at[path] <= next_start;
+        start_block[path] <= next_start[63:10];
       end
       if (register_write && write_disable) running[path] <= 1'b0;
 
@@ -476,8 +497,8 @@ module control
       // new ratio and step together, pending on a running path
       for (int p = 0; p < 2; p++) begin
         if (state == DIVIDE && divide_done && path == 1'(p)) begin
-          ratio_word[p] <= value[16:0];
-          ratio_step[p] <= divide_step;
+          ratio_fraction[p] <= value[15:0];
+          step_code[p] <= {divide_step[16], divide_step[14:0]};
           ratio_pending[p] <= running[p];
         end else if (ratio_taken[p] || !running[p]) begin
           ratio_pending[p] <= 1'b0;

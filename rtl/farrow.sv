@@ -40,9 +40,14 @@ module farrow (
   assign last_in_group = 3'((1 << fir_decimation) - 1);
 
   // step the output grid
+  // The step is held as bit 16 and bits 14:0, and the ratio without its bit 16. Every step
+  // floor(2^32 / ratio) lies in [32768, 65536], so bit 15 is the inverse of bit 16.
   logic [15:0] mu;
+  logic [15:0] delta_code;
   logic [16:0] delta;
+  logic [15:0] ratio_fraction;
   logic [16:0] ratio;
+  logic [61:0] stamp_block;
   logic [63:0] stamp;
   logic begun;
   logic signed [17:0] distance;
@@ -51,6 +56,12 @@ module farrow (
   logic [21:0] fraction;
   logic signed [64:0] break_distance;
   logic break_hit;
+
+  assign delta = {delta_code[15], !delta_code[15], delta_code[14:0]};
+  assign ratio = {1'b1, ratio_fraction};
+
+  // Input instants end in 3 modulo 4, because a start is a multiple of 1024
+  assign stamp = {stamp_block, 2'b11};
 
   assign distance = $signed({2'b00, mu}) - $signed({1'b0, delta});
   assign produce = distance < 0;
@@ -74,8 +85,8 @@ module farrow (
   always_ff @(posedge clk) begin
     if (clear) begin
       mu <= '0;
-      delta <= ratio_step;
-      ratio <= ratio_word;
+      delta_code <= {ratio_step[16], ratio_step[14:0]};
+      ratio_fraction <= ratio_word[15:0];
       begun <= 1'b0;
       group <= '0;
       packet_count <= '0;
@@ -95,12 +106,12 @@ module farrow (
           packet_count <= packet_start ? 7'd1 : packet_count + 7'd1;
         end
         if (take_ratio) begin
-          delta <= ratio_step;
-          ratio <= ratio_word;
+          delta_code <= {ratio_step[16], ratio_step[14:0]};
+          ratio_fraction <= ratio_word[15:0];
         end
       end else if (!begun) begin
-        delta <= ratio_step;
-        ratio <= ratio_word;
+        delta_code <= {ratio_step[16], ratio_step[14:0]};
+        ratio_fraction <= ratio_word[15:0];
       end
       flush_pending <= (accept && packet_start) ? 1'b0 : flush_pending || flush_req;
     end
@@ -109,9 +120,9 @@ module farrow (
   // count input instants
   always_ff @(posedge clk) begin
     if (accept) begin
-      stamp <= stamp + 64'(four_r);
+      stamp_block <= stamp_block + 62'(cic_factor);
     end else if (!begun) begin
-      stamp <= start_at + 64'(four_r) - 64'd1;
+      stamp_block <= start_at[63:2] + 62'(cic_factor) - 62'd1;
     end
   end
 
@@ -124,7 +135,7 @@ module farrow (
   logic signed [15:0] s1_i;
   logic signed [15:0] s1_q;
   logic [15:0] s1_mu;
-  logic [16:0] s1_delta;
+  logic [15:0] s1_delta;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -143,7 +154,7 @@ module farrow (
       s1_i <= cic_i;
       s1_q <= cic_q;
       s1_mu <= mu;
-      s1_delta <= delta;
+      s1_delta <= delta_code;
     end
   end
 
@@ -156,12 +167,26 @@ module farrow (
     end
   end
 
+  // The timestamp is stored without its two low fraction bits, which 4R clears, and the spacing as
+  // bits 24:3. With R at most 8, D at least 2 and the ratio below 2^17, the spacing 4 x R x D x ratio
+  // is a multiple of 8 below 2^25.
+  logic [77:0] ts_stored;
+  logic [21:0] spacing_stored;
+  logic [16:0] spacing_ratio;
+  logic [24:0] spacing_full;
+
+  assign spacing_ratio = take_ratio ? ratio_word : ratio;
+  assign spacing_full = (25'(spacing_ratio) * 25'(cic_factor)) << (3'(fir_decimation) + 3'd2);
+
   always_ff @(posedge clk) begin
     if (accept && packet_start) begin
-      pkt_ts <= {stamp + 64'(fraction[21:16]), fraction[15:0]};
-      pkt_spacing <= (32'(take_ratio ? ratio_word : ratio) * 32'(cic_factor)) << (3'(fir_decimation) + 3'd2);
+      ts_stored <= {stamp + 64'(fraction[21:16]), fraction[15:2]};
+      spacing_stored <= spacing_full[24:3];
     end
   end
+
+  assign pkt_ts = {ts_stored, 2'b00};
+  assign pkt_spacing = {7'b0, spacing_stored, 3'b000};
 
   // stage 2: weights
   logic [31:0] mu_square;
@@ -173,9 +198,9 @@ module farrow (
   logic [4:0] s2_set;
   logic signed [15:0] s2_i;
   logic signed [15:0] s2_q;
-  logic [16:0] s2_delta;
+  logic [15:0] s2_delta;
   logic [14:0] s2_weight_a;
-  logic [16:0] s2_weight_b;
+  logic [14:0] s2_weight_b;
   logic s2_odd;
 
   assign mu_square = s1_mu * s1_mu;
@@ -199,7 +224,8 @@ module farrow (
       s2_q <= s1_q;
       s2_delta <= s1_delta;
       s2_weight_a <= m2[15:1];
-      s2_weight_b <= 17'd32768 + 17'(s1_mu) - 17'(m2);
+      // Store the B weight less 32768, which never exceeds 16384
+      s2_weight_b <= 15'(17'(s1_mu) - 17'(m2));
       s2_odd <= m2[0];
     end
   end
@@ -210,23 +236,25 @@ module farrow (
   logic s3_start;
   logic s3_switch;
   logic [4:0] s3_set;
-  logic [16:0] s3_delta;
-  logic signed [32:0] s3_a_i;
-  logic signed [32:0] s3_b_i;
-  logic signed [32:0] s3_c_i;
-  logic signed [32:0] s3_a_q;
-  logic signed [32:0] s3_b_q;
-  logic signed [32:0] s3_c_q;
+  logic [15:0] s3_delta;
+  logic signed [30:0] s3_a_i;
+  logic signed [31:0] s3_b_i;
+  logic signed [30:0] s3_c_i;
+  logic signed [30:0] s3_a_q;
+  logic signed [31:0] s3_b_q;
+  logic signed [30:0] s3_c_q;
   logic signed [32:0] product_a_i;
   logic signed [32:0] product_b_i;
   logic signed [32:0] product_a_q;
   logic signed [32:0] product_b_q;
 
   // derive the third weight from the other two, because the three weights sum to 65536 less the low bit of m2
+  // The A and C weights lie in [0, 32768] and B in [32768, 49152], so the A and C products fit
+  // 31 bits and the B product 32.
   assign product_a_i = s2_i * $signed({2'b00, s2_weight_a});
-  assign product_b_i = s2_i * $signed({1'b0, s2_weight_b});
+  assign product_b_i = s2_i * $signed({2'b01, s2_weight_b});
   assign product_a_q = s2_q * $signed({2'b00, s2_weight_a});
-  assign product_b_q = s2_q * $signed({1'b0, s2_weight_b});
+  assign product_b_q = s2_q * $signed({2'b01, s2_weight_b});
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -243,27 +271,29 @@ module farrow (
       s3_switch <= s2_switch;
       s3_set <= s2_set;
       s3_delta <= s2_delta;
-      s3_a_i <= product_a_i;
-      s3_b_i <= product_b_i;
-      s3_c_i <= (33'(s2_i) <<< 16) - product_a_i - product_b_i - (s2_odd ? 33'(s2_i) : 33'sd0);
-      s3_a_q <= product_a_q;
-      s3_b_q <= product_b_q;
-      s3_c_q <= (33'(s2_q) <<< 16) - product_a_q - product_b_q - (s2_odd ? 33'(s2_q) : 33'sd0);
+      s3_a_i <= 31'(product_a_i);
+      s3_b_i <= 32'(product_b_i);
+      s3_c_i <= 31'((33'(s2_i) <<< 16) - product_a_i - product_b_i - (s2_odd ? 33'(s2_i) : 33'sd0));
+      s3_a_q <= 31'(product_a_q);
+      s3_b_q <= 32'(product_b_q);
+      s3_c_q <= 31'((33'(s2_q) <<< 16) - product_a_q - product_b_q - (s2_odd ? 33'(s2_q) : 33'sd0));
     end
   end
 
   // stage 4: accumulate
-  logic signed [34:0] accumulator_a_i;
-  logic signed [34:0] accumulator_b_i;
-  logic signed [34:0] accumulator_c_i;
-  logic signed [34:0] accumulator_a_q;
-  logic signed [34:0] accumulator_b_q;
-  logic signed [34:0] accumulator_c_q;
+  // Size the accumulators for at most two inputs per output, since delta is at least 32768. C then
+  // holds one C term, B two C terms and one B term, and A the rest of an output.
+  logic signed [33:0] accumulator_a_i;
+  logic signed [32:0] accumulator_b_i;
+  logic signed [30:0] accumulator_c_i;
+  logic signed [33:0] accumulator_a_q;
+  logic signed [32:0] accumulator_b_q;
+  logic signed [30:0] accumulator_c_q;
   logic s4_valid;
   logic s4_start;
   logic s4_switch;
   logic [4:0] s4_set;
-  logic [16:0] s4_delta;
+  logic [15:0] s4_delta;
   logic signed [34:0] s4_result_i;
   logic signed [34:0] s4_result_q;
 
@@ -279,27 +309,27 @@ module farrow (
     end else begin
       s4_valid <= s3_valid && s3_produce;
       if (s3_valid && s3_produce) begin
-        accumulator_a_i <= accumulator_b_i + 35'(s3_b_i);
-        accumulator_b_i <= accumulator_c_i + 35'(s3_c_i);
+        accumulator_a_i <= 34'(accumulator_b_i) + 34'(s3_b_i);
+        accumulator_b_i <= 33'(accumulator_c_i) + 33'(s3_c_i);
         accumulator_c_i <= '0;
-        accumulator_a_q <= accumulator_b_q + 35'(s3_b_q);
-        accumulator_b_q <= accumulator_c_q + 35'(s3_c_q);
+        accumulator_a_q <= 34'(accumulator_b_q) + 34'(s3_b_q);
+        accumulator_b_q <= 33'(accumulator_c_q) + 33'(s3_c_q);
         accumulator_c_q <= '0;
       end else if (s3_valid) begin
-        accumulator_a_i <= accumulator_a_i + 35'(s3_a_i);
-        accumulator_b_i <= accumulator_b_i + 35'(s3_b_i);
-        accumulator_c_i <= accumulator_c_i + 35'(s3_c_i);
-        accumulator_a_q <= accumulator_a_q + 35'(s3_a_q);
-        accumulator_b_q <= accumulator_b_q + 35'(s3_b_q);
-        accumulator_c_q <= accumulator_c_q + 35'(s3_c_q);
+        accumulator_a_i <= accumulator_a_i + 34'(s3_a_i);
+        accumulator_b_i <= accumulator_b_i + 33'(s3_b_i);
+        accumulator_c_i <= accumulator_c_i + s3_c_i;
+        accumulator_a_q <= accumulator_a_q + 34'(s3_a_q);
+        accumulator_b_q <= accumulator_b_q + 33'(s3_b_q);
+        accumulator_c_q <= accumulator_c_q + s3_c_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (s3_valid && s3_produce) begin
-      s4_result_i <= accumulator_a_i + 35'(s3_a_i);
-      s4_result_q <= accumulator_a_q + 35'(s3_a_q);
+      s4_result_i <= 35'(accumulator_a_i) + 35'(s3_a_i);
+      s4_result_q <= 35'(accumulator_a_q) + 35'(s3_a_q);
       s4_start <= s3_start;
       s4_switch <= s3_switch;
       s4_set <= s3_set;
@@ -330,8 +360,8 @@ module farrow (
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      s5_scaled_i <= rounded_i * $signed({1'b0, s4_delta});
-      s5_scaled_q <= rounded_q * $signed({1'b0, s4_delta});
+      s5_scaled_i <= rounded_i * $signed({1'b0, s4_delta[15], !s4_delta[15], s4_delta[14:0]});
+      s5_scaled_q <= rounded_q * $signed({1'b0, s4_delta[15], !s4_delta[15], s4_delta[14:0]});
       s5_start <= s4_start;
       s5_switch <= s4_switch;
       s5_set <= s4_set;

@@ -10,13 +10,14 @@ module ratio_divider (
 
   // 2^32 / ratio fits 17 bits because ratio is at least 2^16, so the division starts at quotient bit 16
   // with the remainder 2^16.
-  logic [16:0] divisor;
+  logic [15:0] divisor;
   logic [17:0] remainder;
   logic [4:0]  bit_count;
   logic [17:0] difference;
   logic        busy;
 
-  assign difference = remainder - {1'b0, divisor};
+  // Restore bit 16 of the divisor, which every accepted ratio has set
+  assign difference = remainder - {2'b01, divisor};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -29,7 +30,7 @@ module ratio_divider (
     end else begin
       done <= 1'b0;
       if (start && !busy) begin
-        divisor <= ratio;
+        divisor <= ratio[15:0];
         remainder <= 18'd65536;
         bit_count <= 5'd17;
         busy <= 1'b1;
