@@ -305,6 +305,7 @@ module lyndhurst_dfe (
   window_table u_windows (
     .clk               (clk_q),
     .rst               (rst_q),
+    .scan_en           (scan_en),
     .now               (now),
     .min_lead          (min_lead),
     .rf_lead           (rf_lead),

@@ -4,6 +4,7 @@ module window_table
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [63:0]       now,
   input  logic [31:0]       min_lead,
   input  logic [31:0]       rf_lead,
@@ -83,8 +84,8 @@ module window_table
   // window entries
   logic [SLOTS-1:0] entry_valid;
   logic [SLOTS-1:0] entry_placed;
-  logic [SLOTS-1:0] entry_path;
-  logic [SLOTS-1:0] entry_gap;
+  logic             entry_path [SLOTS];
+  logic             entry_gap [SLOTS];
   logic [SLOTS-1:0] entry_sent;
   logic [SLOTS-1:0] entry_accepted;
   logic [SLOTS-1:0] entry_lost;
@@ -110,14 +111,12 @@ module window_table
   logic [2:0]  cand_priority;
   logic [63:0] cand_start;
   logic [63:0] cand_end;
-  logic [31:0] cand_duration;
   logic [63:0] cand_deadline;
 
   // windows that lost, in the order they lost
   logic [2:0] queue [SLOTS];
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
-  logic [3:0] queue_count;
 
   // windows touched by a request, in the order they were first checked
   logic [2:0] order [SLOTS];
@@ -141,10 +140,10 @@ module window_table
   logic [1:0]       break_pending;
   logic [1:0]       sweep_full;
   logic [1:0]       best_found;
-  logic [1:0][2:0]  best_entry;
-  logic [1:0][63:0] best_start;
-  logic [1:0][31:0] best_word;
-  logic [1:0][4:0]  best_set;
+  logic [2:0]       best_entry [2];
+  logic [63:0]      best_start [2];
+  logic [31:0]      best_word [2];
+  logic [4:0]       best_set [2];
 
   // free entry, free slot of the candidate's path, held windows per path
   logic [2:0] free_entry;
@@ -319,18 +318,69 @@ module window_table
     end
   end
 
+  // candidate registers
+  logic        cand_take;
+  logic        cand_move;
+  logic        cand_clk;
+  logic        cand_window_clk;
+  logic [31:0] cand_length;
+
+  assign cand_take = admit || state == LOAD;
+  assign cand_move = state == CHECK && check_hit && cand_loses && !moved_too_late;
+  assign cand_length = cand_end[31:0] - cand_start[31:0];
+
+  clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (cand_take),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
+  );
+
+  clock_gate u_cand_window_gate (
+    .clk         (clk),
+    .enable      (cand_take || cand_move),
+    .test_enable (scan_en),
+    .gated_clk   (cand_window_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    if (state == LOAD) begin
+      cand_entry <= held;
+      cand_path <= entry_path[held];
+      cand_priority <= entry_priority[held];
+      cand_deadline <= entry_deadline[held];
+    end else begin
+      cand_entry <= free_entry;
+      cand_path <= req_path;
+      cand_priority <= req_priority;
+      cand_deadline <= req_deadline;
+    end
+  end
+
+  // A move writes the new end together with the new start, from the old end and start, so that the
+  // duration needs no register. Nothing reads cand_end in the MOVE state that follows.
+  always_ff @(posedge cand_window_clk) begin
+    case (state)
+      IDLE: begin
+        cand_start <= req_start;
+        cand_end <= req_start + {32'b0, req_duration};
+      end
+      LOAD: begin
+        cand_start <= entry_start[held];
+        cand_end <= entry_end[held];
+      end
+      default: begin
+        cand_start <= entry_end[held];
+        cand_end <= entry_end[held] + {32'b0, cand_length};
+      end
+    endcase
+  end
+
   // insertion state machine
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         if (admit) begin
-          cand_entry <= free_entry;
-          cand_path <= req_path;
-          cand_priority <= req_priority;
-          cand_start <= req_start;
-          cand_end <= req_start + {32'b0, req_duration};
-          cand_duration <= req_duration;
-          cand_deadline <= req_deadline;
           check_index <= '0;
           state <= CHECK;
         end
@@ -340,7 +390,6 @@ module window_table
           if (moved_too_late) begin
             state <= NEXT;
           end else begin
-            cand_start <= entry_end[held];
             check_index <= '0;
             state <= MOVE;
           end
@@ -351,7 +400,6 @@ module window_table
         end
       end
       MOVE: begin
-        cand_end <= cand_start + {32'b0, cand_duration};
         state <= CHECK;
       end
       PLACE: begin
@@ -359,17 +407,12 @@ module window_table
       end
       NEXT: begin
         report_index <= '0;
-        if (queue_count != '0) state <= LOAD;
+        // The queue holds at most 7 entries, because the candidate takes one of the 8, so equal
+        // pointers mean an empty queue.
+        if (queue_head != queue_tail) state <= LOAD;
         else state <= REPORT;
       end
       LOAD: begin
-        cand_entry <= held;
-        cand_path <= entry_path[held];
-        cand_priority <= entry_priority[held];
-        cand_start <= entry_start[held];
-        cand_end <= entry_end[held];
-        cand_duration <= entry_end[held][31:0] - entry_start[held][31:0];
-        cand_deadline <= entry_deadline[held];
         check_index <= '0;
         state <= CHECK;
       end
@@ -389,40 +432,68 @@ module window_table
   end
 
   // loser queue and report order
+  logic held_loses;
+  logic held_first;
+
+  assign held_loses = state == CHECK && check_hit && !cand_loses;
+  assign held_first = held_loses && !entry_ordered[held];
+
   always_ff @(posedge clk) begin
-    if (admit) begin
-      order[0] <= free_entry;
-      order_count <= 4'd1;
-    end
-    if (state == CHECK && check_hit && !cand_loses) begin
-      queue[queue_tail] <= held;
-      queue_tail <= queue_tail + 3'd1;
-      if (!entry_ordered[held]) begin
-        order[order_count[2:0]] <= held;
-        order_count <= order_count + 4'd1;
-      end
-    end
+    if (admit) order_count <= 4'd1;
+    if (held_loses) queue_tail <= queue_tail + 3'd1;
+    if (held_first) order_count <= order_count + 4'd1;
     if (state == LOAD) queue_head <= queue_head + 3'd1;
-    case ({state == CHECK && check_hit && !cand_loses, state == LOAD})
-      2'b10: queue_count <= queue_count + 4'd1;
-      2'b01: queue_count <= queue_count - 4'd1;
-      default: ;
-    endcase
     if (rst) begin
       queue_head <= '0;
       queue_tail <= '0;
-      queue_count <= '0;
       order_count <= '0;
+    end
+  end
+
+  // queue, order and slot rows
+  logic [SLOTS-1:0] queue_clk;
+  logic [SLOTS-1:0] order_clk;
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_row
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (held_loses && queue_tail == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[i])
+    );
+
+    clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      ((admit && i == 0) || (held_first && order_count[2:0] == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk[i])
+    );
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (state == PLACE && free_slot == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      queue[i] <= held;
+    end
+
+    always_ff @(posedge order_clk[i]) begin
+      order[i] <= i == 0 && state == IDLE ? free_entry : held;
+    end
+
+    always_ff @(posedge slot_clk[i]) begin
+      slot_entry[i] <= cand_entry;
     end
   end
 
   // slots
   always_ff @(posedge clk) begin
-    if (state == CHECK && check_hit && !cand_loses) slot_valid[check_index] <= 1'b0;
-    if (state == PLACE) begin
-      slot_valid[free_slot] <= 1'b1;
-      slot_entry[free_slot] <= cand_entry;
-    end
+    if (held_loses) slot_valid[check_index] <= 1'b0;
+    if (state == PLACE) slot_valid[free_slot] <= 1'b1;
     for (int i = 0; i < SLOTS; i++) begin
       if (scan_retire && slot_entry[i] == scan_index) slot_valid[i] <= 1'b0;
     end
@@ -443,19 +514,11 @@ module window_table
     if (admit) begin
       entry_valid[free_entry] <= 1'b1;
       entry_placed[free_entry] <= 1'b0;
-      entry_path[free_entry] <= req_path;
-      entry_gap[free_entry] <= req_gap;
       entry_sent[free_entry] <= 1'b0;
       entry_accepted[free_entry] <= 1'b0;
       entry_lost[free_entry] <= 1'b0;
       entry_applied[free_entry] <= 1'b0;
       entry_ordered[free_entry] <= 1'b1;
-      entry_priority[free_entry] <= req_priority;
-      entry_tag[free_entry] <= req_tag;
-      entry_set[free_entry] <= req_set;
-      entry_deadline[free_entry] <= req_deadline;
-      entry_requested[free_entry] <= req_start;
-      entry_word[free_entry] <= req_gap ? 32'b0 : req_word;
     end
 
     // move or refuse the candidate, or take out the window it beat
@@ -463,17 +526,13 @@ module window_table
       if (moved_too_late) entry_refused[cand_entry] <= 1'b1;
       else entry_moved[cand_entry] <= 1'b1;
     end
-    if (state == CHECK && check_hit && !cand_loses) begin
+    if (held_loses) begin
       entry_placed[held] <= 1'b0;
       entry_ordered[held] <= 1'b1;
     end
 
     // place the candidate
-    if (state == PLACE) begin
-      entry_placed[cand_entry] <= 1'b1;
-      entry_start[cand_entry] <= cand_start;
-      entry_end[cand_entry] <= cand_end;
-    end
+    if (state == PLACE) entry_placed[cand_entry] <= 1'b1;
 
     // clear the request marks as they are reported, and free refused windows
     if (state == REPORT && report_index != order_count
@@ -485,10 +544,7 @@ module window_table
     end
 
     // send, resend, report or retire the scanned entry
-    if (scan_push) begin
-      entry_sent[scan_index] <= 1'b1;
-      entry_sequence[scan_index] <= issue_count;
-    end
+    if (scan_push) entry_sent[scan_index] <= 1'b1;
     if (scan_post) entry_lost[scan_index] <= 1'b0;
     if (scan_lose) entry_accepted[scan_index] <= 1'b1;
     if (scan_retire) begin
@@ -513,18 +569,79 @@ module window_table
     end
   end
 
-  // scanner and request count
+  // entry rows, one clock gate for each write
+  logic [SLOTS-1:0] admit_clk;
+  logic [SLOTS-1:0] place_clk;
+  logic [SLOTS-1:0] send_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
+    clock_gate u_admit_gate (
+      .clk         (clk),
+      .enable      (admit && free_entry == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (admit_clk[i])
+    );
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (state == PLACE && cand_entry == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk[i])
+    );
+
+    clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      (scan_push && scan_index == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (send_clk[i])
+    );
+
+    always_ff @(posedge admit_clk[i]) begin
+      entry_path[i] <= req_path;
+      entry_gap[i] <= req_gap;
+      entry_priority[i] <= req_priority;
+      entry_tag[i] <= req_tag;
+      entry_set[i] <= req_set;
+      entry_deadline[i] <= req_deadline;
+      entry_requested[i] <= req_start;
+      entry_word[i] <= req_gap ? 32'b0 : req_word;
+    end
+
+    always_ff @(posedge place_clk[i]) begin
+      entry_start[i] <= cand_start;
+      entry_end[i] <= cand_end;
+    end
+
+    always_ff @(posedge send_clk[i]) begin
+      entry_sequence[i] <= issue_count;
+    end
+  end
+
+  // scanner
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_index <= '0;
-      issue_count <= '0;
       lead_time <= '0;
     end else begin
       scan_index <= scan_index + 3'd1;
       lead_time <= now + {32'b0, rf_lead};
-      if (rf_lost_pulse) issue_count <= rf_accepted_count;
-      else if (scan_push) issue_count <= issue_count + 8'd1;
     end
+  end
+
+  // request count, gate open during reset
+  logic issue_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (rst || rf_lost_pulse || scan_push),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    if (rst) issue_count <= '0;
+    else if (rf_lost_pulse) issue_count <= rf_accepted_count;
+    else issue_count <= issue_count + 8'd1;
   end
 
   // send due requests in order of start, one a sweep
@@ -537,14 +654,25 @@ module window_table
       due_found <= 1'b1;
     end
     if (scan_issue) issue_valid <= 1'b0;
-    if (scan_earlier) begin
-      due_entry <= scan_index;
-      due_start <= entry_start[scan_index];
-    end
     if (rst) begin
       due_found <= 1'b0;
       issue_valid <= 1'b0;
     end
+  end
+
+  // due request
+  logic due_clk;
+
+  clock_gate u_due_gate (
+    .clk         (clk),
+    .enable      (scan_earlier),
+    .test_enable (scan_en),
+    .gated_clk   (due_clk)
+  );
+
+  always_ff @(posedge due_clk) begin
+    due_entry <= scan_index;
+    due_start <= entry_start[scan_index];
   end
 
   // retune search and staging per path
@@ -559,12 +687,6 @@ module window_table
           best_found[p] <= eligible[p];
         end else if (eligible[p]) begin
           best_found[p] <= 1'b1;
-        end
-        if (better[p]) begin
-          best_entry[p] <= scan_index;
-          best_start[p] <= entry_start[scan_index];
-          best_word[p] <= entry_word[scan_index];
-          best_set[p] <= entry_set[scan_index];
         end
       end
 
@@ -588,25 +710,67 @@ module window_table
     end
   end
 
-  // status register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      status_valid <= 1'b0;
-      status_beat0 <= '0;
-      status_beat1 <= '0;
-    end else if (check_post) begin
-      status_valid <= 1'b1;
-      status_beat0 <= {OUT_STATUS, check_post_path, 3'b0, check_code, check_post_tag, 40'b0};
-      status_beat1 <= check_value;
-    end else if (scan_post) begin
-      status_valid <= 1'b1;
-      status_beat0 <= {OUT_STATUS, entry_path[scan_index], 3'b0, scan_resend ? STATUS_RF_RESENT : STATUS_RF_LOST,
-                       entry_tag[scan_index], 40'b0};
-      status_beat1 <= entry_start[scan_index];
-    end else if (status_ready) begin
-      status_valid <= 1'b0;
+  // best retune per path
+  for (genvar p = 0; p < 2; p++) begin : g_best
+    logic best_clk;
+
+    clock_gate u_best_gate (
+      .clk         (clk),
+      .enable      (better[p] && !(retune_pending[p] || break_pending[p] || stage_now[p])),
+      .test_enable (scan_en),
+      .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+      best_entry[p] <= scan_index;
+      best_start[p] <= entry_start[scan_index];
+      best_word[p] <= entry_word[scan_index];
+      best_set[p] <= entry_set[scan_index];
     end
   end
+
+  // status flag
+  always_ff @(posedge clk) begin
+    if (rst) status_valid <= 1'b0;
+    else if (check_post || scan_post) status_valid <= 1'b1;
+    else if (status_ready) status_valid <= 1'b0;
+  end
+
+  // Only the live bits of the status beats are stored. Every code that the table sends is below 0x10 and
+  // none is 0, so a nonzero code also stands for the packet type, which the reset clears. The gate opens
+  // only for a reset or a post, so the last branch takes the scan post without testing it.
+  logic       status_clk;
+  logic       status_path;
+  logic [3:0] status_code;
+  logic [7:0] status_tag;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (rst || check_post || scan_post),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (rst) begin
+      status_path <= 1'b0;
+      status_code <= '0;
+      status_tag <= '0;
+      status_beat1 <= '0;
+    end else if (check_post) begin
+      status_path <= check_post_path;
+      status_code <= check_code[3:0];
+      status_tag <= check_post_tag;
+      status_beat1 <= check_value;
+    end else begin
+      status_path <= entry_path[scan_index];
+      status_code <= scan_resend ? STATUS_RF_RESENT[3:0] : STATUS_RF_LOST[3:0];
+      status_tag <= entry_tag[scan_index];
+      status_beat1 <= entry_start[scan_index];
+    end
+  end
+
+  assign status_beat0 = {status_code != '0 ? OUT_STATUS : 4'b0, status_path, 7'b0, status_code, status_tag, 40'b0};
 
   // path outputs
   always_comb begin
