@@ -74,8 +74,10 @@ module capture #(
     end
 
     // Queue the packet timestamps from the Farrow
-    logic [79:0]        info_ts [INFO_DEPTH];
-    logic [31:0]        info_spacing [INFO_DEPTH];
+    // A timestamp's fraction is a multiple of 4 and the spacing a multiple of 8 below 2^25, so their
+    // constant bits are not stored.
+    logic [77:0]        info_ts [INFO_DEPTH];
+    logic [21:0]        info_spacing [INFO_DEPTH];
     logic [INFO_BITS:0] info_write;
     logic [INFO_BITS:0] info_eval;
     logic [INFO_BITS:0] info_close;
@@ -88,8 +90,8 @@ module capture #(
 
     always_ff @(posedge clk) begin
         if (info_push) begin
-            info_ts[info_write[INFO_BITS-1:0]] <= pkt_ts;
-            info_spacing[info_write[INFO_BITS-1:0]] <= pkt_spacing;
+            info_ts[info_write[INFO_BITS-1:0]] <= pkt_ts[79:2];
+            info_spacing[info_write[INFO_BITS-1:0]] <= pkt_spacing[24:3];
         end
     end
 
@@ -109,8 +111,9 @@ module capture #(
     end
 
     // Step the sample timestamp
+    logic [77:0] sample_stamp;
     logic [79:0] sample_ts;
-    logic [31:0] spacing;
+    logic [21:0] spacing;
 
     assign info_next = take && smp_first;
 
@@ -134,10 +137,12 @@ module capture #(
 
     always_ff @(posedge stamp_clk) begin
         if (smp_first)
-            sample_ts <= info_ts[info_eval[INFO_BITS-1:0]];
+            sample_stamp <= info_ts[info_eval[INFO_BITS-1:0]];
         else
-            sample_ts <= sample_ts + 80'(spacing);
+            sample_stamp <= sample_stamp + 78'({spacing, 1'b0});
     end
+
+    assign sample_ts = {sample_stamp, 2'b00};
 
     always_ff @(posedge spacing_clk) begin
         spacing <= info_spacing[info_eval[INFO_BITS-1:0]];
@@ -335,7 +340,7 @@ module capture #(
     logic [79:0] packet_ts;
     logic [63:0] header;
 
-    assign packet_ts = info_ts[info_close[INFO_BITS-1:0]];
+    assign packet_ts = {info_ts[info_close[INFO_BITS-1:0]], 2'b00};
     assign header = {4'h1, PATH_BIT, sequence_number, count, erase_present, erase_first, erase_last,
                      12'd0, packet_ts[15:0]};
 

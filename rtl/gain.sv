@@ -17,7 +17,7 @@ module gain (
 
   // share one multiplier between I and Q, because a sample arrives at most every 8 cycles
   logic [1:0] phase;
-  logic signed [16:0] factor;
+  logic [15:0]        factor;
   logic signed [15:0] held_q;
   logic held_first;
   logic signed [15:0] operand;
@@ -45,7 +45,7 @@ module gain (
   );
 
   always_ff @(posedge input_clk) begin
-    factor <= $signed({1'b0, gain_word});
+    factor <= gain_word;
     held_q <= in_q;
     held_first <= in_first;
   end
@@ -61,7 +61,7 @@ module gain (
   );
 
   always_ff @(posedge product_clk) begin
-    product <= operand * (in_valid ? $signed({1'b0, gain_word}) : factor);
+    product <= operand * $signed({1'b0, in_valid ? gain_word : factor});
   end
 
   // round and saturate
