@@ -51,17 +51,24 @@ foreach inst [$block getInsts] {
 }
 
 # Check every gate's test enable
+# The clock head's twelve gates take theirs from the RTL (the divider gates on test_mode). Every other gate,
+# inferred or a storage gate of the RTL, must open on scan_en.
+set head_gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]] || [string match *u_icg [$inst getName]]} continue
+    if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+    if {[string match u_clock_gen.*u_icg [$inst getName]]} {
+        incr head_gates
+        continue
+    }
     set net [[$inst findITerm SE] getNet]
     if {$net ne $scan_enable} {
         error "scan swap: clock gate [$inst getName] has SE on [expr {$net eq "NULL" ? "nothing" : [$net getName]}]"
     }
 }
-if {$rtl_gates != 12} {
-    error "scan swap: $rtl_gates clock gates of the RTL, 12 expected"
+if {$head_gates != 12} {
+    error "scan swap: $head_gates clock gates in the clock head, 12 expected"
 }
-puts "scan swap: $inferred_gates inferred clock gates on scan_en, $rtl_gates of the RTL kept"
+puts "scan swap: $inferred_gates inferred clock gates on scan_en, $rtl_gates of the RTL kept, 12 of them in the clock head"
 
 # Any other flop is left without scan, so stop on one
 foreach inst [$block getInsts] {
