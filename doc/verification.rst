@@ -396,6 +396,58 @@ model counts the edges at each gate output. The gate netlists take their cells
 from Liberty, so the checks do not run there, and a gate that a netlist leaves
 open would show only as power.
 
+Unit benches
+------------
+
+The benches in tb/unit drive one unit each and are run by hand with the
+simulator hook (``tools/hooks/sim.sh TOP FILE_LIST``). They are not part of
+sign-off or CI. Each was run on the release 1.0 RTL (commit 16b27c7) and on
+the release 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Release 1.0 RTL
+     - Release 1.1 RTL
+   * - ``clock_gen_tb``
+     - passes
+     - passes
+   * - ``control_tb``
+     - passes
+     - passes
+   * - ``path_front_tb`` (vectors from ``path_front_vectors.py``)
+     - passes, latency 25 clk_adc
+     - passes, latency 25 clk_adc
+   * - ``stream_io_tb``
+     - passes
+     - passes, with ``scan_en`` tied to 0
+   * - ``path_store_tb``
+     - passes
+     - passes, with ``scan_en`` tied to 0 and in-range stimulus
+   * - ``window_table_tb``
+     - fails: "RF request sent at 80044136 for start 80052228"
+     - fails with the same message, with ``scan_en`` tied to 0
+   * - ``path_filter_tb``
+     - cannot run: it needs a ``+case`` folder that no script makes
+     - cannot run
+
+The storage gates of release 1.1 made ``scan_en`` a port of the stream unit
+and the window table, and a bench that leaves it open sees every gated row
+unknown. ``path_store_tb`` drove packet spacings that were not multiples of 8
+and timestamp steps with fractions that were not multiples of 4. The Farrow
+never sends such values (specification, Timestamps), and the capture unit of
+release 1.1 no longer stores those bits, so the stimulus was brought into that
+range. The same bench then passes on both RTLs.
+
+``window_table_tb`` is a known miss. A window in slot 0 was sent at
+``start - RF_LEAD + 96``, the latest case for that slot (one cycle for the lead
+time register and two sweeps of eight slots), and the bench reads the time
+one cycle later, at +100, against its own bound of +96. The interface allows
+up to ``start - RF_LEAD + 256``, so the bench's bound looks too tight, but it
+has not been changed. ``window_table_tb`` and ``control_tb`` also end with exit
+code 0 after printing ``BENCH FAIL``, so their last line must be read.
+
 Figures
 -------
 

@@ -109,6 +109,7 @@ module path_store_tb;
         .rst_bb            (rst_bb),
         .clk_q             (clk_q_free),
         .rst_q             (rst_q),
+        .scan_en           (1'b0),
         .cfg_tdata         ('0),
         .cfg_tvalid        (1'b0),
         .cfg_tlast         (1'b0),
@@ -188,7 +189,8 @@ module path_store_tb;
         int          length;
         logic [31:0] spacing;
         int          gap;
-        spacing = 32'd524288 + 32'($urandom_range(0, 65535));
+        // Keep to what the Farrow sends: spacing a multiple of 8, timestamp fraction a multiple of 4
+        spacing = 32'd524288 + 32'(8 * $urandom_range(0, 8191));
         length = (sequence_made > 0 && $urandom_range(0, 99) < flush_percent) ? $urandom_range(1, 63) : 64;
         expect_ts[sequence_made] = next_ts;
         expect_spacing[sequence_made] = spacing;
@@ -225,7 +227,7 @@ module path_store_tb;
             expect_sample[sequence_made][index] = {smp_q, smp_i};
             expect_count[sequence_made] = index + 1;
         end
-        next_ts = next_ts + 80'(spacing) * 80'(length) + 80'($urandom_range(0, 3));
+        next_ts = next_ts + 80'(spacing) * 80'(length) + 80'(4 * $urandom_range(0, 3));
         sequence_made++;
     endtask
 

@@ -45,6 +45,7 @@ module stream_io_tb;
         .rst_bb            (rst_bb),
         .clk_q             (clk_q),
         .rst_q             (rst_q),
+        .scan_en           (1'b0),
         .cfg_tdata         (cfg_tdata),
         .cfg_tvalid        (cfg_tvalid),
         .cfg_tlast         (cfg_tlast),

@@ -56,7 +56,7 @@ module window_table_tb;
   logic [0:7][63:0] win_end;
 
   window_table dut (
-    .clk, .rst, .now, .min_lead, .rf_lead, .erase_guard, .running, .start_at,
+    .clk, .rst, .scan_en (1'b0), .now, .min_lead, .rf_lead, .erase_guard, .running, .start_at,
     .req_valid, .req_ready, .req_gap, .req_path, .req_priority, .req_tag, .req_set, .req_start,
     .req_duration, .req_deadline, .req_word, .busy,
     .status_valid, .status_beat0, .status_beat1, .status_ready (1'b1),
