@@ -22,8 +22,8 @@ balancing stage is a tree buffer that drives only one or two other clock
 cells, and hold buffers are the routing stage's ``hold*`` cells. Logic and
 repair buffers without a hierarchical name take the unit that most of their
 loads have. An enabled bit is a register that synthesis mapped with an
-enable, and it counts as gated when a clock gate of its own (not a path or
-divider gate) drives its clock pin.
+enable or that a clock gate of its own (not a path or divider gate) clocks,
+and it counts as gated in the second case.
 
 By kind
 -------
@@ -89,9 +89,10 @@ bits, written once a sample arrives) and the three stream FIFOs' storage
 and clk_bb. The FIR units draw 1.01 and 1.02 mW of flip-flop power and the
 FIFOs 1.05 mW together.
 
-Of the 14,356 enabled register bits, 7,887 (54.9%) sit behind a clock gate.
-The 6,202 others each carry a hold multiplexer and mostly an inverter at
-QN, since the kit's scan flip-flop has only a QN output. They are, by unit:
+Of the 14,518 enabled register bits, 8,049 (55.4%) sit behind a clock gate.
+Of the 6,469 others, 6,202 carry a hold multiplexer and mostly an inverter
+at QN, since the kit's scan flip-flop has only a QN output. They are, by
+unit:
 
 .. list-table::
    :header-rows: 1
