@@ -441,6 +441,220 @@ for {set round 1} {$round <= 4} {incr round} {
     detailed_placement
 }
 
+# Rebuild the padding above the heads with fewer, smaller cells
+# The tree builder delays the heads of the shorter trees with runs of its large tree cells, each driving
+# one or two clock cells within a few microns. Each run on the way to a head is replaced by a chain of
+# small cells, built a stage at a time until every load of the run is back within the tolerance of its
+# arrival at both corners. The arrivals are all taken first, so that a run further down makes up for
+# what one above it missed. Padding within the trees, which balances the sinks of one head, is left alone.
+# BUFx4 gives the most delay for its area of these cells, and its delay scales between the corners nearly
+# as the tree cells' does. The other padding cells trim a stage.
+set padding_reach 10.0
+set padding_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+# Padding helpers
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc is_clock_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ([string match ICG* [$master getName]] || [is_buffer [$master getName]])}]
+}
+
+proc output_of {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc is_padding {inst} {
+    global root_name padding_reach
+    if {[$inst getName] eq $root_name || ![is_buffer [[$inst getMaster] getName]]} { return 0 }
+    set output [$inst findITerm Y]
+    set loads [input_loads [$output getNet]]
+    if {[llength $loads] < 1 || [llength $loads] > 2} { return 0 }
+    lassign [$output getAvgXY] found x y
+    foreach load $loads {
+        if {![is_clock_cell [$load getInst]]} { return 0 }
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > [microns $padding_reach]} { return 0 }
+    }
+    return 1
+}
+
+proc collect_padding {net} {
+    global padding padding_order head_gates
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $head_gates} {
+            collect_padding [[$inst findITerm GCLK] getNet]
+            continue
+        }
+        if {![is_buffer [[$inst getMaster] getName]] || ![has_head_below [[$inst findITerm Y] getNet]]} continue
+        if {[is_padding $inst]} {
+            dict set padding [$inst getName] 1
+            lappend padding_order $inst
+        }
+        collect_padding [[$inst findITerm Y] getNet]
+    }
+}
+
+# Return the slow and fast arrival at the output of a load's cell
+proc arrivals {iterm} {
+    set pin [get_pins [[output_of [$iterm getInst]] getName]]
+    return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+proc hang {taps net} {
+    foreach tap $taps {
+        set iterm [lindex $tap 0]
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+
+proc early_taps {taps} {
+    global tolerance
+    return [lmap tap $taps { expr {[lindex $tap 1] - [lindex [arrivals [lindex $tap 0]] 0] > $tolerance ? $tap : [continue]} }]
+}
+
+# Return how late the latest load is at the slow corner, and how far the worst load is off at both corners
+proc tap_error {taps} {
+    set late 0.0
+    set error 0.0
+    foreach tap $taps {
+        lassign $tap iterm slow fast
+        lassign [arrivals $iterm] now_slow now_fast
+        set late [expr {max($late, $now_slow - $slow)}]
+        set error [expr {max($error, abs($slow - $now_slow) + abs($fast - $now_fast))}]
+    }
+    return [list $late $error]
+}
+
+proc rebuild_run {top taps} {
+    global padding_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set input [[$top findITerm A] getNet]
+    set top_name [$top getName]
+
+    # Hang the loads on the net above the run and take the run out
+    hang $taps $input
+    set run [list $top]
+    set removed 0
+    while {[llength $run]} {
+        set run [lassign $run inst]
+        set net [[$inst findITerm Y] getNet]
+        foreach load [input_loads $net] { lappend run [$load getInst] }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+
+    # Add a stage for the loads that are early by more than the tolerance
+    # The loads that stay are taken again once the stage drives the others, since a small cell is quicker
+    # with fewer loads. The stage above is then given the padding cell that leaves none of them late at
+    # the slow corner and brings them closest to their arrivals at both corners. Lateness is avoided first
+    # because the balance holds the clk_adc heads at the insertion cap, while the crossings have room.
+    set net $input
+    set driver ""
+    set pending $taps
+    set stages 0
+    while {1} {
+        set stage ""
+        set movers {}
+        set trimmed 0
+        for {set pass 0} {$pass < 6} {incr pass} {
+            estimate_parasitics -placement
+            set stayers [lmap tap $pending { expr {$tap in $movers ? [continue] : $tap} }]
+            set early [early_taps $stayers]
+            if {[llength $early]} {
+                set movers [concat $movers $early]
+                if {$stage eq ""} {
+                    set x 0.0
+                    set y 0.0
+                    foreach tap $early {
+                        lassign [[lindex $tap 0] getAvgXY] found load_x load_y
+                        set x [expr {$x + $load_x}]
+                        set y [expr {$y + $load_y}]
+                    }
+                    set location [list [expr {$x / [llength $early] / $dbu}] [expr {$y / [llength $early] / $dbu}]]
+                    set pins [lmap tap $early { get_pins [[lindex $tap 0] getName] }]
+                    set stage [get_full_name [insert_buffer -buffer_cell [lindex $padding_cells 0] -load_pins $pins \
+                        -location $location -buffer_name clk_delay -net_name clk_delay]]
+                } else {
+                    hang $early [[[$block findInst $stage] findITerm Y] getNet]
+                }
+                set trimmed 0
+                continue
+            }
+            if {$driver eq "" || [llength $stayers] == 0 || $trimmed} break
+            set best ""
+            foreach cell $padding_cells {
+                replace_cell $driver $cell
+                lassign [tap_error $stayers] late error
+                set late [expr {max($late, 0.0)}]
+                if {$best eq "" || $late < $best_late || ($late == $best_late && $error < $best_error)} {
+                    set best $cell
+                    set best_late $late
+                    set best_error $error
+                }
+            }
+            replace_cell $driver $best
+            set trimmed 1
+        }
+        if {$stage eq ""} break
+        set driver $stage
+        set net [[[$block findInst $stage] findITerm Y] getNet]
+        set pending $movers
+        if {[incr stages] > 20} { error "cts: padding run from $top_name still early after 20 stages" }
+    }
+    estimate_parasitics -placement
+    return [concat $removed $stages [tap_error $taps]]
+}
+
+# Find the runs and the arrivals of their loads
+estimate_parasitics -placement
+set padding {}
+set padding_order {}
+collect_padding [$block findNet clk_adc]
+set runs {}
+foreach inst $padding_order {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver ne "NULL" && [dict exists $padding [[$driver getInst] getName]]} continue
+    set taps {}
+    set run [list $inst]
+    while {[llength $run]} {
+        set run [lassign $run cell]
+        foreach load [input_loads [[$cell findITerm Y] getNet]] {
+            if {[dict exists $padding [[$load getInst] getName]]} {
+                lappend run [$load getInst]
+            } else {
+                lappend taps [concat [list $load] [arrivals $load]]
+            }
+        }
+    }
+    lappend runs [list $inst $taps]
+}
+# Rebuild each run
+set removed_total 0
+set stages_total 0
+foreach entry $runs {
+    lassign $entry top taps
+    set top_name [$top getName]
+    lassign [rebuild_run $top $taps] removed stages late error
+    incr removed_total $removed
+    incr stages_total $stages
+    puts [format "cts: padding run from %s, %d cells for %d loads, rebuilt with %d stages, late by %.1f ps, off by %.1f ps at most" \
+        $top_name $removed [llength $taps] $stages $late $error]
+}
+detailed_placement
+puts "cts: [llength $runs] padding runs, $removed_total cells rebuilt as $stages_total stages"
+
+# Measure the heads as rebuilt
+measure_heads
+
 # Time the tree with its real latencies
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
