@@ -110,7 +110,7 @@ own-checks: $(FINAL_GDS)
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	python3 scripts/check_utilization.py --def $(FLOW_DIR)/floorplan.def || failed="$$failed utilization"; \
 	python3 scripts/check_slvt.py $(BACKEND_DIR)/final.v || failed="$$failed slvt"; \
-	python3 scripts/scan_trace.py --netlist $(BACKEND_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	python3 scripts/scan_trace.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	    --threads $(THREADS) || failed="$$failed scan"; \
 	scripts/four_state_reset.sh || failed="$$failed four-state"; \
 	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \

@@ -12,12 +12,13 @@ LOG_CHECK := python3 scripts/flow_log_check.py
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON) flow/cts.tcl "$(PNR)"
+	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl \
+	    $(FLOW_DIR)/scan_chains.tsv "$(PNR)"
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp $(FLOW_DIR)/place.odb
 	@mkdir -p $(BACKEND_DIR)
-	OUT_DIR=$(BACKEND_DIR) PLACE_DB=$(FLOW_DIR)/place.odb SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) \
-	    $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
+	OUT_DIR=$(BACKEND_DIR) PLACE_DB=$(FLOW_DIR)/place.odb CHAINS=$(FLOW_DIR)/scan_chains.tsv SDC=$(SDC_FUNC) \
+	    SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) $(PNR) flow/cts.tcl > $(BACKEND_DIR)/cts.log 2>&1 || { tail -20 $(BACKEND_DIR)/cts.log; exit 1; }
 	$(LOG_CHECK) $(BACKEND_DIR)/cts.log
 	@grep -E "^(cts: [0-9]|timing:|worst slack)" $(BACKEND_DIR)/cts.log
 
@@ -172,7 +173,7 @@ handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_
 	    --file $(BACKEND_DIR)/final.spef SPEF all all finish \
 	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	    --file $(BACKEND_DIR)/$(TOP)_$(mode)_$(corner).sdc constraints $(mode) $(corner) handoff-sdc)) \
-	    --file $(FLOW_DIR)/scan_chains.tsv "scan chains" shift all place \
+	    --file $(BACKEND_DIR)/scan_chains.tsv "scan chains" shift all cts \
 	    --file $(CHECKS_DIR)/crossing_report.rst "crossing report" func all own-checks \
 	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/crossings/crossings_$(corner).tsv \
 	    "crossing table" func $(corner) own-checks) \

@@ -665,6 +665,9 @@ estimate_parasitics -placement
 # Repair the nets that the moved clock head stretched, the test controls' too
 source $flow_dir/test_controls.tcl
 
+# Reorder the scan chains by clock arrival
+source $flow_dir/scan_reorder.tcl
+
 # Repair setup, then hold in every scene
 # Hold is repaired with a margin, and the macros' inputs need about 50 ps of it, so buffers gather in
 # front of their pin columns.

@@ -194,7 +194,7 @@ def lef_ports(master, lefs):
 def main():
     parser = argparse.ArgumentParser(description="Trace every scan chain and shift a pattern through it")
     parser.add_argument("--netlist", default="build/flow/place.v", help="scan-stitched netlist")
-    parser.add_argument("--chains", default="build/flow/scan_chains.tsv", help="scan chain description")
+    parser.add_argument("--chains", default="build/backend/scan_chains.tsv", help="scan chain description")
     parser.add_argument("--top", default="lyndhurst_dfe")
     parser.add_argument("--out", default="build/checks/scan", help="simulation build folder")
     parser.add_argument("--verilator", default=os.environ.get("VERILATOR", "verilator"))

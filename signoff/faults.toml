@@ -21,10 +21,10 @@ release = true
 
 [[fault]]
 name = "scan_chain_cut"
-build = "python3 tests/faults/plant.py cut-scan --chains build/flow/scan_chains.tsv build/backend/final.v build/backend/final.v"
-command = "python3 scripts/scan_trace.py --netlist build/backend/final.v --chains build/flow/scan_chains.tsv --threads 1"
+build = "python3 tests/faults/plant.py cut-scan --chains build/backend/scan_chains.tsv build/backend/final.v build/backend/final.v"
+command = "python3 scripts/scan_trace.py --netlist build/backend/final.v --chains build/backend/scan_chains.tsv --threads 1"
 says = "chain 5 breaks after"
-needs = ["build/backend/final.v", "build/flow/scan_chains.tsv"]
+needs = ["build/backend/final.v", "build/backend/scan_chains.tsv"]
 release = true
 
 # The patch takes the reset off out_tlast, which out_tvalid qualifies but the testbench watches.

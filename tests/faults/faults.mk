@@ -28,8 +28,8 @@ fault-slvt:
 
 fault-scan:
 	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/scan/final.v 'scan: FAIL, .*chain 5 breaks after' \
-	    "$(PLANT) cut-scan --chains $(FLOW_DIR)/scan_chains.tsv $(BACKEND_DIR)/final.v $(FAULTS_DIR)/scan/final.v" \
-	    python3 scripts/scan_trace.py --netlist $(FAULTS_DIR)/scan/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+	    "$(PLANT) cut-scan --chains $(BACKEND_DIR)/scan_chains.tsv $(BACKEND_DIR)/final.v $(FAULTS_DIR)/scan/final.v" \
+	    python3 scripts/scan_trace.py --netlist $(FAULTS_DIR)/scan/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
 	    --out $(FAULTS_DIR)/scan/simulation --threads $(THREADS)
 
 # The reset check runs in a copy of the project whose RTL holds the patch, and writes its log there.
