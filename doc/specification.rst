@@ -257,6 +257,47 @@ In the shift mode, ``test_mode`` is 1 and drives the test enable of both
 divider gates, so clk_h and clk_q equal clk_adc. ``scan_en`` drives the test
 enable of the path gates.
 
+Storage that is written a row at a time has a clock gate for each row, so
+its flip-flops need no hold multiplexer and take no clock edge between
+writes. The gate is opened by the row's write strobe in the writing clock's
+domain, and ``scan_en`` drives its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Clock
+     - Gates
+     - Bits a gate
+   * - Configuration FIFO rows
+     - clk_bb
+     - 16
+     - 34
+   * - Status FIFO rows
+     - clk_q
+     - 4
+     - 128
+   * - RF request FIFO rows
+     - clk_q
+     - 4
+     - 192
+   * - FIR delay line entries, each path
+     - clk_h
+     - 36
+     - 32
+   * - Window table entries: admission, placement and sequence writes
+     - clk_q
+     - 3 for each of the 8 entries
+     - 178, 128 and 8
+
+The FIR's sequencer and flag slots, the gain stage, the capture timestamp
+and the window table's candidate, search and status registers are gated the
+same way. A gated group with a synchronous reset has its gate open during
+that reset, like the path gates. Synthesis infers gates for the other
+enabled register sets of 32 bits or more. A latch array would cost one cell
+a bit, but latches cannot be scanned, so the storage stays in scan
+flip-flops.
+
 Resets
 ------
 
@@ -314,12 +355,15 @@ area A_m, the core width and height are
    W = sqrt(1.5 x (A_c + A_m) / 0.56)
    H = (A_c + A_m) / (0.56 x W)
 
-For the netlist of commit 21bae5e (81,291 cells), A_c = 13,872.2 um2 and
-A_m = 6,808.4 um2, so W = sqrt(1.5 x 20,680.6 / 0.56) = 235.36 um and
-H = 156.9 um. Snapped to the 0.054 um site and the 0.27 um row, the core is
-235.386 x 156.870 um at 56.0%. A margin of 2.16 um on every side gives a die
-of 239.706 x 161.190 um. With the taps, the utilization check reads 56.5% at
-the floorplan stage.
+For the netlist of release 1.1 (commit 8f3d582, 71,777 cells),
+A_c = 12,904.3 um2 and A_m = 6,808.4 um2, so
+W = sqrt(1.5 x 19,712.7 / 0.56) = 229.79 um and H = 153.2 um. Snapped to the
+0.054 um site and the 0.27 um row, the core is 229.770 x 153.090 um at 56.0%.
+A margin of 2.16 um on every side gives a die of 234.090 x 157.410 um
+(36,848 um2). With the taps, the utilization check reads 56.5% at the
+floorplan stage. Release 1.0 (commit 21bae5e, 81,291 cells, A_c =
+13,872.2 um2) had a core of 235.386 x 156.870 um and a die of
+239.706 x 161.190 um (38,638 um2).
 
 Macros
 ~~~~~~
@@ -387,6 +431,16 @@ pin. It holds the root buffer, the divider counter, both divider gates and the
 ten path gates, so that the trees of clk_adc, clk_h and clk_q start from
 matching gates under one root. The clk_bb tree starts at its pin in the middle
 of the east edge.
+
+The tree builder balances the trees behind the head against each other, so
+it pads the shallow ones (the root's own registers, the clk_adc path gates,
+the coefficient gates) with runs of its large tree cell, one or two loads a
+stage within a few microns. Once the head is balanced, each such run above a
+head is rebuilt stage by stage with BUFx4, whose delay ratio between SS and
+FF is near that of BUFx12f, until each load is back within 10 ps of its
+arrival at both corners. Release 1.0 had seven BUFx12 and BUFx12f stages
+from the root to the clk_adc gate of path 1, and release 1.1 has five, the
+padding ones BUFx4.
 
 The datapath follows the data flow from west to east. The input register lies
 behind the ``adc_data`` pins, and west of the macro rows, over the full
@@ -491,10 +545,22 @@ first stage of a synchronizer. Because SDFH has only a QN output, every stage
 inverts. The stitch writes each chain's order and inversions for the scan
 shift simulation.
 
+A scan input has no logic in front of it, so a stage whose clock arrives
+later than its predecessor's needs hold buffers in shift, and flip-flops
+behind different gates often differ by tens of picoseconds. Once the clock
+tree stands, the clock tree stage therefore reorders each chain, keeping its
+flip-flops, ends and length and moving no flip-flop more than 32 places.
+Each next stage is chosen by its estimated shift hold slack at FF (the
+predecessor's early arrival against its own late arrival, with the common
+path's credit) and, at half weight per micron, by its distance. The stage
+writes the chain file again, and the checks of routed netlists read that
+one.
+
 Shift runs at 100 MHz on clk_adc and clk_bb with ``test_mode`` and
 ``scan_en`` at 1, so the divider and path gates are open (section Clocks).
-``scan_en`` also drives the test enable of every clock gate that synthesis
-infers, so every flip-flop is clocked in shift. Each ``scan_out`` bit is the chain's end ANDed
+``scan_en`` also drives the test enable of every storage gate of the RTL and
+of every clock gate that synthesis infers, so every flip-flop is clocked in
+shift. Each ``scan_out`` bit is the chain's end ANDed
 with ``test_mode``, so it is held low in functional mode.
 
 The plan had 24 chains for an estimate of 14,500 flip-flops. The first
@@ -515,41 +581,48 @@ Size
      - Registers
    * - NCO, mixer, halfbands 1 and 2, CIC
      - 28,500
-     - not broken out
+     - 19,938
      - 4,100
    * - Farrow, FIR and gain
      - 14,000
-     - about 31,000
-     - 5,500
+     - 25,688
+     - 5,420
    * - Capture and readback
      - 3,500
-     - not broken out
-     - 1,800
+     - 6,944
+     - 1,678
    * - Control, window table, timebase
      - 3,500
-     - about 15,400 in the window table alone
-     - 4,400
+     - 11,481 (9,086 in the window table)
+     - 4,230
    * - Stream I/O, clock generation, input register
      - 2,500
-     - about 9,600 in the stream I/O alone
-     - 2,800
+     - 6,545 (6,404 in the stream I/O)
+     - 2,770
+   * - Logic at the ports
+     - \-
+     - 1,181
+     - \-
    * - Total
      - about 52,000
-     - 81,291
-     - 18,598
+     - 71,777
+     - 18,198
 
-The total is that of the synthesis of commit 21bae5e, with inferred clock
-gating. The unit figures are estimates from synthesis runs of the units
-alone, rounded, and the registers are counted from the register list. The
-planned size is 50,000 cells, and the sign-off limits set a ceiling of
-100,000.
+The figures are those of the synthesis of release 1.1 (commit 8f3d582),
+split by unit with ``make breakdown``, which gives each cell without a
+hierarchical name the unit that most of its loads have. Release 1.0 (commit
+21bae5e) had 81,291 cells and 18,598 registers. The planned size is 50,000
+cells, and the sign-off limits set a ceiling of 100,000.
 
 The units that hold most state are the furthest above their planned size.
 On ASAP7, every register with an enable costs a scan flip-flop with only a QN
 output, an inverter and a hold multiplexer. Synthesis therefore gates the clock of every
-enabled register set of 32 bits or more. The first synthesis, without that
-gating, gave 93,838 cells and 18,800 registers. On the same RTL as the total
-above, the gating brings 92,415 cells down to 81,291.
+enabled register set of 32 bits or more, and the RTL gates the storage rows
+(section Clocks). The first synthesis, without any gating, gave 93,838 cells
+and 18,800 registers, and the inferred gates brought release 1.0 to 81,291.
+Lowering the inference threshold to 8 bits built 1,074 gates for only 305
+more bits and a larger area, so it stays at 32. Release 1.1's storage gates,
+the narrower registers and the window table's rows bring it to 71,777.
 
 ``FIR_MULTIPLIERS`` (multipliers per rail, 1 or 2) is the size parameter, and
 it is set to 1. The block is already above the planned size at 1, and 2
