@@ -439,8 +439,8 @@ stage within a few microns. Once the head is balanced, each such run above a
 head is rebuilt stage by stage with BUFx4, whose delay ratio between SS and
 FF is near that of BUFx12f, until each load is back within 10 ps of its
 arrival at both corners. Release 1.0 had seven BUFx12 and BUFx12f stages
-from the root to the clk_adc gate of path 1, and release 1.1 has five, the
-padding ones BUFx4.
+from the root to the clk_adc gate of path 1, and release 1.1 has six, all
+but the root buffer BUFx4 or smaller.
 
 The datapath follows the data flow from west to east. The input register lies
 behind the ``adc_data`` pins, and west of the macro rows, over the full

@@ -168,3 +168,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 21,998
      - r15_release.rst
+   * - R16
+     - d2a94b5 (RTL of 8f3d582)
+     - release 1.1 storage gates and widths, routed, sign-off power, slack, clocks and electrical
+     - +73.9
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 (router)
+     - 21,110
+     - r16_storage_gates.rst
