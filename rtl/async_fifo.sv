@@ -41,7 +41,7 @@ module async_fifo #(
     // Crossing registers
     logic [COUNT_BITS-1:0] wgray;
     logic [COUNT_BITS-1:0] rgray;
-    logic [WIDTH-1:0]      mem [DEPTH];
+    logic [DEPTH-1:0][WIDTH-1:0] mem;
     logic [WIDTH-1:0]      rdata;
 
     // Write side

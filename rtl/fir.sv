@@ -38,7 +38,7 @@ module fir #(
   assign threshold = 5'd16 - 5'(fir_taps[5:1]);
 
   // delay line write
-  logic [31:0] line [ENTRIES];
+  logic [ENTRIES-1:0][31:0] line;
   logic [ENTRIES-1:0] filled;
   logic [5:0] write_pointer;
   logic seen_toggle;
@@ -82,9 +82,9 @@ module fir #(
   logic [1:0] arrive_index;
   logic [1:0] start_index;
   logic [2:0] ready;
-  logic flag_first [4];
-  logic flag_switch [4];
-  logic [4:0] flag_set [4];
+  logic [3:0] flag_first;
+  logic [3:0] flag_switch;
+  logic [3:0][4:0] flag_set;
   logic group_done;
   logic launch;
 

@@ -79,13 +79,13 @@ module window_table
   // Windows are stored in entries, and the slots hold entry numbers in check order. A window that loses
   // leaves its slot but keeps its entry, so slots of a path can be given out again without moving data.
   logic [SLOTS-1:0] slot_valid;
-  logic [2:0]       slot_entry [SLOTS];
+  logic [SLOTS-1:0][2:0] slot_entry;
 
   // window entries
   logic [SLOTS-1:0] entry_valid;
   logic [SLOTS-1:0] entry_placed;
-  logic             entry_path [SLOTS];
-  logic             entry_gap [SLOTS];
+  logic [SLOTS-1:0] entry_path;
+  logic [SLOTS-1:0] entry_gap;
   logic [SLOTS-1:0] entry_sent;
   logic [SLOTS-1:0] entry_accepted;
   logic [SLOTS-1:0] entry_lost;
@@ -93,15 +93,15 @@ module window_table
   logic [SLOTS-1:0] entry_moved;
   logic [SLOTS-1:0] entry_refused;
   logic [SLOTS-1:0] entry_ordered;
-  logic [2:0]       entry_priority [SLOTS];
-  logic [7:0]       entry_tag [SLOTS];
-  logic [4:0]       entry_set [SLOTS];
-  logic [63:0]      entry_start [SLOTS];
-  logic [63:0]      entry_end [SLOTS];
-  logic [63:0]      entry_deadline [SLOTS];
-  logic [63:0]      entry_requested [SLOTS];
-  logic [31:0]      entry_word [SLOTS];
-  logic [7:0]       entry_sequence [SLOTS];
+  logic [SLOTS-1:0][2:0]  entry_priority;
+  logic [SLOTS-1:0][7:0]  entry_tag;
+  logic [SLOTS-1:0][4:0]  entry_set;
+  logic [SLOTS-1:0][63:0] entry_start;
+  logic [SLOTS-1:0][63:0] entry_end;
+  logic [SLOTS-1:0][63:0] entry_deadline;
+  logic [SLOTS-1:0][63:0] entry_requested;
+  logic [SLOTS-1:0][31:0] entry_word;
+  logic [SLOTS-1:0][7:0]  entry_sequence;
 
   // candidate under check
   state_t      state;
@@ -114,12 +114,12 @@ module window_table
   logic [63:0] cand_deadline;
 
   // windows that lost, in the order they lost
-  logic [2:0] queue [SLOTS];
+  logic [SLOTS-1:0][2:0] queue;
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
 
   // windows touched by a request, in the order they were first checked
-  logic [2:0] order [SLOTS];
+  logic [SLOTS-1:0][2:0] order;
   logic [3:0] order_count;
   logic [3:0] report_index;
 
@@ -140,10 +140,10 @@ module window_table
   logic [1:0]       break_pending;
   logic [1:0]       sweep_full;
   logic [1:0]       best_found;
-  logic [2:0]       best_entry [2];
-  logic [63:0]      best_start [2];
-  logic [31:0]      best_word [2];
-  logic [4:0]       best_set [2];
+  logic [1:0][2:0]  best_entry;
+  logic [1:0][63:0] best_start;
+  logic [1:0][31:0] best_word;
+  logic [1:0][4:0]  best_set;
 
   // free entry, free slot of the candidate's path, held windows per path
   logic [2:0] free_entry;
