@@ -160,9 +160,85 @@ Second review
      - Bench run ``bb_reset``
      - ``bb_reset`` passes
 
+Storage change of release 1.1
+-----------------------------
+
+Before the storage gates of release 1.1 were built, the change was reviewed by
+a reviewer who had only the specification, the interface document and a
+description of the change, and who worked cases through it cycle by cycle.
+The latch array that the change rejects was judged right to reject under the
+full-scan rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 18 12
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - serious
+     - A restarted path with a gated FIR delay line could read the samples of its last run, unless every clear of 1.0 also opens the gate. Outputs 0 to 14 at D = 2 would carry the old tone.
+     - None needed: the line is written only on a sample's arrival in 1.0 too, and unwritten entries are read as 0 through the ``filled`` flags, which the path's clear resets. Each gate's enable is 1.0's load condition of its row.
+     - Bench run ``restart``, four-state check
+     - ``restart`` passes, four-state check passes (R18)
+   * - C2
+     - serious
+     - A window that loses and is placed again would keep the fields of an earlier window if its entry group were rewritten on admission alone.
+     - None needed: a window keeps its entry when it loses, only its slot moves, and only start and end are written again at placement. Each group's gate takes every write of that group in 1.0.
+     - Bench run ``collisions`` (moved and refused windows), old and new table compared cycle by cycle on random requests
+     - ``collisions`` passes (R18), outputs equal on ten random runs of a million cycles
+   * - C3
+     - minor
+     - A FIFO row gated by the raw valid rather than the accepted write would overwrite the oldest unread row when full.
+     - The row gate takes exactly 1.0's write condition (``wr_valid`` at the write address), so a full FIFO is written exactly when 1.0 wrote it.
+     - Bench run ``backpressure`` (FIFOs filled with the reader stalled)
+     - ``backpressure`` passes (R18)
+   * - C4
+     - minor
+     - Storage rows without a reset give unknown read data after reset.
+     - None needed: the rows had no reset in 1.0 either, and validity comes from the pointers.
+     - Four-state check (no control output unknown after reset)
+     - four-state check passes (R18)
+   * - C5
+     - minor
+     - The rows' clock now arrives later than the Gray pointer's, by the gate and its leaf buffer, which the crossing's maximum delay ignores.
+     - The extra 30 to 60 ps stays far inside the two synchronizer stages that the reader waits, and the register names still match the constraints.
+     - Sign-off crossings and exceptions checks
+     - crossings and exceptions pass (R18)
+   * - C6
+     - minor
+     - One leaf buffer cannot drive the 128 and 192 flip-flops of a wide FIFO row.
+     - The tree builder builds a tree below every gate, and the leaf buffer is added only where it left a gate driving its registers directly.
+     - Sign-off electrical and clocks checks
+     - electrical and clocks pass (R18)
+   * - C7
+     - minor
+     - Gated rows are clocked later than the ungated flip-flops that feed them, which costs hold buffers, on scan paths too.
+     - The tree builder balances the gated sinks with the others, and the routing stage repairs hold. The hold buffer count is compared with release 1.0.
+     - Hold buffers of the routed layout, sign-off slack
+     - 3,154 hold buffers after the chain reorder, against 6,506 in release 1.0 (R18)
+   * - C8
+     - minor
+     - A gate's clock pin sits earlier in the tree than the flip-flop that launches its enable, so its setup check is tighter than a normal path.
+     - None: the gating checks are timed in every mode and corner.
+     - Sign-off slack check (gating slack)
+     - slack passes in every mode and corner (R18)
+   * - C9
+     - note
+     - The Test section named only the inferred gates as opened by ``scan_en``.
+     - The specification's Test section now names the storage gates too.
+     - Scan shift simulation of every chain
+     - scan shift simulation passes on all 30 chains (R18)
+
 Results
 -------
 
-Every bench run named above passed at commit cc6480c, in the sign-off bench
-check and in the runs of record R4. The four-state check passed at the same
-commit. The crossings check of the sign-off run has not run yet.
+Every bench run named in the first two reviews passed at commit cc6480c, in
+the sign-off bench check and in the runs of record R4, and the four-state
+check passed at the same commit. The crossings check passed in the release
+runs R15, R17 and R18. The rows of the storage change were checked in the release
+run R18 of release 1.1, as their result column says.

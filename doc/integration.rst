@@ -125,7 +125,8 @@ for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
 paths to the outputs, and fails where one differs by more than 0.5 ps. In
-the hand-off of the release run R15, all 24 differences are 0.000 ps.
+the hand-off of release 1.1 (run R18), all 24 differences are 0.000 ps, as
+they were in R15.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -181,9 +182,19 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. In the hand-off of R15, all 72 arcs agree
-within 0.35 ps, but for the setup of ``cfg_tvalid`` at SS, where the view is
-3.18 ps pessimistic (0.74 ps at FF) for a reason inside the model writer.
+pessimistic against the block. In the hand-off of release 1.1 (run R18), 71
+of the 72 arcs pass, within 1.52 ps. The setup of ``cfg_tvalid`` at SS fails:
+the view gives 18.20 ps against the block's 11.49 ps, 6.71 ps pessimistic
+(1.52 ps at FF). The model writer times the input setup arcs with every
+output at its largest capacitance (184.32 fF), not at the 20 fF of the
+constraints. The net of the ``cfg_tready`` output also drives a gate on
+``cfg_tvalid``'s path to its register, so that load slows the path. On the
+layout of run R17, the block timed with ``cfg_tready`` at 184.32 fF came
+within 0.1 ps of the view, and the same cause made release 1.0's view
+3.18 ps pessimistic. The view is safe for a top that loads ``cfg_tready``
+with up to 184.32 fF, and pessimistic by up to 6.7 ps below that. Because the
+check fails, ``make handoff`` stops before it gathers the folder, and the
+views stand in ``build/backend/``.
 
 Clocks
 ------
@@ -224,11 +235,12 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In the release run R15, the latest insertion at SS is 327 ps on clk_adc,
-369 ps on clk_h, 367 ps on clk_q and 151 ps on clk_bb (199, 216, 220 and
-88 ps at FF). Skew is at most 25.3 ps within a domain and 47.8 ps at a
-crossing register pair at SS, and 27.1 and 29.0 ps at FF. The clock report in
-``signoff/reports/clock_report.rst`` gives each figure with its registers.
+In the release run R18 of release 1.1, the latest insertion at SS is 326 ps
+on clk_adc, 349 ps on clk_h, 355 ps on clk_q and 158 ps on clk_bb (190, 201,
+210 and 90 ps at FF). Skew is at most 40.5 ps within a domain and 29.9 ps at
+a crossing register pair at SS, and 29.0 and 18.5 ps at FF. The
+clock report in ``signoff/reports/clock_report.rst`` gives each figure with
+its registers.
 
 Port budgets
 ------------

@@ -439,8 +439,8 @@ stage within a few microns. Once the head is balanced, each such run above a
 head is rebuilt stage by stage with BUFx4, whose delay ratio between SS and
 FF is near that of BUFx12f, until each load is back within 10 ps of its
 arrival at both corners. Release 1.0 had seven BUFx12 and BUFx12f stages
-from the root to the clk_adc gate of path 1, and release 1.1 has six, all
-but the root buffer BUFx4 or smaller.
+from the root to the clk_adc gate of path 1, and release 1.1 has five (run
+R18), all but the root buffer BUFx4.
 
 The datapath follows the data flow from west to east. The input register lies
 behind the ``adc_data`` pins, and west of the macro rows, over the full
@@ -508,9 +508,10 @@ analysis takes 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
 the activity of the testbench's workload run for the logic.
 
-In the release run R15 the workload draws 51.4 mW, of which sign-off puts 35.8 mW in the
-macros, and the worst static drop is 9.9 mV (1.41%) on VDD and 6.2 mV (0.89%) on VSS, both
-at the readback FIFO macros on the east edge.
+In the release run R18 of release 1.1 the workload draws 47.7 mW, of which sign-off puts
+35.8 mW in the macros, and the worst static drop is 9.4 mV (1.35%) on VDD and 11.0 mV
+(1.57%) on VSS, both at path 1's readback FIFO macro on the east edge. Release 1.0 (run
+R15) drew 51.4 mW.
 
 Test
 ----

@@ -354,41 +354,54 @@ nine entries, the sign-off command's faults check alone took 21 minutes with
 Known weaknesses
 ----------------
 
-The mutants below pass every run of the mutation check with the default
-draw or with seeds 2 and 3 (``--seed``, numbers as in that draw's
-``mutants.csv``). Each was
-examined with a trace of the ports in all twelve runs. Most change nothing at
-the ports. The others change only a timing that the interface leaves open, or
-need reference cases that the generator does not make yet.
+The mutants below pass every run of the mutation check. The release 1.1 RTL
+draws other mutants than release 1.0's, so the table gives the default draw
+of each release and the draws of seeds 2 and 3 (``--seed``) of release 1.0,
+with the numbers of that draw's ``mutants.csv``. Each was examined with a
+trace of the ports in all twelve runs, both from a zero and from a random
+start. Most change nothing at the ports. The others change only a timing
+that the interface leaves open, or need stimulus that the bench does not
+give yet. The bench is locked for release 1.1, so the stimulus that would
+catch mutant 2 of its draw waits for the next change of the bench.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason it passes
-   * - ``stray`` of the capture writer stuck at 1 (default draw, 95)
-     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
-   * - Reset value of the capture writer's bank inverted (default draw, 104)
+   * - Enable of the window table's send gate of entry 2 inverted (release 1.1, 2)
+     - Entry 2's sequence number then follows the issue count in every cycle, so a request sent from entry 2 counts as accepted about two cycles later. A ``bb_rst_n`` pulse that catches that request unaccepted then neither sends it again nor reports it lost. No run has a window in entry 2 at a clk_bb reset, because the ``bb_reset`` run uses entries 0 and 1 alone. In a scratch copy of the bench, one or two gap requests far beyond the run, sent before that run's windows, put a window into entry 2, and the mutant then fails (RF_RESENT never comes, or the status "window ended in the reset" never arrives), while the RTL passes.
+   * - Reset of the control unit's ``packet_error`` taken off (release 1.1, 5)
+     - ``packet_error`` is read only in the execute state, which is reached only from idle, whose first accepted beat loads it from ``cfg_error``. Its reset value is never read.
+   * - Reset value of ``ack_seen_before`` of the RF request FIFO inverted (release 1.1, 93)
+     - ``rf_lost_pulse`` is then high during the clk_q reset and one cycle after it. The window table shares that reset, so it holds no entry in that cycle, and its issue count is loaded with the accepted count, which is also 0 after reset.
+   * - ``stray`` of path 1's capture writer with its state terms stuck at 1 (release 1.1, 96)
+     - A sample that no data step takes is dropped by the RTL too, as soon as the writer is idle with no packet open. The mutant only drops it a few clk_q cycles earlier, and a later sample overwrites the held one either way. No run reaches the mutated term.
+   * - Reset value of path 1's capture writer bank inverted (release 1.1, 102), and of path 0's (release 1.0, 104)
      - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks, which are built and addressed alike.
-   * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (seed 2, 6)
+   * - Every read of path 0's FIR ``sequence_switch`` inverted (release 1.1, 108)
+     - The register then toggles on each of the 16 sequencer steps, so after an even number of toggles it is read right at the last step, the only place that uses it. This holds for ``FIR_MULTIPLIERS`` = 1 alone, with its 16 steps.
+   * - ``stray`` of the capture writer stuck at 1 (release 1.0, 95)
+     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
+   * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (release 1.0, seed 2, 6)
      - The write side then takes words in the cycles after a flush in which it still acknowledges the other side, and no clear comes in those cycles. ``cfg_tready`` rises two clk_bb cycles earlier after the power-on reset, which the interface allows, and the packet offered in the first cycle after each reset is still executed.
-   * - Bit 13 of the retune word of path 0 stuck at 0 (seed 2, 20)
+   * - Bit 13 of the retune word of path 0 stuck at 0 (release 1.0, seed 2, 20)
      - No run retunes to a word with any of bits 0 to 21 set, because every frequency word of the reference cases is a multiple of 2^22. Catching it needs reference cases with such a retune word.
-   * - ``rf_full`` ignores ``rf_ready`` (seed 2, 27)
+   * - ``rf_full`` ignores ``rf_ready`` (release 1.0, seed 2, 27)
      - The RF request FIFO already reports no free entry while it is not ready, so the term is redundant. The prover showed this in one run with seed 2 and ran out of time in another, which then counted it as a survivor.
-   * - Taps 1 and 2 of the even delay line of halfband 1 shift instead of clearing (seed 2, 91)
+   * - Taps 1 and 2 of the even delay line of halfband 1 shift instead of clearing (release 1.0, seed 2, 91)
      - The clear lasts from the enable to the start sample, at least 256 samples with the clk_h gate open, and shifts in the cleared tap 0, so the line is empty at the start as before.
-   * - The RF request scan takes the last due window instead of the earliest (seed 2, 94), or issues the window it scans instead of the chosen one (seed 3, 100)
+   * - The RF request scan takes the last due window instead of the earliest (release 1.0, seed 2, 94), or issues the window it scans instead of the chosen one (release 1.0, seed 3, 100)
      - Both change only the order of RF requests that are due in the same sweep of the table, which the interface leaves open. Each request still leaves within the RF request delay.
-   * - Coefficient writes of path 0 paced every clk_h cycle (seed 2, 97), or of path 1 every second cycle (seed 2, 109), instead of every fourth
+   * - Coefficient writes of path 0 paced every clk_h cycle (release 1.0, seed 2, 97), or of path 1 every second cycle (release 1.0, seed 2, 109), instead of every fourth
      - Every word was still written before the control logic took it as done, also in the load of path 1 during FIR reads in the retune run. Only the time at which ``cfg_tready`` rises after a load moves, which the interface leaves open.
-   * - ``busy`` of the reader of path 1 ignores ``active`` (seed 3, 12)
+   * - ``busy`` of the reader of path 1 ignores ``active`` (release 1.0, seed 3, 12)
      - The flag then drops only in the clk_q cycle between taking a bank and the first word. The capture gate stays open for two clk_q cycles after its enable falls, which covers that cycle, and the flag has no other use.
-   * - ``out_toggle`` of the gain of path 0 flips on the other phases (seed 3, 23)
+   * - ``out_toggle`` of the gain of path 0 flips on the other phases (release 1.0, seed 3, 23)
      - It then flips in every clk_h cycle except the one that brings a sample. clk_q sees every second clk_h edge, so the capture still sees one change per sample, at the same clk_q edge and with the same held data.
-   * - The acknowledge of the status FIFO's clk_bb flush side skips its reset (seed 3, 94)
+   * - The acknowledge of the status FIFO's clk_bb flush side skips its reset (release 1.0, seed 3, 94)
      - Its synchronized request input is reset and clears it one cycle later. It can differ only in the first clk_bb cycle of a ``bb_rst_n`` pulse that falls into the flush after an ``adc_rst_n`` pulse.
-   * - The retune search keeps running while a retune is staged (seed 3, 97)
+   * - The retune search keeps running while a retune is staged (release 1.0, seed 3, 97)
      - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped.
 
 The clock gate checks run on the RTL and in the mutation runs, where the gate

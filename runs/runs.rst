@@ -178,3 +178,23 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0 (router)
      - 21,110
      - r16_storage_gates.rst
+   * - R17
+     - 020343e
+     - release 1.1 candidate with chain reorder and trunk padding, fresh clone; SIGNOFF FAIL on the RTL check's reader alone
+     - +68.2
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 20,763
+     - r17_release_1_1.rst
+   * - R18
+     - 2f759f6
+     - release 1.1 sign-off from a fresh clone, SIGNOFF PASS with the release bars
+     - +95.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 20,644
+     - r18_release_1_1.rst
