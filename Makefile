@@ -59,7 +59,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 
 # Global placement, scan stitch and detailed placement
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/floorplan.odb
-	@$(STAMP) $@ $(FLOW_DIR)/floorplan.stamp $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/floorplan.stamp $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_nets.tcl \
 	    flow/report_timing.tcl flow/checks.tcl "$(PNR)"
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/floorplan.odb

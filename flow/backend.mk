@@ -12,7 +12,7 @@ LOG_CHECK := python3 scripts/flow_log_check.py
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
-	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl \
+	@$(STAMP) $@ $(FLOW_DIR)/place.stamp $(SDC_FUNC) $(SDC_SHIFT) $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/scan_nets.tcl \
 	    $(FLOW_DIR)/scan_chains.tsv "$(PNR)"
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp $(FLOW_DIR)/place.odb

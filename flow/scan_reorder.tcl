@@ -49,25 +49,7 @@ proc scan_source {net} {
     return ""
 }
 
-# Remove the buffers left driving a net that nothing reads any more
-proc remove_unloaded {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver NULL
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-        }
-        if {$loads || $driver eq "NULL"} return
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} return
-        set input [$inst findITerm A]
-        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $next
-        incr ::reorder_removed
-    }
-}
+source $flow_dir/scan_nets.tcl
 
 # Check that the netlist holds the chains as described
 dict for {chain flops} $chain_flops {
@@ -251,7 +233,7 @@ dict for {chain order} $new_chains {
     }
 }
 foreach net [lsort -unique $old_nets] {
-    remove_unloaded $net
+    incr reorder_removed [remove_unloaded $net]
 }
 puts "scan reorder: $moved scan inputs rewired, $reorder_removed buffers left without loads removed"
 

@@ -41,24 +41,7 @@ proc source_flop {net} {
     return NULL
 }
 
-# Remove the buffers, inverters and ties left driving a net that nothing reads any more
-proc remove_unloaded {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver NULL
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-        }
-        if {$loads || $driver eq "NULL"} return
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} return
-        set input [$inst findITerm A]
-        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
+source $flow_dir/scan_nets.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
