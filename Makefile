@@ -26,7 +26,7 @@ export LIBRARIES
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)"
 STAMP := python3 scripts/flow_stamp.py
 
-.PHONY: all synth floorplan place pictures equiv early check bumps own-checks ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan place pictures equiv early check bumps own-checks unit ci ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place pictures
@@ -155,10 +155,15 @@ reports:
 	    echo "reports: signoff/reports/$$name.rst from run $(RUN), commit $(COMMIT)"; \
 	done
 
+# Unit benches, each failure compared with the rows of tb/pending
+unit:
+	python3 scripts/unit_benches.py --sim "$(SIM)" --out build/unit
+
 # Continuous integration
-# The function checks and the flow share nothing, so they run side by side, and so do the three checks of
-# the placed design.
+# The unit benches take seconds and run first. The function checks and the flow share nothing, so they run
+# side by side, and so do the three checks of the placed design.
 ci:
+	$(MAKE) unit
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:

@@ -412,54 +412,207 @@ open would show only as power.
 Unit benches
 ------------
 
-The benches in tb/unit drive one unit each and are run by hand with the
-simulator hook (``tools/hooks/sim.sh TOP FILE_LIST``). They are not part of
-sign-off or CI. Each was run on the release 1.0 RTL (commit 16b27c7) and on
+The benches in tb/unit drive one unit each, outside sign-off. You run all of
+them with ``make unit``, which ``make ci`` also runs before the function
+checks and the flow. The target hands each bench to the simulator hook
+(``tools/hooks/sim.sh TOP FILE_LIST``) with the RTL of ``design.json``, the
+models in tb/models and the bench's own plusargs, and keeps every file list
+and log in ``build/unit``. It prints one line for each run and a count of
+passed and failed benches, and it takes a few seconds.
+
+Two benches read generated inputs. Both generators draw nothing at random
+and take about a second, so the target writes their inputs again into
+``build/unit`` before each run, and none of them is committed.
+``tb/unit/path_front_vectors.py`` writes the vectors of ``path_front_tb``
+(``+vectors=DIR``). ``tb/unit/path_filter_cases.py`` writes one folder for
+each case of ``path_filter_tb`` (``+case=DIR``), and the bench is run once
+for each folder.
+
+A run passes when the simulator exits with status 0 and the bench's last
+line reports a pass. Every bench ends with ``$fatal`` on a failed check or at
+its watchdog, which the simulator turns into exit status 1. The target fails
+in these cases:
+
+* a bench fails and tb/pending has no row keyed by its name,
+* a bench with such a row passes, so that the row must go,
+* a row ends in ``_tb`` and names no bench,
+* the simulator command is missing, a generator fails, or a run ends without
+  a verdict within 300 s.
+
+A bench listed in tb/pending is still run, and its failure is printed and
+counted, so a known miss never shows as a pass.
+
+Results
+~~~~~~~
+
+The table compares the benches of release 1.1 with the current ones, both on
 the release 1.1 RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Bench
-     - Release 1.0 RTL
-     - Release 1.1 RTL
+     - Benches of release 1.1
+     - Current benches
    * - ``clock_gen_tb``
      - passes
      - passes
    * - ``control_tb``
+     - passes, but exits with status 0 also after ``BENCH FAIL``
      - passes
-     - passes
-   * - ``path_front_tb`` (vectors from ``path_front_vectors.py``)
+   * - ``path_front_tb``
      - passes, latency 25 clk_adc
      - passes, latency 25 clk_adc
    * - ``stream_io_tb``
      - passes
-     - passes, with ``scan_en`` tied to 0
+     - passes
    * - ``path_store_tb``
      - passes
-     - passes, with ``scan_en`` tied to 0 and in-range stimulus
+     - passes
    * - ``window_table_tb``
-     - fails: "RF request sent at 80044136 for start 80052228"
-     - fails with the same message, with ``scan_en`` tied to 0
+     - fails with status 0: "RF request sent at 80044136 for start 80052228"
+     - passes
    * - ``path_filter_tb``
-     - cannot run: it needs a ``+case`` folder that no script makes
-     - cannot run
+     - cannot run, no script makes its ``+case`` folder
+     - passes all three cases
+
+On the release 1.0 RTL (commit 16b27c7), the current ``path_filter_tb``
+passes its three cases. The current ``window_table_tb`` also passes there
+once its ``scan_en`` connection is taken out, because that release's table
+has no such port. The other benches were not run again on release 1.0.
 
 The storage gates of release 1.1 made ``scan_en`` a port of the stream unit
 and the window table, and a bench that leaves it open sees every gated row
-unknown. ``path_store_tb`` drove packet spacings that were not multiples of 8
-and timestamp steps with fractions that were not multiples of 4. The Farrow
-never sends such values (specification, Timestamps), and the capture unit of
-release 1.1 no longer stores those bits, so the stimulus was brought into that
-range. The same bench then passes on both RTLs.
+unknown, so the benches tie it to 0. ``path_store_tb`` drove packet spacings
+that were not multiples of 8 and timestamp steps with fractions that were
+not multiples of 4. The Farrow never sends such values (specification,
+Timestamps), and the capture unit of release 1.1 no longer stores those
+bits, so the stimulus was brought into that range.
 
-``window_table_tb`` is a known miss. A window in slot 0 was sent at
-``start - RF_LEAD + 96``, the latest case for that slot (one cycle for the lead
-time register and two sweeps of eight slots), and the bench reads the time
-one cycle later, at +100, against its own bound of +96. The interface allows
-up to ``start - RF_LEAD + 256``, so the bench's bound looks too tight, but it
-has not been changed. ``window_table_tb`` and ``control_tb`` also end with exit
-code 0 after printing ``BENCH FAIL``, so their last line must be read.
+Filter cases
+~~~~~~~~~~~~
+
+The generator takes the CIC inputs from the reference model's front end on
+the ADC wave of the top-level cases, with the coefficient sets of those
+cases. It runs the model's Farrow on each input and applies the Farrow's
+packet rules. A FLUSH, a ratio change and a coefficient set switch each take
+effect at the first packet start at or after the input that carries them. The
+model's FIR and gain then give the expected samples. The bench compares every
+Farrow output, every gain output and every packet timestamp and spacing, and
+checks the delay line for overrun and the old set's protection after a
+switch. Each case keeps R x D x ratio at 8 x 2^16 or more, as one FIR
+multiplier needs. Inputs are counted in CIC outputs from the start S.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - R, D
+     - Ratio
+     - Taps, set, gain
+     - Events
+     - Farrow outputs, samples, packets
+   * - plain
+     - 4, 2
+     - 65536
+     - 32, 0, 4096
+     - FLUSH at input 650, load of set 7 while the path runs
+     - 1600, 800, 14
+   * - retune
+     - 3, 2
+     - 94444, then 110000 from input 700
+     - 32, 1, 5000
+     - switch to set 2 at S + 18000, load of set 9 while the path runs
+     - 1503, 751, 13
+   * - tight
+     - 1, 8
+     - 65536
+     - 24, 5, 6000
+     - FLUSH at input 1234
+     - 4000, 500, 9
+
+A copy of the retune case with one expected sample and one packet timestamp
+changed fails with status 1 and both mismatches.
+
+RF request time in the window table bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 failed its check that a window's RF request leaves
+between ``start - RF_LEAD`` and ``start - RF_LEAD + 96``. It read the time at
++100. The bench was at fault, because it read the time one cycle after the
+request was sent. The table sent within its own bound.
+
+The interface document (section Retunes, gaps and RF windows) has the RF
+request sent RF_LEAD samples before the window's start. Its section
+Registers asks for MIN_LEAD greater than RF_LEAD + 256, because a retune's
+NCO word is staged only after its RF request has been sent, so the interface
+allows the request up to 256 samples after ``start - RF_LEAD``. The top-level
+bench checks that bound (RF request delay, above).
+
+The specification (section Clocks) puts the windows on clk_q, so the table
+sees four samples a cycle. The table compares each window's start with a
+register of now + RF_LEAD, finds the earliest due window in one sweep of its
+eight entries, and sends it when the scan next reaches that entry in the
+following sweep. For entry 0 the latest case is one cycle for the register,
+seven cycles until the scan reaches entry 0 and two sweeps of eight cycles:
+4 + 28 + 64 = 96 samples. That is the bench's bound.
+
+A scratch copy of the bench that printed ``now`` at each push showed the
+request pushed in the cycle with ``now`` = 80044132, which is
+``start - RF_LEAD + 96`` for start 80052228, so the table sent at the bound.
+The bench waited on the log of RF beats with ``@(posedge clk)``, while an
+``always`` block filled that log at the same edge. The standard leaves the
+order of the two open. Here the waiting process ran first, found the log
+empty, and read ``now`` one edge later, at +100.
+
+The bench now takes the time in the block that logs the push and checks that
+value against the same +96 bound, and it passes. The bound stays at the
+table's own latest case rather than the interface's +256, so the bench still
+catches a table that sends later than its design, as the fault below shows.
+
+Planted fault
+~~~~~~~~~~~~~
+
+A scratch copy of ``rtl/window_table.sv`` outside the repository has its
+lead time register lowered by 32 samples
+(``lead_time <= now + {32'b0, rf_lead} - 64'd32``), which delays the RF
+request of the checked window by one sweep. A scratch copy of ``design.json``
+names that file in place of the real one, and ``/tmp/unit_fault/files.f``
+lists its RTL, the models and the bench. You run the bench alone with the
+hook, and all benches with the target's script.
+
+.. code-block:: sh
+
+   tools/hooks/sim.sh window_table_tb /tmp/unit_fault/files.f
+   python3 scripts/unit_benches.py --sim tools/hooks/sim.sh \
+       --design /tmp/unit_fault/design.json --out /tmp/unit_fault/out
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run on the faulty table
+     - Exit status
+     - Message
+   * - ``window_table_tb`` of release 1.1
+     - 0
+     - "RF request sent at 80044168 for start 80052228", then ``BENCH FAIL: 1 errors``
+   * - Current ``window_table_tb``
+     - 1
+     - "RF request sent at 80044164 for start 80052228", then ``BENCH FAIL: 1 errors``
+   * - ``scripts/unit_benches.py``
+     - 1
+     - ``unit: FAIL, window_table_tb fails and tb/pending does not list it``
+
+The old bench also read this request 4 samples late. The request itself left
+at ``start - RF_LEAD + 128``.
+
+A bench that only prints a failure and then calls ``$finish`` leaves exit
+status 0 in the simulator, and so does a failed assertion whose ``else``
+branch only prints. ``$error`` followed by ``$finish``, ``$fatal``, ``$stop``
+and a failed assertion without an ``else`` branch each give status 1. The
+target's script was also seen to fail with a pending row for a bench that
+passes, a row that names no bench, a missing simulator command, a time-out
+of 0 s, and a scratch bench that ends with status 0 but prints no pass line.
 
 Figures
 -------

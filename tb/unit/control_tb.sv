@@ -322,16 +322,15 @@ module control_tb;
     if (run_cap[0]) fail("capture gate open after drain");
     expect_no_status();
 
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
+    if (errors != 0) $fatal(1, "BENCH FAIL: %0d errors", errors);
+    $display("BENCH PASS");
     $finish;
   end
 
   // watchdog
   initial begin
     #500_000;
-    $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL: watchdog");
   end
 
 endmodule

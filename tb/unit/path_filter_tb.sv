@@ -370,4 +370,10 @@ module path_filter_tb;
     $finish;
   end
 
+  // fail a run that hangs
+  initial begin
+    #2_000_000;
+    $fatal(1, "FAIL %s: bench timed out", folder);
+  end
+
 endmodule

@@ -611,18 +611,16 @@ module path_store_tb;
             end
         end
 
-        if (errors == 0)
-            $display("path_store_tb: PASS");
-        else
-            $display("path_store_tb: FAIL, %0d errors", errors);
+        if (errors != 0)
+            $fatal(1, "path_store_tb: FAIL, %0d errors", errors);
+        $display("path_store_tb: PASS");
         $finish;
     end
 
     // Give up on a hang
     initial begin
         #40ms;
-        $error("path_store_tb: timeout");
-        $finish;
+        $fatal(1, "path_store_tb: timeout");
     end
 
 endmodule

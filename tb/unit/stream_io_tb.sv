@@ -274,17 +274,15 @@ module stream_io_tb;
             errors++;
         end
 
-        if (errors == 0)
-            $display("stream_io_tb: PASS");
-        else
-            $display("stream_io_tb: FAIL, %0d errors", errors);
+        if (errors != 0)
+            $fatal(1, "stream_io_tb: FAIL, %0d errors", errors);
+        $display("stream_io_tb: PASS");
         $finish;
     end
 
     initial begin
         #2ms;
-        $error("stream_io_tb: timeout");
-        $finish;
+        $fatal(1, "stream_io_tb: timeout");
     end
 
 endmodule

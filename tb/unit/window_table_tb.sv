@@ -75,8 +75,11 @@ module window_table_tb;
   // record statuses and RF requests
   logic [63:0] status_log [$];
   logic [63:0] rf_log [$];
+  logic [63:0] rf_time [$];
   int errors = 0;
 
+  // The time of a push is taken here, in the push cycle. A process that waits on the log can wake at
+  // the same edge before this block runs, and would then read the time one cycle late.
   always @(posedge clk) begin
     if (status_valid && !rst) begin
       status_log.push_back(status_beat0);
@@ -86,6 +89,7 @@ module window_table_tb;
       rf_log.push_back(rf_beat0);
       rf_log.push_back(rf_beat1);
       rf_log.push_back(rf_beat2);
+      rf_time.push_back(now);
     end
   end
 
@@ -171,6 +175,7 @@ module window_table_tb;
     if (win_valid != '0) fail("table not empty after retirement");
     status_log.delete();
     rf_log.delete();
+    rf_time.delete();
   endtask
 
   logic [63:0] base;
@@ -298,12 +303,13 @@ module window_table_tb;
     base = now;
     request(1'b0, 1'b1, 3'd0, 8'd30, base + 64'd17000, 32'd30000, base + 64'd90000);
     rf_log.delete();
+    rf_time.delete();
     while (rf_log.size() == 0) @(posedge clk);
     if (rf_log[0] != {4'd3, 1'b1, 1'b0, 3'd0, 7'd0, 8'd30, 8'd0, 32'd30000} || rf_log[1] != base + 64'd17000
         || rf_log[2] != 64'h5a5a5a1e)
       fail($sformatf("RF request %h %h %h", rf_log[0], rf_log[1], rf_log[2]));
-    if (now + 64'd8192 < base + 64'd17000 || now + 64'd8192 > base + 64'd17000 + 64'd96)
-      fail($sformatf("RF request sent at %0d for start %0d", now, base + 64'd17000));
+    if (rf_time[0] + 64'd8192 < base + 64'd17000 || rf_time[0] + 64'd8192 > base + 64'd17000 + 64'd96)
+      fail($sformatf("RF request sent at %0d for start %0d", rf_time[0], base + 64'd17000));
     request(1'b1, 1'b0, 3'd7, 8'd31, now + 64'd17000, 32'd100, now + 64'd90000);
     expect_status(STATUS_MOVED, 8'd31, base + 64'd47000);
     expect_window(8'd30, base + 64'd17000, base + 64'd47000);
@@ -319,6 +325,7 @@ module window_table_tb;
     if (!dut.entry_accepted[find_tag(8'd32)]) fail("first request not accepted");
     if (dut.entry_accepted[find_tag(8'd33)]) fail("second request accepted early");
     rf_log.delete();
+    rf_time.delete();
     rf_lost_pulse <= 1'b1;
     @(posedge clk);
     rf_lost_pulse <= 1'b0;
@@ -362,16 +369,15 @@ module window_table_tb;
     clear_table();
     expect_no_status();
 
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
+    if (errors != 0) $fatal(1, "BENCH FAIL: %0d errors", errors);
+    $display("BENCH PASS");
     $finish;
   end
 
   // watchdog
   initial begin
     #2_000_000;
-    $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "BENCH FAIL: watchdog");
   end
 
 endmodule
