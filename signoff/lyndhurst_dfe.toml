@@ -75,3 +75,20 @@ reason = "Levels are held until the far side answers through its own synchronize
 scheme = "qualified"
 from = ["u_stream.u_cfg_fifo.mem", "u_stream.u_status_fifo.mem", "u_stream.u_rf_fifo.mem"]
 reason = "A FIFO word is read only after the write pointer that publishes it has passed the reader's synchronizer."
+
+# Targets reached by release 1.1 and held from release 1.2 on
+[[goal]]
+figure = "synth_cells"
+max = 73000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14430
+
+[[goal]]
+figure = "power_mw"
+max = 49.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 36850
