@@ -8,7 +8,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 LOG_CHECK := python3 scripts/flow_log_check.py
 
-.PHONY: cts route finish gds views backend layout-picture clocks signoff-timing signoff
+.PHONY: cts route finish base-check eco gds views backend layout-picture clocks signoff-timing signoff
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
@@ -41,18 +41,36 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
 
 route: $(BACKEND_DIR)/route.odb
 
-# Fill, final database, DEF and netlist
-$(BACKEND_DIR)/final.stamp: FORCE $(BACKEND_DIR)/route.odb
+# Fill, and the filled database, DEF and netlists of release 1.1's layout
+$(BACKEND_DIR)/filled.stamp: FORCE $(BACKEND_DIR)/route.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/route.stamp $(BACKEND_COMMON) flow/finish.tcl "$(PNR)"
 
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/route.odb
-	OUT_DIR=$(BACKEND_DIR) ROUTE_DB=$(BACKEND_DIR)/route.odb FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) \
+$(BACKEND_DIR)/filled.odb: $(BACKEND_DIR)/filled.stamp $(BACKEND_DIR)/route.odb
+	OUT_DIR=$(BACKEND_DIR) ROUTE_DB=$(BACKEND_DIR)/route.odb SDC=$(SDC_FUNC) \
 	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/finish.tcl > $(BACKEND_DIR)/finish.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/finish.log; exit 1; }
 	$(LOG_CHECK) $(BACKEND_DIR)/finish.log
 	@grep -E "^finish:" $(BACKEND_DIR)/finish.log
 
-finish: $(BACKEND_DIR)/final.odb
+finish: $(BACKEND_DIR)/filled.odb
+
+# Filled layout against release 1.1's, whose sums were taken from the files of its release run R18
+base-check: $(BACKEND_DIR)/filled.odb
+	sha256sum --check --strict flow/release_1_1.sha256
+
+# Metal-only change: internal loads off the output port nets, then the final database, DEF and netlists
+$(BACKEND_DIR)/final.stamp: FORCE $(BACKEND_DIR)/filled.odb
+	@$(STAMP) $@ $(BACKEND_DIR)/filled.stamp $(BACKEND_COMMON) flow/eco.tcl "$(PNR)"
+
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/filled.odb flow/release_1_1.sha256
+	sha256sum --check --strict flow/release_1_1.sha256
+	OUT_DIR=$(BACKEND_DIR) FILLED_DB=$(BACKEND_DIR)/filled.odb FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) \
+	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
+	$(LOG_CHECK) $(BACKEND_DIR)/eco.log
+	@grep -E "^eco:" $(BACKEND_DIR)/eco.log
+
+eco: $(BACKEND_DIR)/final.odb
 
 # GDS of the final DEF and the library cells; the macros have none and stay black boxes
 $(FINAL_GDS): $(BACKEND_DIR)/final.odb flow/gds.py

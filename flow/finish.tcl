@@ -42,12 +42,12 @@ while {[gets $report line] >= 0} {
 close $report
 puts "finish: router check after fill, $violations violations"
 
-write_db $out_dir/final.odb
-write_def $::env(FINAL_DEF)
-write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/final.v
-write_verilog -include_pwr_gnd -remove_cells {FILLER*} $out_dir/final_power.v
+write_db $out_dir/filled.odb
+write_def $out_dir/filled.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/filled.v
+write_verilog -include_pwr_gnd -remove_cells {FILLER*} $out_dir/filled_power.v
 
-# Extract for the hand-off views
+# Extract for comparison with earlier releases
 # Extraction drops the router's patches, so it follows the writes above.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_spef $out_dir/filled.spef

@@ -92,3 +92,9 @@ max = 49.8
 [[goal]]
 figure = "die_area_um2"
 max = 36850
+
+# Release 1.2 changes only metal on release 1.1's routed and filled layout
+[frozen]
+start = "build/backend/filled.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "Release 1.2 moves the internal loads of three output port nets to the port buffers' inputs and reroutes those nets, on release 1.1's layout, whose outline and pins are integrated."
