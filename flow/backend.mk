@@ -161,8 +161,8 @@ handoff-sdc-check:
 	@$(MAKE) --no-print-directory $(SDC_CHECK)
 
 # Liberty views against the routed block on a few port paths
-# A view may be pessimistic by more than it may be optimistic, because the model writer puts the setup of
-# cfg_tvalid 3.4 ps above the block's at the slow corner, for a reason of its own.
+# A view may be pessimistic by 5 ps but optimistic by only 2 ps, since a pessimistic view costs the top
+# margin and an optimistic one a miss.
 VIEWS_CHECK_PORTS := --ports func "adc_data[0] cfg_tvalid" "out_tvalid cfg_tready" \
     --ports shift "adc_data[0] scan_in[0] scan_in[27]" "scan_out[0] scan_out[27] out_tvalid"
 $(VIEWS_CHECK): $(VIEWS) $(HANDOFF_WORK)/routed.stamp flow/views_check.tcl scripts/handoff.py
