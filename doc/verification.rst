@@ -34,9 +34,9 @@ Checks
 
 Every run applies the checks below to each beat and packet. The clock gate
 checks count edges in the gate model, so they run on the RTL and in the
-mutation runs, and not on the netlists, whose cells come from Liberty. The last column
-names the section of the Lyndhurst-DFE interface or specification that sets
-the rule.
+mutation runs, and not on the netlists (section Gate-level runs). The last
+column names the section of the Lyndhurst-DFE interface or specification that
+sets the rule.
 
 .. list-table::
    :header-rows: 1
@@ -127,16 +127,16 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      - figures below
      - workload, 6 per path
    * - rates
-     - path 0 at R 1, D 8, set 1, and path 1 at R 2, D 4, set 1
-     -
-     - rates, 3 per path
+     - path 0 at R 1, D 8, set 1, and path 1 at R 2, D 4, set 1, and eight gap requests far beyond the run that evict each other (table below)
+     - every MOVED status of the gap requests, in its order for each window and with its value
+     - rates, 3 per path, and evictions_statuses, 20 statuses
    * - fractional
      - path 0 at R 3, D 2, FARROW_RATIO 94444, and path 1 at R 3, D 2, FARROW_RATIO 100000 with gaps at 5000 (300 samples), 7600 (500) and 10100 (200) from path 1's start, priority 2
      - RF requests of the gaps, and the erasure run of every packet of both paths against the window rule and the reference. At R 3 and a fractional ratio, two samples reach the capture writer 6, 9 or 12 clk_q cycles apart, so erasure positions are also counted across odd intervals, and each gap begins and ends inside a path 1 packet
      - fractional, 5 per path
    * - retune
-     - workload with path 1 at FARROW_RATIO 70000, a retune of path 0 to 122 x 2^22 and set 2 at 12288, and a retune of path 1 to 122 x 2^22 and set 3 at 14500 (from path 1's start), both with settling 512, priority 3 and deadline 20000. A load into set 0 of path 1 follows at 16000
-     - RF requests, NCO word and set changed at each start, erasure of each path in its own window and in the other's widened by ERASE_GUARD, and the load into the old set of path 1 accepted once the retune has started
+     - workload with path 1 at FARROW_RATIO 70000, a retune of path 0 to 0x1E88B96C (122 x 2^22 + 0x08B96C) and set 2 at 12288, and a retune of path 1 to 0x1E971B90 (122 x 2^22 + 0x171B90) and set 3 at 14500 (from path 1's start), both with settling 512, priority 3 and deadline 20000. A load into set 0 of path 1 follows at 16000
+     - RF requests, NCO word and set changed at each start, erasure of each path in its own window and in the other's widened by ERASE_GUARD, and the load into the old set of path 1 accepted once the retune has started. The retune words are not multiples of 2^22, so their bits 0 to 21 reach the samples through the phase accumulator: the case generator checks that inverting any one of those bits of either word changes some of the samples that the run compares (3 to 125 of them), and stops if one changes none
      - retune, 8 per path
    * - collisions
      - workload with set 2 loaded into both paths, requests a to e, g and j as soon as S is known, then request f after the RF request of request a and request i at once (table below)
@@ -155,8 +155,8 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      - the packet in flight ends whole, no stale packet follows, the cut configuration packet is discarded (its data beats read as STATUS_REQUEST writes), one RESET_DONE reports 1 to 4 lost packets, and both paths match after the restart
      - workload, 3 and 2 per path
    * - bb_reset
-     - workload with gaps of path 0 at 5400 (256 samples) and 5700 (1000 samples), path 1 disabled at 2600, ``out`` stalled at 3900, ``bb_rst_n`` low from 4800 to 5800 and a STATUS_REQUEST offered in the first cycle after, then ``bb_rst_n`` low again from 7000 to 7100
-     - RF_LOST and no RF request for the first gap, RF_RESENT and the RF request for the second, nothing sent again or reported lost after the second reset, because the resent request was accepted, no path 1 packet after the drain, and STATUS_REPORT and OVERFLOW counts no larger than the sequence gap
+     - workload with eight gaps (table below) that take entries 0 to 7 of the window table, path 1 disabled at 2600, ``out`` stalled at 3600, ``bb_rst_n`` low from 4800 to 5800 and a STATUS_REQUEST offered in the first cycle after, then ``out`` stalled again at 6100 and ``bb_rst_n`` low from 7900 to 8300
+     - Each gap's RF request waits unaccepted at a reset. A gap that ended in its reset gets RF_LOST and no RF request, one that outlives it RF_RESENT and the RF request, each within 256 samples of the release. Nothing of the first reset's gaps is sent again or reported lost at the second reset, because their requests were accepted. No path 1 packet after the drain, and STATUS_REPORT and OVERFLOW counts no larger than the sequence gap
      - workload, 4 and 2
    * - errors
      - out-of-range writes, writes to a running path, an enable that breaks R x D x ratio >= 8, five malformed packets, reserved header bits set, two late requests, five windows on one path
@@ -170,6 +170,168 @@ or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
      - path 0 as workload. Six FLUSH writes in packet 0 measure the delay from an accepted FLUSH to the output it splits, then FARROW_RATIO 70000 and a FLUSH are placed between FIR outputs 99 and 100
      - packet 2 starts at output 100 with the new ratio
      - flush_ratio, 6
+
+The gaps of the ``bb_reset`` run are sent in this order as soon as S is
+known, all with priority 2 and a deadline 4000 samples after their start. None
+overlaps another, so each is granted as asked and takes the next entry of the
+window table. The RF request of each is sent while ``out`` is stalled and is
+still unaccepted when ``bb_rst_n`` falls, so every entry holds a sent request
+at a clk_bb reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Path
+     - Start
+     - Duration
+     - RF request
+     - Reset
+     - Outcome
+   * - 0
+     - 0
+     - 5400
+     - 256
+     - 4376
+     - first
+     - RF_LOST
+   * - 1
+     - 0
+     - 5700
+     - 1000
+     - 4676
+     - first
+     - RF_RESENT
+   * - 2
+     - 0
+     - 4700
+     - 250
+     - 3676
+     - first
+     - RF_LOST
+   * - 3
+     - 0
+     - 5000
+     - 350
+     - 3976
+     - first
+     - RF_LOST
+   * - 4
+     - 1
+     - 7200
+     - 250
+     - 6176
+     - second
+     - RF_LOST
+   * - 5
+     - 1
+     - 8000
+     - 700
+     - 6976
+     - second
+     - RF_RESENT
+   * - 6
+     - 1
+     - 7500
+     - 450
+     - 6476
+     - second
+     - RF_LOST
+   * - 7
+     - 1
+     - 8720
+     - 580
+     - 7696
+     - second
+     - RF_RESENT
+
+The RF request column gives start - RF_LEAD, after which the request leaves
+within a few sweeps of the table. Path 1's gaps erase path 0's samples within
+ERASE_GUARD, which the packets after the second reset show.
+
+The eviction requests of the ``rates`` run are sent at once, after both
+enables, in this order, and given here from the sample index at which the
+first is sent. All are gaps, none is late, and their windows lie so far
+beyond the run that no RF request is sent and no sample is erased. Path 0's
+gaps are held at priority 1, each with an earlier deadline than the one
+before, so that they evict one another as they are checked again, and path
+1's gaps then take their place at rising priorities. Held windows lose to a
+new one 35 times in all, so the window table's loser queue, whose pointer
+runs over 8 rows, passes every row several times, and the table re-checks up
+to four held windows in one request. The outcome of each is the reference
+model's, and ``evictions_statuses.hex`` gives the 20 MOVED statuses that the
+table sends, in order, with the start that each reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Path
+     - Start
+     - Duration
+     - Priority
+     - Deadline
+     - Outcome
+   * - 0
+     - 0
+     - 100000
+     - 100
+     - 1
+     - 140000
+     - moved to 103800
+   * - 1
+     - 0
+     - 100200
+     - 100
+     - 1
+     - 139000
+     - moved to 103700
+   * - 2
+     - 0
+     - 100400
+     - 100
+     - 1
+     - 138000
+     - moved to 103600
+   * - 3
+     - 0
+     - 100600
+     - 100
+     - 1
+     - 137000
+     - moved to 103500
+   * - 4
+     - 1
+     - 100000
+     - 700
+     - 3
+     - 140000
+     - moved to 102800
+   * - 5
+     - 1
+     - 100700
+     - 500
+     - 4
+     - 140000
+     - moved to 102300
+   * - 6
+     - 1
+     - 100300
+     - 1000
+     - 5
+     - 140000
+     - granted
+   * - 7
+     - 1
+     - 101500
+     - 800
+     - 6
+     - 140000
+     - granted
+
+Before these requests, the whole bench made one held window lose (request a
+of the collisions run, to request b), so the queue never went past its first
+row.
 
 The collision requests are these.
 
@@ -404,10 +566,55 @@ catch mutant 2 of its draw waits for the next change of the bench.
    * - The retune search keeps running while a retune is staged (release 1.0, seed 3, 97)
      - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped.
 
-The clock gate checks run on the RTL and in the mutation runs, where the gate
-model counts the edges at each gate output. The gate netlists take their cells
-from Liberty, so the checks do not run there, and a gate that a netlist leaves
-open would show only as power.
+Gate-level runs
+---------------
+
+The sign-off command's gatesim check runs all twelve runs of the same bench
+on the synthesized netlist and on the final netlist, each from three random
+starts and from all ones. Every check above runs there except the clock gate
+checks, and each such run prints "no clock gate model in this build, so the
+clock gate checks do not run". A netlist cannot carry them, for these
+reasons, as the gatesim check's own files and the design check show:
+
+* The check does not simulate the netlist as written. It writes it out as one
+  flat module with the RTL's ports, in which every cell of the kit becomes
+  expressions of its Liberty function (a clock gate an ``always_latch`` and
+  an ``assign``), buffers and inverters are folded away and every net is
+  renamed ``n_so`` and a number. An instance name such as
+  ``u_clock_gen.u_gate_h.u_icg`` survives only as a comment, so no clock gate
+  and no gated clock net of the netlist has a name that the bench could give.
+  Only macros and the modules of ``[sim] models`` stay instances.
+* Nothing marks a netlist run. The bench is built with the same defines
+  (``FUNCTIONAL``, ``UNIT_DELAY``) for the RTL, the mutants and the netlists,
+  and a netlist run only adds Verilator's plusargs for the random start.
+* The design check fails a bench that names anything inside ``dut`` or binds
+  into the design (item ``bench/inside``), so a netlist's nets could not be
+  probed even by a known name.
+* The gate model's edge counts reach the bench through a package, without a
+  name inside the design, but in the netlists no cell is the gate model. The
+  one way to keep it there would be to list the clock gate cells under ``[sim]
+  models``. The sign-off command reserves that for delay lines, oscillators
+  and own cells, and it would replace the Liberty function of every kit clock
+  gate of both netlists, those that synthesis infers and those that the flow
+  resizes included, with the bench's model, where the gate-level runs are
+  meant to take every kit cell from Liberty. It has not been done.
+
+What stands in for them on the netlists:
+
+* The clock gate checks run on the RTL in every run and in every mutant's
+  runs, with the same model at every gate, so a gate of the RTL that opens
+  where it should not, or stays shut, fails there.
+* The sign-off command's rtl and equiv checks compare the final netlist
+  register by register with the RTL and with the synthesized netlist, and
+  take clock gates as enables. A netlist whose gate lets a register take a
+  new value on a cycle where the RTL's gate holds it, or the reverse, differs
+  in that register's next state. In release 1.1 the rtl check rested 1,503 of
+  its 55,703 compare points on random cycles instead of a proof (2f759f6,
+  R18).
+* A gate that a netlist leaves open where every register behind it holds its
+  value anyway changes no register and no port. Nothing but power shows it:
+  the power check takes its activity from the workload run on the final
+  netlist, and the README's power figure would rise.
 
 Unit benches
 ------------

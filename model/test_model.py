@@ -121,6 +121,29 @@ def check_retune_split():
     return None
 
 
+def check_nco_fine_words():
+    # Retune words with bits below 2^22 reach only the phase accumulator. The
+    # mixer must match a sample by sample accumulation of the 32-bit phase,
+    # whose top 10 bits address the sine table, across a change of word.
+    rng = np.random.default_rng(3)
+    samples = rng.integers(-2048, 2048, 3000)
+    words = [37 << 22] * 1000 + [(122 << 22) | 0x08B96C] * 2000
+    in_phase, quadrature = model.mix(samples, words)
+    phase = 0
+    for index, (sample, word) in enumerate(zip(samples.tolist(), words)):
+        if index:
+            phase = (phase + word) & model.MASK32
+        address = phase >> 22
+        sine = int(model.table_sine(address))
+        cosine = int(model.table_sine((address + 256) & 1023))
+        expected = (model.sat(model.rnd(sample * cosine, 11)), model.sat(model.rnd(-sample * sine, 11)))
+        if (int(in_phase[index]), int(quadrature[index])) != expected:
+            return "sample %d: mixer gives %s, the phase accumulation %s" % (index, (in_phase[index], quadrature[index]),
+                                                                             expected)
+    print("    3000 samples, word 0x%08x from sample 1000 on, match the accumulated phase" % words[-1])
+    return None
+
+
 def direct_halfband(rail, taps, index):
     total = sum(taps[i] * (rail[2 * index + 1 - i] if 2 * index + 1 - i >= 0 else 0) for i in range(len(taps)))
     return model.sat(model.rnd(total, 16))
@@ -178,6 +201,7 @@ CHECKS = [
     ("halfband passband", check_halfband_passband),
     ("window arbitration", check_arbitration),
     ("retune packet split", check_retune_split),
+    ("NCO words below 2^22", check_nco_fine_words),
 ]
 
 

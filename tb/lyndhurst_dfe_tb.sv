@@ -48,6 +48,10 @@ module lyndhurst_dfe_tb;
   localparam logic [31:0] FREQ_1 = 32'd301 << 22;
   localparam logic [31:0] FREQ_2 = 32'd122 << 22;
 
+  // Retune words of the retune run, as model/make_cases.py gives them. They are
+  // not multiples of 2^22, so that bits 0 to 21 of a retune word reach the samples.
+  localparam logic [31:0] RETUNE_WORD [2] = '{(32'd122 << 22) | 32'h08_B96C, (32'd122 << 22) | 32'h17_1B90};
+
   // path 1 ratio of the retune run
   localparam int RETUNE_RATIO = 70000;
 
@@ -182,6 +186,7 @@ module lyndhurst_dfe_tb;
   // vector files
   logic [15:0] coef_table [32][16];
   logic [67:0] window_outcome [$];
+  logic [79:0] eviction_status [$];
   string slot_name [2];
   int slot_need [2] = '{0, 0};
   int slot_count [2][$];
@@ -240,6 +245,11 @@ module lyndhurst_dfe_tb;
       digits.push_back(17);
       slots.push_back(0);
     end
+    if (test_name == "rates") begin
+      names.push_back("evictions_statuses");
+      digits.push_back(20);
+      slots.push_back(0);
+    end
     for (int slot = 0; slot < 2; slot++) begin
       if (slot_name[slot] == "") continue;
       names.push_back({slot_name[slot], "_packets"});
@@ -267,6 +277,10 @@ module lyndhurst_dfe_tb;
         17: begin
           if (file_lines.size() < 9) fail($sformatf("%s holds %0d requests, 9 expected", name, file_lines.size()));
           foreach (file_lines[index]) window_outcome.push_back(file_lines[index][67:0]);
+        end
+        20: begin
+          if (file_lines.size() == 0) fail($sformatf("%s holds no status", name));
+          foreach (file_lines[index]) eviction_status.push_back(file_lines[index][79:0]);
         end
         27: begin
           if (file_lines.size() < slot_need[slot])
@@ -1295,11 +1309,42 @@ module lyndhurst_dfe_tb;
     $display("FIGURE adc_samples_lost %0d", lost);
   endtask
 
+  // Gap requests that evict each other, as model/make_cases.py gives them, from the time the first is sent.
+  // Path 0's four gaps are held at priority 1 and path 1's take their place at rising priorities, so that
+  // held windows lose 35 times and the table's loser queue passes every row. The windows lie far beyond the
+  // run, so only the MOVED and REFUSED statuses show, and evictions_statuses.hex gives each in order.
+  localparam int EVICTIONS = 8;
+
+  task automatic send_evictions();
+    int paths [EVICTIONS] = '{0, 0, 0, 0, 1, 1, 1, 1};
+    longint starts [EVICTIONS] = '{100000, 100200, 100400, 100600, 100000, 100700, 100300, 101500};
+    longint durations [EVICTIONS] = '{100, 100, 100, 100, 700, 500, 1000, 800};
+    int priorities [EVICTIONS] = '{1, 1, 1, 1, 3, 4, 5, 6};
+    longint deadlines [EVICTIONS] = '{140000, 139000, 138000, 137000, 140000, 140000, 140000, 140000};
+    logic [7:0] tags [EVICTIONS];
+    longint base = adc_now();
+    foreach (tags[request]) tags[request] = new_tag();
+    foreach (eviction_status[index]) begin
+      logic [7:0] code = eviction_status[index][79:72];
+      int request = int'(eviction_status[index][71:64]);
+      if (request >= EVICTIONS || (code != MOVED && code != REFUSED))
+        fail($sformatf("evictions_statuses.hex line %0d names code %02h of request %0d", index + 1, code, request));
+      expect_status(code, paths[request], tags[request], 0, 64'(base + longint'(eviction_status[index][63:0])), 1'b1,
+                    $sformatf("eviction request %0d, status %0d", request, index));
+    end
+    for (int request = 0; request < EVICTIONS; request++)
+      send_window(1, paths[request], priorities[request], tags[request], 0, base + starts[request], 32'd0,
+                  durations[request], base + deadlines[request]);
+  endtask
+
   task automatic run_rates();
     configure(0, FREQ_0, 1, 3, 1, 65536);
     configure(1, FREQ_1, 2, 2, 1, 65536);
     enable_path(0, 0);
     enable_path(1, 1);
+    send_evictions();
+    status_barrier(1, 1'b1);
+    note($sformatf("%0d statuses of the eviction requests received", eviction_status.size()));
     wait_packets(0, 3);
     wait_packets(1, 3);
   endtask
@@ -1350,9 +1395,9 @@ module lyndhurst_dfe_tb;
     wait_start(0);
     start = start_index[0];
     tag = new_tag();
-    expect_rf(0, 0, 3, tag, 512, start + 12288, FREQ_2, 1'b1);
+    expect_rf(0, 0, 3, tag, 512, start + 12288, RETUNE_WORD[0], 1'b1);
     add_window(0, start + 12288, 512);
-    send_window(0, 0, 3, tag, 2, start + 12288, FREQ_2, 512, start + 20000);
+    send_window(0, 0, 3, tag, 2, start + 12288, RETUNE_WORD[0], 512, start + 20000);
 
     // Load the retune's set of path 1 over other values while the FIR reads,
     // so that a word lost between reads shows after the retune.
@@ -1362,9 +1407,9 @@ module lyndhurst_dfe_tb;
 
     // path 1 retune, held in the second table entry
     tag = new_tag();
-    expect_rf(1, 0, 3, tag, 512, start_path1 + 14500, FREQ_2, 1'b1);
+    expect_rf(1, 0, 3, tag, 512, start_path1 + 14500, RETUNE_WORD[1], 1'b1);
     add_window(1, start_path1 + 14500, 512);
-    send_window(0, 1, 3, tag, 3, start_path1 + 14500, FREQ_2, 512, start_path1 + 20000);
+    send_window(0, 1, 3, tag, 3, start_path1 + 14500, RETUNE_WORD[1], 512, start_path1 + 20000);
 
     // old set of path 1, free again once the first set 3 sample has left the FIR
     load_coefficients(1, 0, 0, 1'b0, start_path1 + 16000);
@@ -1660,11 +1705,37 @@ module lyndhurst_dfe_tb;
     note($sformatf("RESET_DONE reports %0d lost packets", received[found].value));
   endtask
 
+  // Gaps of the bb_reset run, from S, in the order in which they are sent, which is the order of the
+  // window table's entries. The RF request of each is sent while out is stalled and is still unaccepted
+  // at a bb reset: path 0's gaps, in entries 0 to 3, at the first reset, and path 1's, in entries 4 to 7,
+  // at the second. A gap that ends inside its reset is reported lost, the others are sent again, so every
+  // entry of the table holds a sent request at a clk_bb reset.
+  localparam int BB_GAPS = 8;
+  localparam longint BB_STALL [2] = '{3600, 6100};
+  localparam longint BB_RESET_FROM [2] = '{4800, 7900};
+  localparam longint BB_RESET_TO [2] = '{5800, 8300};
+
+  task automatic bb_reset_window(input longint from, input longint to, input string which);
+    wait_index(from);
+    out_tready = 1'b0;
+    bb_rst_n = 1'b0;
+    allow_skip[0] = 1'b1;
+    note($sformatf("bb_rst_n asserted%s", which));
+    wait_index(to);
+    @(negedge clk_bb);
+    bb_rst_n = 1'b1;
+    ready_hold_low = 1'b0;
+    note("bb_rst_n released");
+  endtask
+
   task automatic run_bb_reset();
     longint start;
-    logic [7:0] lost_tag;
-    logic [7:0] resent_tag;
     int found;
+    int gap_path [BB_GAPS] = '{0, 0, 0, 0, 1, 1, 1, 1};
+    longint gap_start [BB_GAPS] = '{5400, 5700, 4700, 5000, 7200, 8000, 7500, 8720};
+    longint gap_duration [BB_GAPS] = '{256, 1000, 250, 350, 250, 700, 450, 580};
+    bit gap_resent [BB_GAPS];
+    logic [7:0] gap_tag [BB_GAPS];
     configure_workload(0);
     configure_workload(1);
     set_leads();
@@ -1673,49 +1744,53 @@ module lyndhurst_dfe_tb;
     wait_start(0);
     start = start_index[0];
 
-    // one window that ends inside the reset, one that outlives it
-    lost_tag = new_tag();
-    resent_tag = new_tag();
-    add_window(0, start + 5400, 256);
-    add_window(0, start + 5700, 1000);
-    expect_rf(0, 1, 2, lost_tag, 256, start + 5400, 32'd0, 1'b0, 1'b1);
-    expect_rf(0, 1, 2, resent_tag, 1000, start + 5700, 32'd0, 1'b0);
-    expect_status(RF_LOST, 0, lost_tag, 0, 64'(start + 5400), 1'b1, "window ended in the reset");
-    expect_status(RF_RESENT, 0, resent_tag, 0, 64'(start + 5700), 1'b1, "window still open");
+    for (int gap = 0; gap < BB_GAPS; gap++) begin
+      int round = gap_path[gap];
+      longint begins = start + gap_start[gap];
+      gap_tag[gap] = new_tag();
+      gap_resent[gap] = gap_start[gap] + gap_duration[gap] > BB_RESET_TO[round];
+      if (gap_start[gap] - rf_lead <= BB_STALL[round] || gap_start[gap] - rf_lead >= BB_RESET_FROM[round] - 100)
+        fail($sformatf("bb_reset gap %0d: its RF request is not sent between the stall and the reset", gap));
+      add_window(gap_path[gap], begins, gap_duration[gap]);
+      expect_rf(gap_path[gap], 1, 2, gap_tag[gap], gap_duration[gap], begins, 32'd0, 1'b0, !gap_resent[gap]);
+      if (gap_resent[gap])
+        expect_status(RF_RESENT, gap_path[gap], gap_tag[gap], 0, 64'(begins), 1'b1,
+                      $sformatf("gap in entry %0d, still open", gap));
+      else
+        expect_status(RF_LOST, gap_path[gap], gap_tag[gap], 0, 64'(begins), 1'b1,
+                      $sformatf("gap in entry %0d, ended in the reset", gap));
+      send_window(1, gap_path[gap], 2, gap_tag[gap], 0, begins, 32'd0, gap_duration[gap], begins + 4000);
+    end
     expect_status(OVERFLOW, 0, -1, 0, 64'd0, 1'b0, "path 0 overflow", 1'b1, 1'b1);
-    send_window(1, 0, 2, lost_tag, 0, start + 5400, 32'd0, 256, start + 9000);
-    send_window(1, 0, 2, resent_tag, 0, start + 5700, 32'd0, 1000, start + 9000);
 
     wait_index(start + 2600);
     write_register(1, REG_PATH_ENABLE, 0);
     wait_drained(1);
-    wait_index(start + 3900);
-    ready_hold_low = 1'b1;
-    note("output stalled");
-    wait_index(start + 4800);
-    out_tready = 1'b0;
-    bb_rst_n = 1'b0;
-    allow_skip[0] = 1'b1;
-    note("bb_rst_n asserted");
-    wait_index(start + 5800);
-    @(negedge clk_bb);
-    bb_rst_n = 1'b1;
-    ready_hold_low = 1'b0;
-    note("bb_rst_n released");
-    request_status(0, 1'b1, 64'd0, 1'b0);
 
-    while (rf_outstanding()) @(posedge clk_bb);
+    for (int round = 0; round < 2; round++) begin
+      wait_index(start + BB_STALL[round]);
+      ready_hold_low = 1'b1;
+      note("output stalled");
+      bb_reset_window(start + BB_RESET_FROM[round], start + BB_RESET_TO[round], round == 0 ? "" : " again");
+      // the first cycle after the reset
+      if (round == 0) request_status(0, 1'b1, 64'd0, 1'b0);
 
-    // A second reset after the resent request was accepted has nothing to
-    // send again or report lost.
-    wait_index(start + 7000);
-    out_tready = 1'b0;
-    bb_rst_n = 1'b0;
-    note("bb_rst_n asserted again");
-    wait_index(start + 7100);
-    @(negedge clk_bb);
-    bb_rst_n = 1'b1;
-    note("bb_rst_n released");
+      // Every gap of the round is sent again or reported lost within the RF request delay of the
+      // release, before the output stalls for the next round.
+      for (int gap = 4 * round; gap < 4 * round + 4; gap++)
+        while (last_status_tagged(gap_resent[gap] ? RF_RESENT : RF_LOST, gap_path[gap], gap_tag[gap]) < 0 ||
+               (gap_resent[gap] && !rf_received(gap_path[gap], gap_tag[gap]))) begin
+          if (adc_now() > start + BB_RESET_TO[round] + RF_DELAY)
+            fail($sformatf("the gap in entry %0d (path %0d, tag %02h, %s) was not %s within %0d samples of the reset",
+                           gap, gap_path[gap], gap_tag[gap], gap_resent[gap] ? "still open" : "ended in the reset",
+                           gap_resent[gap] ? "sent again" : "reported lost", RF_DELAY));
+          @(posedge clk_bb);
+        end
+      note($sformatf("gaps in entries %0d to %0d sent again or reported lost", 4 * round, 4 * round + 3));
+    end
+
+    // Nothing of the first round is sent again or reported lost at the second reset, because its
+    // requests were accepted, and nothing more follows either reset.
     status_barrier(0, 1'b1);
 
     while (cursor[0] < model_time[0].size() && longint'(model_time[0][cursor[0]] >> 16) < 10000) @(posedge clk_bb);
