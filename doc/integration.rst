@@ -2,7 +2,7 @@ Lyndhurst-DFE integration
 =========================
 
 Lyndhurst-DFE is delivered as one flat hard block, ``lyndhurst_dfe``, of
-239.706 x 161.190 um on ASAP7 (core 235.386 x 156.870 um), with one supply
+234.090 x 157.410 um on ASAP7 (core 229.770 x 153.090 um), with one supply
 pair and signals on M1 to M7. It takes the ADC data and ``clk_adc`` on its
 west edge and talks to the modem fabric on its east edge, so you place it
 between the ADC interface and the fabric. The ports and registers are given
@@ -182,19 +182,17 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. In the hand-off of release 1.1 (run R18), 71
-of the 72 arcs pass, within 1.52 ps. The setup of ``cfg_tvalid`` at SS fails:
-the view gives 18.20 ps against the block's 11.49 ps, 6.71 ps pessimistic
-(1.52 ps at FF). The model writer times the input setup arcs with every
-output at its largest capacitance (184.32 fF), not at the 20 fF of the
-constraints. The net of the ``cfg_tready`` output also drives a gate on
-``cfg_tvalid``'s path to its register, so that load slows the path. On the
-layout of run R17, the block timed with ``cfg_tready`` at 184.32 fF came
-within 0.1 ps of the view, and the same cause made release 1.0's view
-3.18 ps pessimistic. The view is safe for a top that loads ``cfg_tready``
-with up to 184.32 fF, and pessimistic by up to 6.7 ps below that. Because the
-check fails, ``make handoff`` stops before it gathers the folder, and the
-views stand in ``build/backend/``.
+pessimistic against the block. In the hand-off of release 1.2 (run R19) all
+72 arcs pass, the largest difference being 0.41 ps.
+
+In release 1.1 (run R18) the setup of ``cfg_tvalid`` at SS failed, the view
+giving 18.20 ps against the block's 11.49 ps. The model writer times input
+setup arcs with every output at its largest capacitance (184.32 fF), and the
+net of the ``cfg_tready`` output also drove a gate on ``cfg_tvalid``'s path,
+so the port's load slowed that path in the view alone. Release 1.2 moves
+every internal input off the output port nets onto the port buffers' inputs
+(``cfg_tready``, ``out_tvalid`` and ``out_tlast``), so no output load reaches
+an internal path. The view and the block now both give 10.63 ps.
 
 Clocks
 ------

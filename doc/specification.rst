@@ -365,6 +365,11 @@ floorplan stage. Release 1.0 (commit 21bae5e, 81,291 cells, A_c =
 13,872.2 um2) had a core of 235.386 x 156.870 um and a die of
 239.706 x 161.190 um (38,638 um2).
 
+The top integrates the block at release 1.1's outline and pin positions, so a
+later release keeps both exactly. Release 1.2 changes only metal on release
+1.1's layout, and sign-off's frozen check holds its outline, pins and pin
+order to that layout.
+
 Macros
 ~~~~~~
 
