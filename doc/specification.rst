@@ -428,6 +428,14 @@ Ports
 
 The north edge has no port.
 
+Every data port has a buffer of its own next to the pin. An output's pin net
+carries that buffer and the pin alone, and any gate inside the block that
+reads the output takes it from the buffer's input. A top loads an output
+with up to the Liberty view's largest capacitance, and a gate on the pin net
+would pass the slow edge of that load to its own fan-out. The final stage
+moves every such input in release 1.2 (``cfg_tready``, ``out_tvalid`` and
+``out_tlast``, five pins).
+
 Clock head and datapath
 ~~~~~~~~~~~~~~~~~~~~~~~
 
