@@ -8,7 +8,8 @@ bit-exact reference model, which writes them as hex files into
 ``tests/cases``. You select one of twelve runs with ``+test=NAME``. Each run
 reports its progress and ends with ``BENCH PASS`` as its last line, or prints
 ``BENCH FAIL`` with the first mismatch and raises ``$error``. Runs that fail on
-the current RTL are listed in ``tb/pending``.
+the current RTL, and the mutants that survive the mutation draws, are listed
+in ``tb/pending``.
 
 Stimulus
 --------
@@ -113,7 +114,9 @@ Runs
 ----
 
 All windows are given relative to path 0's start sample S. Runs with retunes
-or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048.
+or gaps first set RF_LEAD to 1024 and MIN_LEAD to 2048, except the ``rates``
+run, whose eviction requests lie far beyond the run and keep the reset values
+(RF_LEAD 8192, MIN_LEAD 16384).
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +260,8 @@ gaps are held at priority 1, each with an earlier deadline than the one
 before, so that they evict one another as they are checked again, and path
 1's gaps then take their place at rising priorities. Held windows lose to a
 new one 35 times in all, so the window table's loser queue, whose pointer
-runs over 8 rows, passes every row several times, and the table re-checks up
-to four held windows in one request. The outcome of each is the reference
+runs over 8 rows, passes every row several times, and one new window beats
+four held windows in a single check of the slots. The outcome of each is the reference
 model's, and ``evictions_statuses.hex`` gives the 20 MOVED statuses that the
 table sends, in order, with the start that each reports.
 
@@ -516,55 +519,119 @@ nine entries, the sign-off command's faults check alone took 21 minutes with
 Known weaknesses
 ----------------
 
-The mutants below pass every run of the mutation check. The release 1.1 RTL
-draws other mutants than release 1.0's, so the table gives the default draw
-of each release and the draws of seeds 2 and 3 (``--seed``) of release 1.0,
-with the numbers of that draw's ``mutants.csv``. Each was examined with a
-trace of the ports in all twelve runs, both from a zero and from a random
-start. Most change nothing at the ports. The others change only a timing
-that the interface leaves open, or need stimulus that the bench does not
-give yet. The bench is locked for release 1.1, so the stimulus that would
-catch mutant 2 of its draw waits for the next change of the bench.
+The mutants below pass every run of the mutation check. The draw comes from
+each expression's own text, so release 1.2's RTL, which is release 1.1's,
+draws release 1.1's mutants by default, while the draws of seeds 2 and 3
+differ from release 1.0's wherever release 1.1 changed the code. Mutant
+numbers are those of each draw's ``mutants.csv``. The bench of release 1.2
+was run in these draws on release 1.2's RTL, one at a time, each with its own
+output folder; the figures come from the draw's ``report.json``.
+
+.. code-block:: sh
+
+   signoff run signoff/lyndhurst_dfe.toml -j 4 --only mutants --seed 2 --out build/signoff_mutants_seed2
+   signoff run signoff/lyndhurst_dfe.toml -j 4 --only mutants --seed 3 --out build/signoff_mutants_seed3
+   signoff run signoff/lyndhurst_dfe.toml -j 4 --only mutants --out build/signoff_mutants_default
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control
+     - Survivors
+   * - default draw on release 1.2's RTL
+     - 29 of 30
+     - 16 of 20
+     - 5, 93, 96, 102, 108
+   * - draw of seed 2 on release 1.2's RTL
+     - 28 of 30 (1 set aside)
+     - 16 of 20 (2 others proved equivalent)
+     - 7, 27, 91, 94, 97, 110
+   * - draw of seed 3 on release 1.2's RTL
+     - 29 of 30 (1 set aside)
+     - 17 of 20 (1 other proved equivalent)
+     - 12, 91, 96, 98
+
+Each draw took 8 to 9 minutes. The draw of seed 3 was first run with the
+bench before the eviction requests of the ``rates`` run and gave 29 of 30 and
+16 of 20, with mutant 102 surviving as well. The other two draws gave the
+same figures and survivors with that bench and with the final one. Release
+1.1's default draw (2f759f6, R18) gave 28 of 30 and 16 of 20.
+
+Three mutants that earlier benches let pass are caught by the bench of
+release 1.2. Each was also built by hand in a copy of the RTL outside the
+repository and run with the bench built on it, where the run named fails and
+every other run passes, while the clean RTL passes all twelve:
+
+* The enable of the window table's send gate of entry 2 inverted (release
+  1.1's default draw, 2, and the default draw on release 1.2's RTL, 2, caught
+  by ``bb_reset``). Entry 2's sequence number then follows the issue count,
+  so its request counts as accepted about two cycles after it is sent, and a
+  clk_bb reset that catches it unaccepted neither sends it again nor reports
+  it lost. The ``bb_reset`` run used entries 0 and 1 alone; it now holds a
+  sent, unaccepted request in each of the eight entries at one of its two
+  resets. By hand: "the gap in entry 2 (path 0, tag 18, ended in the reset)
+  was not reported lost within 256 samples of the reset".
+* Bit 13 of path 0's retune word stuck at 0, as ``load_word[13]`` of path 0's
+  front (release 1.0's draw of seed 2, 20, and the draw of seed 2 on release
+  1.2's RTL, 20, caught by ``retune``). Every frequency word of the reference
+  cases was a multiple of 2^22, so no run could see bits 0 to 21 of a retune
+  word. The retune run's words now have those bits (section Runs). By hand,
+  with bit 13 of path 0's retune word held at 0 where the window table passes
+  it to the path: 55 of the 64 samples of the packet at 14575 differ.
+* The window table's loser queue, row 3, written on every loss but the one
+  that it should take (the first draw of seed 3 on release 1.2's RTL, 102,
+  caught by ``rates``). Only one held window ever lost in the bench, so the
+  queue never went past row 0. The eviction requests of the ``rates`` run
+  make 35 held windows lose. By hand: the MOVED status of eviction request 2
+  carries 101022 where 101122 is expected.
+
+The survivors were read against release 1.2's RTL. Most change nothing at the
+ports. The others change only a timing or an order that the interface leaves
+open. Those drawn before were examined with a trace of the ports in all
+twelve runs, both from a zero and from a random start, when they were first
+found (R14 and R18); the draws on release 1.2's RTL draw the same changes at
+the same logic, and release 1.1 left that logic as it was, except the retune
+search of the window table, whose reason below was read again from release
+1.2's RTL. Each survivor of the draws on release 1.2's RTL has a row in
+``tb/pending``, named after its draw and number.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Reason it passes
-   * - Enable of the window table's send gate of entry 2 inverted (release 1.1, 2)
-     - Entry 2's sequence number then follows the issue count in every cycle, so a request sent from entry 2 counts as accepted about two cycles later. A ``bb_rst_n`` pulse that catches that request unaccepted then neither sends it again nor reports it lost. No run has a window in entry 2 at a clk_bb reset, because the ``bb_reset`` run uses entries 0 and 1 alone. In a scratch copy of the bench, one or two gap requests far beyond the run, sent before that run's windows, put a window into entry 2, and the mutant then fails (RF_RESENT never comes, or the status "window ended in the reset" never arrives), while the RTL passes.
-   * - Reset of the control unit's ``packet_error`` taken off (release 1.1, 5)
+   * - Reset of the control unit's ``packet_error`` taken off (release 1.1 and the default draw on release 1.2's RTL, 5)
      - ``packet_error`` is read only in the execute state, which is reached only from idle, whose first accepted beat loads it from ``cfg_error``. Its reset value is never read.
-   * - Reset value of ``ack_seen_before`` of the RF request FIFO inverted (release 1.1, 93)
+   * - Reset value of ``ack_seen_before`` of the RF request FIFO inverted (release 1.1 and the default draw on release 1.2's RTL, 93)
      - ``rf_lost_pulse`` is then high during the clk_q reset and one cycle after it. The window table shares that reset, so it holds no entry in that cycle, and its issue count is loaded with the accepted count, which is also 0 after reset.
-   * - ``stray`` of path 1's capture writer with its state terms stuck at 1 (release 1.1, 96)
+   * - ``stray`` of path 1's capture writer with its state terms stuck at 1 (release 1.1 and the default draw on release 1.2's RTL, 96)
      - A sample that no data step takes is dropped by the RTL too, as soon as the writer is idle with no packet open. The mutant only drops it a few clk_q cycles earlier, and a later sample overwrites the held one either way. No run reaches the mutated term.
-   * - Reset value of path 1's capture writer bank inverted (release 1.1, 102), and of path 0's (release 1.0, 104)
+   * - Reset value of path 1's capture writer bank inverted (release 1.1 and the default draw on release 1.2's RTL, 102), and of path 0's (release 1.0, 104)
      - The reader copies whichever bank the writer hands over, so starting in bank B only exchanges the two banks, which are built and addressed alike.
-   * - Every read of path 0's FIR ``sequence_switch`` inverted (release 1.1, 108)
+   * - Every read of path 0's FIR ``sequence_switch`` inverted (release 1.1 and the default draw on release 1.2's RTL, 108)
      - The register then toggles on each of the 16 sequencer steps, so after an even number of toggles it is read right at the last step, the only place that uses it. This holds for ``FIR_MULTIPLIERS`` = 1 alone, with its 16 steps.
-   * - ``stray`` of the capture writer stuck at 1 (release 1.0, 95)
+   * - ``stray`` of the capture writer stuck at 1 (release 1.0, 95, not drawn on release 1.2's RTL)
      - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
-   * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (release 1.0, seed 2, 6)
+   * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (release 1.0, seed 2, 6; seed 2 on release 1.2's RTL, 7)
      - The write side then takes words in the cycles after a flush in which it still acknowledges the other side, and no clear comes in those cycles. ``cfg_tready`` rises two clk_bb cycles earlier after the power-on reset, which the interface allows, and the packet offered in the first cycle after each reset is still executed.
-   * - Bit 13 of the retune word of path 0 stuck at 0 (release 1.0, seed 2, 20)
-     - No run retunes to a word with any of bits 0 to 21 set, because every frequency word of the reference cases is a multiple of 2^22. Catching it needs reference cases with such a retune word.
-   * - ``rf_full`` ignores ``rf_ready`` (release 1.0, seed 2, 27)
-     - The RF request FIFO already reports no free entry while it is not ready, so the term is redundant. The prover showed this in one run with seed 2 and ran out of time in another, which then counted it as a survivor.
-   * - Taps 1 and 2 of the even delay line of halfband 1 shift instead of clearing (release 1.0, seed 2, 91)
+   * - ``rf_full`` ignores ``rf_ready`` (release 1.0, seed 2, 27; seed 2 on release 1.2's RTL, 27)
+     - The RF request FIFO already reports no free entry while it is not ready (``wr_free`` is 0 whenever ``wr_ready`` is low), so the term is redundant. The prover showed this in one run with seed 2 on release 1.0's RTL and ran out of time in another, and in the draw of seed 2 on release 1.2's RTL, which then counted it as a survivor.
+   * - Taps 1 and 2 of the even delay line of halfband 1 shift instead of clearing (release 1.0, seed 2, 91; seed 2 on release 1.2's RTL, 91)
      - The clear lasts from the enable to the start sample, at least 256 samples with the clk_h gate open, and shifts in the cleared tap 0, so the line is empty at the start as before.
-   * - The RF request scan takes the last due window instead of the earliest (release 1.0, seed 2, 94), or issues the window it scans instead of the chosen one (release 1.0, seed 3, 100)
+   * - The RF request scan takes the last due window instead of the earliest (release 1.0, seed 2, 94; seed 2 on release 1.2's RTL, 94), or issues the window it scans instead of the chosen one (release 1.0, seed 3, 100; seed 3 on release 1.2's RTL, 96)
      - Both change only the order of RF requests that are due in the same sweep of the table, which the interface leaves open. Each request still leaves within the RF request delay.
-   * - Coefficient writes of path 0 paced every clk_h cycle (release 1.0, seed 2, 97), or of path 1 every second cycle (release 1.0, seed 2, 109), instead of every fourth
+   * - Coefficient writes of path 0 paced every clk_h cycle (release 1.0, seed 2, 97; seed 2 on release 1.2's RTL, 97), or of path 1 every second cycle (release 1.0, seed 2, 109; seed 2 on release 1.2's RTL, 110), instead of every fourth
      - Every word was still written before the control logic took it as done, also in the load of path 1 during FIR reads in the retune run. Only the time at which ``cfg_tready`` rises after a load moves, which the interface leaves open.
-   * - ``busy`` of the reader of path 1 ignores ``active`` (release 1.0, seed 3, 12)
+   * - ``busy`` of the reader of path 1 ignores ``active`` (release 1.0, seed 3, 12; seed 3 on release 1.2's RTL, 12)
      - The flag then drops only in the clk_q cycle between taking a bank and the first word. The capture gate stays open for two clk_q cycles after its enable falls, which covers that cycle, and the flag has no other use.
-   * - ``out_toggle`` of the gain of path 0 flips on the other phases (release 1.0, seed 3, 23)
+   * - ``out_toggle`` of the gain of path 0 flips on the other phases (release 1.0, seed 3, 23, not drawn on release 1.2's RTL, whose gain release 1.1 changed)
      - It then flips in every clk_h cycle except the one that brings a sample. clk_q sees every second clk_h edge, so the capture still sees one change per sample, at the same clk_q edge and with the same held data.
-   * - The acknowledge of the status FIFO's clk_bb flush side skips its reset (release 1.0, seed 3, 94)
+   * - The acknowledge of the status FIFO's clk_bb flush side skips its reset (release 1.0, seed 3, 94; seed 3 on release 1.2's RTL, 91)
      - Its synchronized request input is reset and clears it one cycle later. It can differ only in the first clk_bb cycle of a ``bb_rst_n`` pulse that falls into the flush after an ``adc_rst_n`` pulse.
-   * - The retune search keeps running while a retune is staged (release 1.0, seed 3, 97)
-     - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped.
+   * - The retune search keeps running while a retune is staged (release 1.0, seed 3, 97; seed 3 on release 1.2's RTL, 98)
+     - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped. Since release 1.1 the best retune's entry, start, word and set sit behind a clock gate that stays shut while a retune is staged, so in release 1.2's RTL the mutant keeps only the sweep and found flags running, the stale entry is still the staged retune, and the sweep that follows finds a later retune as the RTL's does.
 
 Gate-level runs
 ---------------
@@ -846,4 +913,8 @@ Build the bench with the RTL files and the bench files listed in
 ``+cases=DIR`` reads the reference files from another folder. A missing file,
 a line that is not hexadecimal or a file shorter than the run needs ends the
 run with ``BENCH FAIL``. Each run has a watchdog of 25,000 to 70,000 clk_adc
-cycles, and all twelve together take about 1.9 s on the RTL.
+cycles. With release 1.2's bench all twelve together took 3.5 s and 5.0 s
+in two runs of the sign-off command's bench check (``rtl_simulation_s``), and
+5.6 s of Verilator's CPU time in a build made as above, against 6.0 s with
+release 1.1's bench on the same machine. This document gave about 1.9 s for
+release 1.1's bench, measured another way.
