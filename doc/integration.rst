@@ -125,8 +125,8 @@ for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
 paths to the outputs, and fails where one differs by more than 0.5 ps. In
-the hand-off of release 1.1 (run R18), all 24 differences are 0.000 ps, as
-they were in R15.
+the hand-off of release 1.2 (run R19), all 24 differences are 0.000 ps, as
+they were in R15 and R18.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -233,7 +233,7 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In the release run R18 of release 1.1, the latest insertion at SS is 326 ps
+In the release run R19 of release 1.2, as in R18, the latest insertion at SS is 326 ps
 on clk_adc, 349 ps on clk_h, 355 ps on clk_q and 158 ps on clk_bb (190, 201,
 210 and 90 ps at FF). Skew is at most 40.5 ps within a domain and 29.9 ps at
 a crossing register pair at SS, and 29.0 and 18.5 ps at FF. The

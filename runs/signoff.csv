@@ -13,4 +13,4 @@ lyndhurst_dfe,power_mw,47.6801
 lyndhurst_dfe,setup_slack_ns,0.095845
 lyndhurst_dfe,synth_cells,71765
 lyndhurst_dfe,timed_endpoints,74694
-lyndhurst_dfe,wire_length_um,496824
+lyndhurst_dfe,wire_length_um,496833
