@@ -198,3 +198,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,644
      - r18_release_1_1.rst
+   * - R19
+     - 539708f
+     - release 1.2, metal-only change on release 1.1's layout, sign-off from a fresh clone, SIGNOFF PASS with the release bars, goals and frozen check
+     - +95.8
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 20,644
+     - r19_release_1_2.rst
