@@ -31,7 +31,7 @@ clocks: $(BACKEND_DIR)/cts.odb
 
 # Global route, repair, detailed route
 $(BACKEND_DIR)/route.stamp: FORCE $(BACKEND_DIR)/cts.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/cts.stamp $(BACKEND_COMMON) flow/route.tcl "$(PNR)"
+	@$(STAMP) $@ $(BACKEND_DIR)/cts.stamp $(BACKEND_COMMON) flow/route.tcl flow/router_report.tcl "$(PNR)"
 
 $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
 	OUT_DIR=$(BACKEND_DIR) CTS_DB=$(BACKEND_DIR)/cts.odb SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) \
@@ -43,7 +43,7 @@ route: $(BACKEND_DIR)/route.odb
 
 # Fill, and the filled database, DEF and netlists of release 1.1's layout
 $(BACKEND_DIR)/filled.stamp: FORCE $(BACKEND_DIR)/route.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/route.stamp $(BACKEND_COMMON) flow/finish.tcl "$(PNR)"
+	@$(STAMP) $@ $(BACKEND_DIR)/route.stamp $(BACKEND_COMMON) flow/finish.tcl flow/router_report.tcl "$(PNR)"
 
 $(BACKEND_DIR)/filled.odb: $(BACKEND_DIR)/filled.stamp $(BACKEND_DIR)/route.odb
 	OUT_DIR=$(BACKEND_DIR) ROUTE_DB=$(BACKEND_DIR)/route.odb SDC=$(SDC_FUNC) \
@@ -55,15 +55,16 @@ $(BACKEND_DIR)/filled.odb: $(BACKEND_DIR)/filled.stamp $(BACKEND_DIR)/route.odb
 finish: $(BACKEND_DIR)/filled.odb
 
 # Filled layout against release 1.1's, whose sums were taken from the files of its release run R18
+BASE_CHECK := sha256sum --check --strict flow/release_1_1.sha256
 base-check: $(BACKEND_DIR)/filled.odb
-	sha256sum --check --strict flow/release_1_1.sha256
+	$(BASE_CHECK)
 
 # Metal-only change: internal loads off the output port nets, then the final database, DEF and netlists
 $(BACKEND_DIR)/final.stamp: FORCE $(BACKEND_DIR)/filled.odb
-	@$(STAMP) $@ $(BACKEND_DIR)/filled.stamp $(BACKEND_COMMON) flow/eco.tcl "$(PNR)"
+	@$(STAMP) $@ $(BACKEND_DIR)/filled.stamp $(BACKEND_COMMON) flow/eco.tcl flow/router_report.tcl "$(PNR)"
 
 $(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/filled.odb flow/release_1_1.sha256
-	sha256sum --check --strict flow/release_1_1.sha256
+	$(BASE_CHECK)
 	OUT_DIR=$(BACKEND_DIR) FILLED_DB=$(BACKEND_DIR)/filled.odb FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) \
 	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 \
 	    || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }

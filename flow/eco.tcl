@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source $flow_dir/settings.tcl
+source $flow_dir/router_report.tcl
 source $flow_dir/kit.tcl
 if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
 
@@ -65,23 +66,11 @@ global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rp
 
 # Route the changed nets in detail
 detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1 -droute_time_limit 3600
-set violations 0
-set report [open $out_dir/eco_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
-}
-close $report
-puts "eco: detailed route violations $violations"
+puts "eco: detailed route violations [route_violations $out_dir/eco_drc.rpt]"
 
 # Check the whole layout's routing
 detailed_route -check_only -output_drc $out_dir/final_drc.rpt
-set violations 0
-set report [open $out_dir/final_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
-}
-close $report
-puts "eco: router check of the whole layout, $violations violations"
+puts "eco: router check of the whole layout, [route_violations $out_dir/final_drc.rpt] violations"
 
 # Write the final database, DEF and netlists
 write_db $out_dir/final.odb

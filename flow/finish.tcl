@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source $flow_dir/settings.tcl
+source $flow_dir/router_report.tcl
 source $flow_dir/kit.tcl
 if {[info exists ::env(PNR_HOOK)]} { source $::env(PNR_HOOK) }
 
@@ -34,13 +35,7 @@ puts "finish: $used_sites of $row_sites row sites covered by cells, taps and fil
 
 # Check the routing after fill
 detailed_route -check_only -output_drc $out_dir/final_drc.rpt
-set violations 0
-set report [open $out_dir/final_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
-}
-close $report
-puts "finish: router check after fill, $violations violations"
+puts "finish: router check after fill, [route_violations $out_dir/final_drc.rpt] violations"
 
 write_db $out_dir/filled.odb
 write_def $out_dir/filled.def

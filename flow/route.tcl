@@ -2,6 +2,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set out_dir $::env(OUT_DIR)
 source $flow_dir/settings.tcl
+source $flow_dir/router_report.tcl
 
 # Load both corners in both modes
 source $flow_dir/corners.tcl
@@ -62,13 +63,7 @@ write_def $out_dir/groute.def
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 -droute_time_limit 5400
 
 # Count the violations left
-set violations 0
-set report [open $out_dir/route_drc.rpt]
-while {[gets $report line] >= 0} {
-    if {[string match {violation type*} [string trimleft $line]]} { incr violations }
-}
-close $report
-puts "route: detailed route violations $violations"
+puts "route: detailed route violations [route_violations $out_dir/route_drc.rpt]"
 
 write_db $out_dir/route.odb
 write_def $out_dir/route.def
