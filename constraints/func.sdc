@@ -1,8 +1,26 @@
 # Functional mode
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# One layout serves two speed grades (specification, Speed grades), which differ only in the clk_adc period:
+# 1062.5 MHz at grade 1 and 1228.8 MHz at grade 2. The divided clocks follow clk_adc, and clk_bb, the
+# uncertainties and every budget below are the same at both. GRADE is set by the build and by each sign-off
+# configuration, as a Tcl or an environment variable; without it these constraints stop.
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+} else {
+    error "func.sdc: GRADE is not set, give 1 or 2"
+}
+switch -exact -- $grade {
+    1 { set adc_period 941.176 }
+    2 { set adc_period 813.802 }
+    default { error "func.sdc: no speed grade '$grade', give 1 or 2" }
+}
+
 # clk_adc and its divided clocks
-create_clock -name clk_adc -period 941.176 [get_ports clk_adc]
+create_clock -name clk_adc -period $adc_period [get_ports clk_adc]
 set_clock_uncertainty -setup 30 [get_clocks clk_adc]
 set_clock_uncertainty -hold 10 [get_clocks clk_adc]
 
@@ -67,7 +85,7 @@ set_input_delay {*}$adc_clock 0 $adc_chains
 set_input_delay {*}$bb_clock 0 $bb_chains
 # The scan inputs reach only the flops' SI pins, which scan_en = 0 deselects in this mode, so the tester
 # gives them no budget here. They are bounded to one period of their scan clock, and hold is not checked.
-set_max_delay -ignore_clock_latency 941.176 -from $adc_chains
+set_max_delay -ignore_clock_latency $adc_period -from $adc_chains
 set_false_path -hold -from $adc_chains
 # Same reason as above, for the three chains on clk_bb.
 set_max_delay -ignore_clock_latency 2000 -from $bb_chains
@@ -79,7 +97,7 @@ set_input_delay {*}$adc_clock 0 [get_ports adc_rst_n]
 set_input_delay {*}$bb_clock 0 [get_ports bb_rst_n]
 # adc_rst_n and bb_rst_n are asynchronous at the pins and each enters a two-flop synchronizer, so each is
 # bounded to its synchronizer within one period of that clock, and hold is not checked.
-set_max_delay -ignore_clock_latency 941.176 -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_reset_sync.u_sync.stage1_q*/D]
+set_max_delay -ignore_clock_latency $adc_period -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_reset_sync.u_sync.stage1_q*/D]
 set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_reset_sync.u_sync.stage1_q*/D]
 # Same reason as above, for bb_rst_n in the clk_bb domain.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports bb_rst_n] -to [get_pins u_bb_reset.u_sync.stage1_q*/D]

@@ -8,7 +8,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 LOG_CHECK := python3 scripts/flow_log_check.py
 
-.PHONY: cts route finish base-check eco gds views backend layout-picture clocks signoff-timing signoff
+.PHONY: cts route finish eco gds views backend layout-picture clocks signoff-timing signoff
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
@@ -41,7 +41,7 @@ $(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp $(BACKEND_DIR)/cts.odb
 
 route: $(BACKEND_DIR)/route.odb
 
-# Fill, and the filled database, DEF and netlists of release 1.1's layout
+# Fill, and the filled database, DEF and netlists
 $(BACKEND_DIR)/filled.stamp: FORCE $(BACKEND_DIR)/route.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/route.stamp $(BACKEND_COMMON) flow/finish.tcl flow/router_report.tcl "$(PNR)"
 
@@ -54,22 +54,17 @@ $(BACKEND_DIR)/filled.odb: $(BACKEND_DIR)/filled.stamp $(BACKEND_DIR)/route.odb
 
 finish: $(BACKEND_DIR)/filled.odb
 
-# Filled layout against release 1.1's, whose sums were taken from the files of its release run R18
-BASE_CHECK := sha256sum --check --strict flow/release_1_1.sha256
-base-check: $(BACKEND_DIR)/filled.odb
-	$(BASE_CHECK)
-
-# Metal-only change: internal loads off the output port nets, then the final database, DEF and netlists
+# Timing ECO on the routed and filled block: the last setup and hold misses at both corners, repaired on the
+# extracted wires, rerouted incrementally and filled again; then the final database, DEF and netlists
 $(BACKEND_DIR)/final.stamp: FORCE $(BACKEND_DIR)/filled.odb
 	@$(STAMP) $@ $(BACKEND_DIR)/filled.stamp $(BACKEND_COMMON) flow/eco.tcl flow/router_report.tcl "$(PNR)"
 
-$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/filled.odb flow/release_1_1.sha256
-	$(BASE_CHECK)
-	OUT_DIR=$(BACKEND_DIR) FILLED_DB=$(BACKEND_DIR)/filled.odb FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) \
-	    PNR_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl > $(BACKEND_DIR)/eco.log 2>&1 \
-	    || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
+$(BACKEND_DIR)/final.odb: $(BACKEND_DIR)/final.stamp $(BACKEND_DIR)/filled.odb
+	OUT_DIR=$(BACKEND_DIR) FILLED_DB=$(BACKEND_DIR)/filled.odb FILLED_SPEF=$(BACKEND_DIR)/filled.spef \
+	    FINAL_DEF=$(FINAL_DEF) SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) PNR_HOOK=$(PNR_HOOK) $(PNR) flow/eco.tcl \
+	    > $(BACKEND_DIR)/eco.log 2>&1 || { tail -20 $(BACKEND_DIR)/eco.log; exit 1; }
 	$(LOG_CHECK) $(BACKEND_DIR)/eco.log
-	@grep -E "^eco:" $(BACKEND_DIR)/eco.log
+	@grep -E "^(eco:|timing:|worst slack)" $(BACKEND_DIR)/eco.log
 
 eco: $(BACKEND_DIR)/final.odb
 
@@ -95,12 +90,16 @@ VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner)))
 VIEWS := $(foreach name,$(VIEW_NAMES),$(BACKEND_DIR)/$(name).lib)
-HANDOFF_SDC := $(foreach name,$(VIEW_NAMES),$(BACKEND_DIR)/$(name).sdc)
+HANDOFF_GRADES := 1 2
+VIEW_GRADE := 2
+FUNC_SDC_NAMES := $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_func_grade$(grade)_$(corner)))
+HANDOFF_SDC := $(foreach name,$(FUNC_SDC_NAMES) $(foreach corner,$(VIEW_CORNERS),$(TOP)_shift_$(corner)),\
+    $(BACKEND_DIR)/$(name).sdc)
 ROUTED := $(BACKEND_DIR)/final.odb $(BACKEND_DIR)/final.spef $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final_power.v
 SDC_CHECK := $(HANDOFF_WORK)/sdc_check.txt
 VIEWS_CHECK := $(HANDOFF_WORK)/views_check.txt
-SIGNOFF_REPORT := build/signoff/$(TOP)/report.json
-SIGNOFF_LOG := build/signoff/$(TOP).log
+SIGNOFF_NAMES := $(TOP)_grade2 $(TOP)
+SIGNOFF_REPORTS := $(foreach name,$(SIGNOFF_NAMES),build/signoff/$(name)/report.json)
 TIMER = $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: handoff handoff-sdc handoff-sdc-check views-check
@@ -112,35 +111,41 @@ $(HANDOFF_WORK)/routed.stamp: FORCE $(if $(wildcard $(BACKEND_DIR)/final.odb),,$
 # Stand-alone constraints of one mode and corner a session, with the port delays fixed
 # They are written by the timer that sign-off runs, since the reference pin that the project's constraints
 # choose is the one that its sessions take.
+# The functional constraints are written for each speed grade, those of scan shift once.
 define write_sdc
-MODE=$(1) CORNER=$(2) SDC=$(3) OUT=$(BACKEND_DIR)/$(TOP)_$(1)_$(2).sdc NETLIST=$(BACKEND_DIR)/final.v \
+GRADE=$(4) MODE=$(1) CORNER=$(2) SDC=$(3) OUT=$(BACKEND_DIR)/$(TOP)_$(1)_$(2).sdc NETLIST=$(BACKEND_DIR)/final.v \
     SPEF=$(BACKEND_DIR)/final.spef $(TIMER) flow/handoff_sdc.tcl > $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log 2>&1 \
     || { tail -20 $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log; exit 1; }
 @grep "^handoff:" $(BACKEND_DIR)/handoff_sdc_$(1)_$(2).log
 endef
 
-$(BACKEND_DIR)/$(TOP)_func_%.sdc: $(SDC_FUNC) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
-	$(call write_sdc,func,$*,$<)
+$(BACKEND_DIR)/$(TOP)_func_grade1_%.sdc: $(SDC_FUNC) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+	$(call write_sdc,func_grade1,$*,$<,1)
+
+$(BACKEND_DIR)/$(TOP)_func_grade2_%.sdc: $(SDC_FUNC) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
+	$(call write_sdc,func_grade2,$*,$<,2)
 
 $(BACKEND_DIR)/$(TOP)_shift_%.sdc: $(SDC_SHIFT) $(HANDOFF_WORK)/routed.stamp flow/handoff_sdc.tcl /opt/signoff/sdc.tcl
-	$(call write_sdc,shift,$*,$<)
+	$(call write_sdc,shift,$*,$<,$(VIEW_GRADE))
 
 handoff-sdc: $(HANDOFF_SDC)
 
 # Liberty of one mode and corner a session, and the LEF once
+# The functional views are written from grade 2's constraints. Their arcs are the block's delays and checks,
+# which do not depend on the grade.
 define write_view
-MODE=$(1) CORNER=$(2) OUT_DIR=$(BACKEND_DIR) SDC=$(BACKEND_DIR)/$(TOP)_$(1)_$(2).sdc FINAL_DB=$(BACKEND_DIR)/final.odb \
+MODE=$(1) CORNER=$(2) OUT_DIR=$(BACKEND_DIR) SDC=$(BACKEND_DIR)/$(3).sdc FINAL_DB=$(BACKEND_DIR)/final.odb \
     SPEF=$(BACKEND_DIR)/final.spef $(if $(filter func_slow,$(1)_$(2)),LEF=$(BACKEND_DIR)/$(TOP).lef) \
     THREADS=$(THREADS) PNR_HOOK=$(PNR_HOOK) $(PNR) flow/views.tcl > $(BACKEND_DIR)/views_$(1)_$(2).log 2>&1 \
     || { tail -20 $(BACKEND_DIR)/views_$(1)_$(2).log; exit 1; }
 @grep "^views:" $(BACKEND_DIR)/views_$(1)_$(2).log
 endef
 
-$(BACKEND_DIR)/$(TOP)_func_%.lib: $(BACKEND_DIR)/$(TOP)_func_%.sdc $(HANDOFF_WORK)/routed.stamp flow/views.tcl
-	$(call write_view,func,$*)
+$(BACKEND_DIR)/$(TOP)_func_%.lib: $(BACKEND_DIR)/$(TOP)_func_grade$(VIEW_GRADE)_%.sdc $(HANDOFF_WORK)/routed.stamp flow/views.tcl
+	$(call write_view,func,$*,$(TOP)_func_grade$(VIEW_GRADE)_$*)
 
 $(BACKEND_DIR)/$(TOP)_shift_%.lib: $(BACKEND_DIR)/$(TOP)_shift_%.sdc $(HANDOFF_WORK)/routed.stamp flow/views.tcl
-	$(call write_view,shift,$*)
+	$(call write_view,shift,$*,$(TOP)_shift_$*)
 
 $(BACKEND_DIR)/$(TOP).lef: $(BACKEND_DIR)/$(TOP)_func_slow.lib
 	@test -f $@ || { echo "views: $@ is missing, remove $< and make views again"; exit 1; }
@@ -153,8 +158,9 @@ $(SDC_CHECK): $(HANDOFF_SDC) $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_WORK)/routed.sta
 	python3 scripts/handoff.py sdc-check --tool "$(VIEW_TOOL) -exit -no_init -no_splash -threads 1" --jobs $(THREADS) \
 	    --netlist $(BACKEND_DIR)/final.v \
 	    --spef $(BACKEND_DIR)/final.spef $(foreach corner,$(VIEW_CORNERS),\
-	    --case func $(corner) $(SDC_FUNC) $(BACKEND_DIR)/$(TOP)_func_$(corner).sdc \
-	    --case shift $(corner) $(SDC_SHIFT) $(BACKEND_DIR)/$(TOP)_shift_$(corner).sdc) \
+	    $(foreach grade,$(HANDOFF_GRADES),--case func_grade$(grade) $(corner) $(grade) $(SDC_FUNC) \
+	    $(BACKEND_DIR)/$(TOP)_func_grade$(grade)_$(corner).sdc) \
+	    --case shift $(corner) $(VIEW_GRADE) $(SDC_SHIFT) $(BACKEND_DIR)/$(TOP)_shift_$(corner).sdc) \
 	    --out $(HANDOFF_WORK)/sdc_check --table $@
 
 handoff-sdc-check:
@@ -179,7 +185,8 @@ views-check:
 # The GDS, the project's checks and the sign-off report come from their own targets, which are not started
 # here, so a missing one stops this target.
 handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_CHECK)
-	python3 scripts/handoff.py folder --top $(TOP) --out $(HANDOFF_DIR) --signoff-report $(SIGNOFF_REPORT) \
+	python3 scripts/handoff.py folder --top $(TOP) --out $(HANDOFF_DIR) \
+	    $(foreach report,$(SIGNOFF_REPORTS),--signoff-report $(report)) \
 	    --made-after $(BACKEND_DIR)/final.odb gds --made-after $(FINAL_DEF) own-checks \
 	    --file $(BACKEND_DIR)/final.odb "routed database" all all finish \
 	    --file $(FINAL_DEF) DEF all all finish \
@@ -190,17 +197,20 @@ handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_
 	    --file $(BACKEND_DIR)/final.v netlist all all finish \
 	    --file $(BACKEND_DIR)/final_power.v "netlist with supply pins" all all finish \
 	    --file $(BACKEND_DIR)/final.spef SPEF all all finish \
-	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    --file $(BACKEND_DIR)/$(TOP)_$(mode)_$(corner).sdc constraints $(mode) $(corner) handoff-sdc)) \
+	    $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(VIEW_CORNERS),\
+	    --file $(BACKEND_DIR)/$(TOP)_func_grade$(grade)_$(corner).sdc "constraints, grade $(grade)" func $(corner) handoff-sdc)) \
+	    $(foreach corner,$(VIEW_CORNERS),\
+	    --file $(BACKEND_DIR)/$(TOP)_shift_$(corner).sdc constraints shift $(corner) handoff-sdc) \
 	    --file $(BACKEND_DIR)/scan_chains.tsv "scan chains" shift all cts \
-	    --file $(CHECKS_DIR)/crossing_report.rst "crossing report" func all own-checks \
-	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/crossings/crossings_$(corner).tsv \
-	    "crossing table" func $(corner) own-checks) \
+	    $(foreach grade,$(HANDOFF_GRADES),--file $(CHECKS_DIR)/crossing_report_grade$(grade).rst \
+	    "crossing report, grade $(grade)" func all own-checks \
+	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/crossings_grade$(grade)/crossings_$(corner).tsv \
+	    "crossing table, grade $(grade)" func $(corner) own-checks)) \
 	    --file $(CHECKS_DIR)/clock_report.rst "clock report" func all own-checks \
 	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/clocks/clocks_$(corner).tsv \
 	    "clock table" func $(corner) own-checks) \
-	    --file $(SIGNOFF_REPORT) "sign-off report" all all signoff \
-	    --file $(SIGNOFF_LOG) "sign-off output" all all signoff \
+	    $(foreach name,$(SIGNOFF_NAMES),--file build/signoff/$(name)/report.json "sign-off report, $(name)" all all signoff \
+	    --file build/signoff/$(name).log "sign-off output, $(name)" all all signoff) \
 	    --file $(SDC_CHECK) "constraints check" all all handoff-sdc-check \
 	    --file $(VIEWS_CHECK) "views check" all all views-check
 
@@ -216,13 +226,20 @@ layout-picture: $(BACKEND_DIR)/final.odb flow/layout_picture.py
 	    --out doc/images/layout.png
 
 # Sign-off: timing between layouts, everything once the layout is complete
+# Both grades judge the one layout, grade 2 first. Each run's output is kept beside its folder for the
+# hand-off, and the target fails if either run or the own checks fail.
 signoff-timing: $(BACKEND_DIR)/final.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
-	    --out build/signoff_timing
+	for config in $(SIGNOFF_GRADE2) $(SIGNOFF_CONFIG); do \
+	    name=$$(basename $$config .toml); \
+	    signoff run $$config -j $(THREADS) --only slack,electrical,clocks,sdc,constrained,exceptions \
+	        --out build/signoff_timing/$$name || exit 1; \
+	done
 
-# The run's output is kept beside its folder for the hand-off.
 signoff: $(FINAL_GDS) views
 	@mkdir -p build/signoff
-	{ signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 \
-	    | tee $(SIGNOFF_LOG); status=$$(cat $(SIGNOFF_LOG).status 2>/dev/null || echo 1); \
-	    $(MAKE) own-checks || status=1; exit $$status
+	status=0; for config in $(SIGNOFF_GRADE2) $(SIGNOFF_CONFIG); do \
+	    log=build/signoff/$$(basename $$config .toml).log; \
+	    { signoff run $$config -j $(THREADS) $(SIGNOFF_FLAGS); echo $$? > $$log.status; } 2>&1 | tee $$log; \
+	    [ "$$(cat $$log.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) own-checks || status=1; exit $$status

@@ -106,10 +106,22 @@ foreach {kind text} $chunks {
             }
         }
         if {
+            # The grade is chosen once for the whole file, which holds that grade alone
+            if {[regexp {GRADE} $text]} {
+                dict set replacements grade $::grade
+                continue
+            }
             if {![regexp {clock_tree_built} $text] || ![regexp {set_propagated_clock \[all_clocks\]} $text]} {
                 error "handoff: unexpected condition in $project_sdc: $text"
             }
             lappend out_lines "set_propagated_clock \[all_clocks\]"
+        }
+        switch {
+            if {![regexp {^\s*switch\s+-exact\s+--\s+\$grade\s} $text]} {
+                error "handoff: unexpected switch in $project_sdc: $text"
+            }
+            dict set replacements adc_period $::adc_period
+            lappend out_lines "# Speed grade $::grade"
         }
         default {
             if {$word in {proc foreach for while eval uplevel namespace}} {

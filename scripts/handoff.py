@@ -55,7 +55,7 @@ def sdc_check(args):
     os.makedirs(args.out, exist_ok=True)
     sessions = []
     failed = False
-    for mode, corner, project, standalone in args.case:
+    for mode, corner, grade, project, standalone in args.case:
         for label, sdc in (("project", project), ("standalone", standalone)):
             if not os.path.isfile(sdc):
                 print(f"sdc check: missing {sdc}")
@@ -69,7 +69,8 @@ def sdc_check(args):
                 if found:
                     print(f"sdc check: {sdc} is not plain SDC, it holds '{found[0].strip()}'")
                     failed = True
-            environment = {"LABEL": label, "CORNER": corner, "SDC": sdc, "NETLIST": args.netlist, "SPEF": args.spef}
+            environment = {"LABEL": label, "CORNER": corner, "SDC": sdc, "NETLIST": args.netlist, "SPEF": args.spef,
+                           "GRADE": grade}
             sessions.append((f"{mode} {corner} with {sdc}", environment,
                              os.path.join(args.out, f"{mode}_{corner}_{label}.log"), mode))
 
@@ -93,7 +94,7 @@ def sdc_check(args):
 
     # Compare the worst slack of all paths and of the port paths
     rows = []
-    for mode, corner, _, _ in args.case:
+    for mode, corner, _, _, _ in args.case:
         for scope in ("all", "inputs", "outputs"):
             for check in ("setup", "hold"):
                 project = slacks.get((mode, corner, scope, check, "project"), "missing")
@@ -460,15 +461,16 @@ def folder(args):
 
     # Check that the sign-off report is of the files as they are now
     stale = []
-    if args.signoff_report:
-        with open(args.signoff_report) as handle:
+    for signoff_report in args.signoff_report:
+        with open(signoff_report) as handle:
             report = json.load(handle)
         recorded = report.get("inputs", {})
         for path, digest in sorted(recorded.items()):
             if not os.path.isfile(path) or sha256(path) != digest:
                 stale.append(path)
-                print(f"handoff: {path} changed after the sign-off run of {args.signoff_report}")
-        print(f"handoff: sign-off verdict {report.get('verdict')}, {len(recorded) - len(stale)} of {len(recorded)} "
+                print(f"handoff: {path} changed after the sign-off run of {signoff_report}")
+        print(f"handoff: {signoff_report}: sign-off verdict {report.get('verdict')}, "
+              f"{len(recorded) - len([path for path in recorded if path in stale])} of {len(recorded)} "
               "recorded inputs unchanged")
     if stale:
         print(f"handoff: FAIL, the sign-off report is of another state of {len(stale)} files")
@@ -507,8 +509,8 @@ def main():
     check.add_argument("--script", default="flow/handoff_timing.tcl")
     check.add_argument("--netlist", required=True)
     check.add_argument("--spef", required=True)
-    check.add_argument("--case", nargs=4, action="append", required=True,
-                       metavar=("MODE", "CORNER", "PROJECT", "STANDALONE"))
+    check.add_argument("--case", nargs=5, action="append", required=True,
+                       metavar=("MODE", "CORNER", "GRADE", "PROJECT", "STANDALONE"))
     check.add_argument("--tolerance", type=float, default=0.5, help="ps")
     check.add_argument("--jobs", type=int, default=1, help="sessions at a time")
     check.add_argument("--out", required=True, help="folder for the session logs")
@@ -536,7 +538,8 @@ def main():
     handoff.add_argument("--out", required=True)
     handoff.add_argument("--file", nargs=5, action="append", default=[],
                          metavar=("PATH", "VIEW", "MODE", "CORNER", "TARGET"))
-    handoff.add_argument("--signoff-report", help="report.json, whose recorded inputs must all be unchanged")
+    handoff.add_argument("--signoff-report", action="append", default=[],
+                         help="report.json of a sign-off run, whose recorded inputs must all be unchanged; once a run")
     handoff.add_argument("--made-after", nargs=2, action="append", default=[], metavar=("FILE", "TARGET"),
                          help="the files of TARGET must be newer than FILE")
     handoff.set_defaults(run=folder)
