@@ -89,6 +89,30 @@ foreach term [$block getBTerms] {
     incr buffered
 }
 
+# Keep internal loads off the output port nets
+# A gate input on the net between an output's port buffer and its pin sees the pin's load in the slew
+# that it takes, and a timing view written with that load puts that slew on every path through the gate.
+# Each such input moves to the port buffer's input net, which carries the same value.
+set moved 0
+foreach term [$block getBTerms] {
+    if {[$term getIoType] ne "OUTPUT"} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [[[$driver getInst] getMaster] getName]]} {
+        error "cts: output [$term getName] is not driven by a port buffer"
+    }
+    set inner_net [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $inner_net
+        puts "cts: [$term getName] load [$iterm getName] moved to [$inner_net getName]"
+        incr moved
+    }
+}
+puts "cts: $moved internal loads moved off output port nets"
+
 # Keep the port buffers through repair, which takes out buffers that it finds useless
 foreach inst $port_buffers {
     set_dont_touch [get_cells [$inst getName]]

@@ -30,18 +30,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization, snapped to sites and rows
+# Fit the core inside the fixed die, snapped to sites and rows
 foreach lib [[ord::get_db] getLibs] {
     set site_master [$lib findSite $site]
     if {$site_master ne "NULL"} break
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_aspect * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / $row_height + 1e-6) * $row_height}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -113,21 +111,31 @@ foreach path {0 1} {
         puts [format "floorplan: %s %s at %.3f %.3f, channel %.2f um" [$inst getName] $orient $left $bottom $channel]
         set right [expr {$left - $channel}]
     }
-    set row_west $right
 }
 
-# Place the pins
-set middle [expr {$die_height / 2}]
-place_pin -pin_name clk_adc -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
-place_pin -pin_name clk_bb -layer $pin_layer_horizontal -location [list $die_width $middle] -force_to_die_boundary
-set band [expr {$die_height / 4}]
-set_io_pin_constraint -region left:[expr {$middle - $band}]-[expr {$middle + $band}] \
-    -pin_names [get_ports [lsearch -all -inline -not $pins_west clk_adc]]
-set_io_pin_constraint -region right:[expr {$middle - $band}]-[expr {$middle + $band}] \
-    -pin_names [get_ports [lsearch -all -inline -not $pins_east clk_bb]]
-set_io_pin_constraint -region bottom:[expr {$core_margin}]-[expr {$row_west - $macro_channel}] \
-    -pin_names [get_ports $pins_south]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Place every signal pin where release 1.2 has it
+# The outline file holds each pin's DEF statement. The pin's shape is centred on its placement, so the
+# placement is the location that place_pin takes.
+set outline [open $flow_dir/$pin_outline]
+set placed_pins 0
+while {[gets $outline line] >= 0} {
+    if {![string match "pin *" $line] || [string match "* + USE POWER*" $line] || [string match "* + USE GROUND*" $line]} continue
+    if {![regexp {^pin (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$} \
+        $line -> name layer x1 y1 x2 y2 status x y]} {
+        error "floorplan: unparsed pin line in $pin_outline: $line"
+    }
+    if {$x1 != -$x2 || $y1 != -$y2} { error "floorplan: pin $name is not centred on its placement" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -pin_size [list [expr {double($x2 - $x1) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    incr placed_pins
+}
+close $outline
+set unplaced [lmap term [$block getBTerms] { expr {[$term getFirstPinPlacementStatus] eq "NONE" && [$term getSigType] ni {POWER GROUND} ? [$term getName] : [continue]} }]
+if {[llength $unplaced]} { error "floorplan: pins without a place in $pin_outline: $unplaced" }
+puts "floorplan: $placed_pins pins placed as in $pin_outline"
 
 # Insert taps, with the macro halo kept free of rows
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -7,6 +7,10 @@ set tap_master TAPCELL_ASAP7_75t_R
 set vt_suffixes {R L}
 
 # Floorplan
+# The die and pins are release 1.2's, so that the block drops into the same slot. The utilization and
+# aspect are the targets that the die was sized to, which the floorplan check holds it to.
+set die_size {234.090 157.410}
+set pin_outline outline_1_2.txt
 set core_utilization 0.56
 set core_aspect 1.5
 set core_margin 2.16

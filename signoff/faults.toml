@@ -58,3 +58,20 @@ command = "python3 scripts/check_floorplan.py --def build/flow/place.def --floor
 says = "orientation FN, pins west"
 needs = ["build/flow/place.def", "build/flow/floorplan.def", "build/flow/scan_chains.tsv", "build/synth/lyndhurst_dfe.v"]
 release = true
+
+[[fault]]
+name = "output_port_load"
+build = "python3 tests/faults/plant.py port-load build/flow/final.def build/flow/final.def"
+command = "python3 scripts/check_output_ports.py --def build/flow/final.def"
+says = "output ports: FAIL"
+needs = ["build/flow/final.def"]
+release = true
+
+[[fault]]
+name = "outline_pin_moved"
+build = "python3 tests/faults/plant.py move-pin build/flow/final.def build/flow/final.def"
+command = "python3 scripts/check_outline.py --def build/flow/final.def --reference flow/outline_1_2.txt"
+says = "outline: FAIL"
+needs = ["build/flow/final.def"]
+release = true
+

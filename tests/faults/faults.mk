@@ -1,7 +1,7 @@
 # Planted faults of the own checks
 
 FAULTS_DIR := build/faults
-FAULTS := utilization slvt scan four-state clocks crossings bumps feed-points floorplan
+FAULTS := utilization slvt scan four-state clocks crossings bumps feed-points floorplan output-ports outline grades
 PLANT := python3 tests/faults/plant.py
 EXPECT := tests/faults/expect.sh $(FAULTS_DIR)
 TIMING_SESSION = $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS)
@@ -68,6 +68,22 @@ fault-floorplan:
 	    "$(PLANT) rotate-macro $(FLOW_DIR)/place.def $(FAULTS_DIR)/floorplan/place.def" \
 	    python3 scripts/check_floorplan.py --def $(FAULTS_DIR)/floorplan/place.def --floorplan $(FLOW_DIR)/floorplan.def \
 	    --settings flow/settings.tcl --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(SYNTH_DIR)/$(TOP).v
+
+fault-output-ports:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/output-ports/final.def 'output ports: FAIL, 1 of' \
+	    "$(PLANT) port-load $(FINAL_DEF) $(FAULTS_DIR)/output-ports/final.def" \
+	    python3 scripts/check_output_ports.py --def $(FAULTS_DIR)/output-ports/final.def
+
+fault-outline:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/outline/final.def 'outline: FAIL, .* differences' \
+	    "$(PLANT) move-pin $(FINAL_DEF) $(FAULTS_DIR)/outline/final.def" \
+	    python3 scripts/check_outline.py --def $(FAULTS_DIR)/outline/final.def --reference $(OUTLINE)
+
+fault-grades:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/grades/func.sdc 'grades: FAIL, .* not as written' \
+	    "sed 's/2 { set adc_period 813.802 }/2 { set adc_period 815.000 }/' $(SDC_FUNC) > $(FAULTS_DIR)/grades/func.sdc \
+	    && ! cmp -s $(SDC_FUNC) $(FAULTS_DIR)/grades/func.sdc && echo 'plant: grade 2 period 815.000 ps in the grade table'" \
+	    python3 scripts/grade_design.py --check --sdc $(FAULTS_DIR)/grades/func.sdc
 
 # Every fault must be caught; an input that could not be made counts as missed
 own-check-faults: $(addprefix fault-,$(FAULTS))

@@ -206,6 +206,31 @@ def rotate_macro(args):
     say(f"{args.macro} turned from {match.group(2)} to {args.orient}")
 
 
+def move_pin(args):
+    text = Path(args.input).read_text()
+    pattern = re.compile(r"^(\s*-\s+" + re.escape(args.pin) + r"\s+\+ NET .*?\+ PLACED \(\s*)(-?\d+)(\s+)(-?\d+)",
+                         re.MULTILINE | re.DOTALL)
+    match = pattern.search(text)
+    if not match:
+        raise ValueError(f"{args.input}: no placed pin {args.pin}")
+    y = int(match.group(4)) + args.dy
+    text = text[:match.start(4)] + str(y) + text[match.end(4):]
+    Path(args.output).write_text(text)
+    say(f"pin {args.pin} moved from y {match.group(4)} to {y}")
+
+
+def port_load(args):
+    text = Path(args.input).read_text()
+    net = re.search(r"^(\s*-\s+" + re.escape(args.port) + r"\s+\(\s*PIN\s+" + re.escape(args.port) + r"\s*\)[^\n+;]*)",
+                    text, re.MULTILINE)
+    if not net:
+        raise ValueError(f"{args.input}: no net on output pin {args.port}")
+    load = f" ( {args.instance} {args.term} )"
+    text = text[:net.end(1)] + load + text[net.end(1):]
+    Path(args.output).write_text(text)
+    say(f"{args.instance}/{args.term} added to the net of output {args.port}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a built file with one fault planted")
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -245,6 +270,17 @@ def main():
     command.add_argument("--macro", default="u_path0.u_store.u_capture_ram2.u_macro")
     command.add_argument("--orient", default="FN")
     command.set_defaults(plant=rotate_macro)
+
+    command = commands.add_parser("move-pin", help="DEF with one pin moved")
+    command.add_argument("--pin", default="adc_data[0]")
+    command.add_argument("--dy", type=int, default=1080, help="database units")
+    command.set_defaults(plant=move_pin)
+
+    command = commands.add_parser("port-load", help="DEF with a cell input added to an output port net")
+    command.add_argument("--port", default="out_tvalid")
+    command.add_argument("--instance", default="planted_load")
+    command.add_argument("--term", default="A")
+    command.set_defaults(plant=port_load)
 
     for command in commands.choices.values():
         command.add_argument("input")
