@@ -10,6 +10,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[^\s(]+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
+FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 KINDS = ["flip-flops", "hold multiplexers", "inverters at flops", "clock gates", "clock tree buffers",
          "clock balancing stages", "hold buffers", "other logic", "macros"]
 
@@ -233,13 +234,17 @@ def main():
     unit = attribute(cells, kind, drivers, loads)
 
     power = {}
+    parts = {}
     with open(args.power) as table:
-        header = table.readline().split("\t")
-        if header[:2] != ["instance", "cell"] or header[-1].strip() != "total_w":
+        header = [field.strip() for field in table.readline().split("\t")]
+        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
             sys.exit("breakdown: unexpected power table header")
         for line in table:
             fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"breakdown: unparsed power table line: {line.strip()}")
             power[clean(fields[0])] = float(fields[-1]) * 1e3
+            parts[clean(fields[0])] = [float(value) * 1e3 for value in fields[2:5]]
     missing = [name for name in cells if kind[name] is not None and name not in power]
     if missing:
         sys.exit(f"breakdown: {len(missing)} instances have no power, such as {missing[:3]}")
@@ -275,6 +280,8 @@ def main():
             gated_by_unit[label] += 1
 
     table = collections.defaultdict(lambda: [0, 0.0, 0.0])
+    leakage = collections.Counter()
+    flavors = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
     for name, value in kind.items():
         if value is None:
             continue
@@ -282,6 +289,14 @@ def main():
         table[key][0] += 1
         table[key][1] += sizes[cells[name][0]]
         table[key][2] += power[name]
+        leakage[value] += parts[name][2]
+        flavor = "macros" if value == "macros" else FLAVORS.get(cells[name][0].rsplit("_", 1)[-1], "other")
+        entry = flavors[flavor]
+        entry[0] += 1
+        entry[1] += sizes[cells[name][0]]
+        for index in range(3):
+            entry[2 + index] += parts[name][index]
+        entry[5] += power[name]
     with open(args.tsv, "w") as out:
         out.write("unit\tkind\tcells\tarea_um2\tpower_mw\n")
         for (label, value), (count, area, watts) in sorted(table.items()):
@@ -309,10 +324,21 @@ def main():
         count = sum(table[(label, value)][0] for label in units if (label, value) in table)
         area = sum(table[(label, value)][1] for label in units if (label, value) in table)
         watts = sum(table[(label, value)][2] for label in units if (label, value) in table)
-        rows.append([value, f"{count:,}", f"{area:,.1f}", f"{watts:.2f}"])
+        rows.append([value, f"{count:,}", f"{area:,.1f}", f"{watts:.2f}", f"{leakage[value] * 1e3:.2f}"])
     total = [sum(v[0] for v in table.values()), sum(v[1] for v in table.values()), sum(v[2] for v in table.values())]
-    rows.append(["total", f"{total[0]:,}", f"{total[1]:,.1f}", f"{total[2]:.2f}"])
-    emit("By kind", ["Kind", "Cells", "Area (um2)", "Power (mW)"], rows)
+    rows.append(["total", f"{total[0]:,}", f"{total[1]:,.1f}", f"{total[2]:.2f}",
+                 f"{sum(leakage.values()) * 1e3:.2f}"])
+    emit("By kind", ["Kind", "Cells", "Area (um2)", "Power (mW)", "Of it leakage (uW)"], rows)
+
+    rows = []
+    for flavor in ["RVT", "LVT", "SLVT", "other", "macros"]:
+        if flavor not in flavors:
+            continue
+        count, area, internal, switching, leak, watts = flavors[flavor]
+        rows.append([flavor, f"{count:,}", f"{area:,.1f}", f"{internal:.2f}", f"{switching:.2f}",
+                     f"{leak * 1e3:.2f}", f"{watts:.2f}"])
+    emit("By threshold voltage", ["Flavor", "Cells", "Area (um2)", "Internal (mW)", "Switching (mW)",
+                                  "Leakage (uW)", "Power (mW)"], rows)
 
     rows = []
     for label in units:
