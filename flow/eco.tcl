@@ -102,6 +102,89 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
     puts "eco: nothing to repair"
 }
 
+# Move cells back to RVT where slack allows
+# Synthesis and repair chose LVT by their own estimates, so many LVT cells sit on paths with slack to spare.
+# A cell keeps its footprint and pins in the other flavor, so the wires stay as they are. Cells on the
+# clock network keep their flavor, since the trees were balanced with it. Each pass swaps the cells whose
+# worst setup slack is above its threshold, then takes back the swaps on every path that fell under the
+# margin. Hold only gains, since a data path gets slower.
+set vt_margin 20.0
+proc rvt_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} rvt_name]} { return NULL }
+    return [[ord::get_db] findMaster $rvt_name]
+}
+proc on_clock_network {inst} {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+proc instance_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set lvt_before 0
+set candidates {}
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master_name] || [string match {FILLER*} $master_name]
+        || [string match {TAPCELL*} $master_name]} continue
+    incr lvt_before
+    if {[on_clock_network $inst] || [rvt_master $inst] eq "NULL"} continue
+    lappend candidates $inst
+}
+set swapped {}
+foreach threshold {200.0 120.0 80.0 50.0} {
+    set batch {}
+    foreach inst $candidates {
+        if {[dict exists $swapped [$inst getName]]} continue
+        set slack [instance_slack $inst]
+        if {$slack > $threshold} {
+            lappend batch [list $inst [[$inst getMaster] getName]]
+        }
+    }
+    foreach entry $batch {
+        lassign $entry inst lvt_name
+        replace_cell [get_cells [$inst getName]] [[rvt_master $inst] getName]
+        dict set swapped [$inst getName] $lvt_name
+    }
+    set restored 0
+    for {set round 1} {$round <= 20} {incr round} {
+        set paths [find_timing_paths -path_delay max -slack_max $vt_margin -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $paths]} break
+        set back {}
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                if {[catch { get_full_name [get_property [get_property $point pin] instance] } name]} continue
+                if {[dict exists $swapped $name] && [lsearch -exact $back $name] < 0} { lappend back $name }
+            }
+        }
+        if {![llength $back]} break
+        foreach name $back {
+            replace_cell [get_cells $name] [dict get $swapped $name]
+            dict unset swapped $name
+            incr restored
+        }
+    }
+    puts [format "eco: cells above %.0f ps moved to RVT: %d, %d taken back, worst setup %.1f ps" \
+        $threshold [llength $batch] $restored [worst_slack -max]]
+}
+set lvt_after 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_L $master_name] && ![string match {FILLER*} $master_name]
+        && ![string match {TAPCELL*} $master_name]} { incr lvt_after }
+}
+puts "eco: LVT cells $lvt_before before, $lvt_after after, [dict size $swapped] moved to RVT"
+
 # Check the whole layout's routing
 detailed_route -check_only -output_drc $out_dir/final_drc.rpt
 puts "eco: router check of the whole layout, [route_violations $out_dir/final_drc.rpt] violations"
