@@ -8,7 +8,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
 LOG_CHECK := python3 scripts/flow_log_check.py
 
-.PHONY: cts route finish eco gds views backend layout-picture clocks signoff-timing signoff
+.PHONY: cts route finish eco gds views backend path-groups layout-picture clocks signoff-timing signoff
 
 # Clock tree, balancing and timing repair
 $(BACKEND_DIR)/cts.stamp: FORCE $(FLOW_DIR)/place.odb
@@ -204,17 +204,28 @@ handoff: $(VIEWS) $(BACKEND_DIR)/$(TOP).lef $(HANDOFF_SDC) $(SDC_CHECK) $(VIEWS_
 	    --file $(BACKEND_DIR)/scan_chains.tsv "scan chains" shift all cts \
 	    $(foreach grade,$(HANDOFF_GRADES),--file $(CHECKS_DIR)/crossing_report_grade$(grade).rst \
 	    "crossing report, grade $(grade)" func all own-checks \
-	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/crossings_grade$(grade)/crossings_$(corner).tsv \
+	    $(foreach corner,$(VIEW_CORNERS),\
+	    --file $(CHECKS_DIR)/crossings_grade$(grade)/crossings_$(corner).tsv=crossings_grade$(grade)_$(corner).tsv \
 	    "crossing table, grade $(grade)" func $(corner) own-checks)) \
 	    --file $(CHECKS_DIR)/clock_report.rst "clock report" func all own-checks \
 	    $(foreach corner,$(VIEW_CORNERS),--file $(CHECKS_DIR)/clocks/clocks_$(corner).tsv \
 	    "clock table" func $(corner) own-checks) \
-	    $(foreach name,$(SIGNOFF_NAMES),--file build/signoff/$(name)/report.json "sign-off report, $(name)" all all signoff \
+	    $(foreach name,$(SIGNOFF_NAMES),\
+	    --file build/signoff/$(name)/report.json=$(name)_report.json "sign-off report, $(name)" all all signoff \
 	    --file build/signoff/$(name).log "sign-off output, $(name)" all all signoff) \
 	    --file $(SDC_CHECK) "constraints check" all all handoff-sdc-check \
 	    --file $(VIEWS_CHECK) "views check" all all views-check
 
 backend: gds views
+
+# Worst path of every path group at both grades, both modes and both corners
+path-groups: $(BACKEND_DIR)/final.odb
+	@mkdir -p $(CHECKS_DIR)
+	for grade in 2 1; do \
+	    python3 scripts/path_groups.py --netlist $(BACKEND_DIR)/final.v --spef-slow $(BACKEND_DIR)/final.spef \
+	        --spef-fast $(BACKEND_DIR)/final.spef --grade $$grade --out $(CHECKS_DIR)/path_groups_grade$$grade \
+	        --table $(CHECKS_DIR)/path_groups_grade$$grade.rst --run "$(RUN)" || exit 1; \
+	done
 
 # Picture of the routed layout for the README
 # The cells are drawn from the final DEF with routing and fill left out, so that the macros, the placement,

@@ -436,11 +436,16 @@ def sha256(path):
 def folder(args):
     entries = [dict(zip(("path", "view", "mode", "corner", "target"), entry)) for entry in args.file]
 
+    # Take a folder name after '=', where two inputs share a file name
+    for entry in entries:
+        path, _, name = entry["path"].partition("=")
+        entry["path"], entry["name"] = path, name or os.path.basename(path)
+
     # Check every input before the folder is touched
     missing = [entry["path"] for entry in entries if not os.path.isfile(entry["path"])]
     for path in missing:
         print(f"handoff: missing {path}")
-    names = [os.path.basename(entry["path"]) for entry in entries]
+    names = [entry["name"] for entry in entries]
     doubles = sorted({name for name in names if names.count(name) > 1})
     for name in doubles:
         print(f"handoff: two inputs are named {name}")
@@ -484,7 +489,7 @@ def folder(args):
     os.makedirs(staging)
     rows = []
     for entry in entries:
-        name = os.path.basename(entry["path"])
+        name = entry["name"]
         shutil.copy2(entry["path"], os.path.join(staging, name))
         digest = sha256(os.path.join(staging, name))
         rows.append([name, entry["view"], entry["mode"], entry["corner"], digest, entry["target"], entry["path"]])
