@@ -5,7 +5,10 @@ Lyndhurst-DFE is delivered as one flat hard block, ``lyndhurst_dfe``, of
 234.090 x 157.410 um on ASAP7 (core 229.770 x 153.090 um), with one supply
 pair and signals on M1 to M7. It takes the ADC data and ``clk_adc`` on its
 west edge and talks to the modem fabric on its east edge, so you place it
-between the ADC interface and the fabric. The ports and registers are given
+between the ADC interface and the fabric. One layout serves both speed
+grades, with clk_adc at 1062.5 MHz (grade 1) or 1228.8 MHz (grade 2), and
+release 1.3 keeps release 1.2's die, pins, layers and pin order, so it drops
+into the same slot. The ports and registers are given
 in the Lyndhurst-DFE interface document, and the floorplan, power grid and
 scan in the Lyndhurst-DFE specification (sections Floorplan, Power and Test).
 
@@ -50,7 +53,9 @@ since. ``tools/README.rst`` lists the tool that runs each step.
    * - ``lyndhurst_dfe_func_slow.lib``, ``lyndhurst_dfe_func_fast.lib``
      - ``func``
      - SS, FF
-     - Timing model for the top's functional timing
+     - Timing model for the top's functional timing, at either grade. The
+       block's arcs do not depend on the grade, and the views are written
+       from grade 2's constraints
    * - ``lyndhurst_dfe_shift_slow.lib``, ``lyndhurst_dfe_shift_fast.lib``
      - ``shift``
      - SS, FF
@@ -67,29 +72,40 @@ since. ``tools/README.rst`` lists the tool that runs each step.
      - all
      - all
      - Parasitics for flat timing
-   * - ``lyndhurst_dfe_func_slow.sdc``, ``lyndhurst_dfe_func_fast.sdc``,
-       ``lyndhurst_dfe_shift_slow.sdc``, ``lyndhurst_dfe_shift_fast.sdc``
-     - ``func``, ``shift``
+   * - ``lyndhurst_dfe_func_grade1_slow.sdc``, ``lyndhurst_dfe_func_grade1_fast.sdc``
+     - ``func``
      - SS, FF
-     - Stand-alone constraints, for flat timing of the block in the top
+     - Stand-alone constraints of grade 1 (clk_adc at 1062.5 MHz), for flat
+       timing of the block in the top
+   * - ``lyndhurst_dfe_func_grade2_slow.sdc``, ``lyndhurst_dfe_func_grade2_fast.sdc``
+     - ``func``
+     - SS, FF
+     - Stand-alone constraints of grade 2 (clk_adc at 1228.8 MHz)
+   * - ``lyndhurst_dfe_shift_slow.sdc``, ``lyndhurst_dfe_shift_fast.sdc``
+     - ``shift``
+     - SS, FF
+     - Stand-alone constraints of scan shift, the same at both grades
    * - ``scan_chains.tsv``
      - ``shift``
      - all
      - Order, inversions and synchronizer first stages of each chain, for
        pattern generation
-   * - ``crossing_report.rst``, ``crossings_slow.tsv``, ``crossings_fast.tsv``
+   * - ``crossing_report_grade1.rst``, ``crossings_grade1_slow.tsv``,
+       ``crossings_grade1_fast.tsv``, and the same for grade 2
      - ``func``
      - SS, FF
-     - Crossing report and its tables
+     - Crossing report and its tables at each grade
    * - ``clock_report.rst``, ``clocks_slow.tsv``, ``clocks_fast.tsv``
      - ``func``
      - SS, FF
      - Clock insertion and skew of every domain
-   * - ``report.json``, ``lyndhurst_dfe.log``
+   * - ``lyndhurst_dfe_grade2_report.json``, ``lyndhurst_dfe_grade2.log``,
+       ``lyndhurst_dfe_report.json``, ``lyndhurst_dfe.log``
      - all
      - all
-     - Verdict, figures and checks of the sign-off run, and its printed
-       output, which ``make signoff`` keeps in ``build/signoff/lyndhurst_dfe.log``
+     - Verdict, figures and checks of the sign-off runs of grade 2 and grade
+       1, and their printed output, which ``make signoff`` keeps in
+       ``build/signoff/``
    * - ``sdc_check.txt``, ``views_check.txt``
      - all
      - all
@@ -208,17 +224,17 @@ Clocks
    * - clk_adc
      - ``clk_adc``, middle of the west edge
      - the ADC, with ``adc_data``
-     - 1062.5 MHz
+     - 1062.5 MHz at grade 1, 1228.8 MHz at grade 2
      - at most 350 ps
    * - clk_h
      - none, divider gate in the block
      - clk_adc divided by 2
-     - 531.25 MHz
+     - 531.25 MHz, 614.4 MHz
      - at most 420 ps
    * - clk_q
      - none, divider gate in the block
      - clk_adc divided by 4
-     - 265.625 MHz
+     - 265.625 MHz, 307.2 MHz
      - at most 420 ps
    * - clk_bb
      - ``clk_bb``, middle of the east edge

@@ -24,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - ADC sample clock, 1062.5 MHz
+     - ADC sample clock, 1062.5 MHz at grade 1 and 1228.8 MHz at grade 2
    * - ``adc_rst_n``
      - in
      - 1
@@ -201,7 +201,7 @@ returns WRITE_REFUSED.
      - 31:0
      - 0
      - path disabled
-     - NCO frequency word, f = word / 2^32 x 1062.5 MHz
+     - NCO frequency word, f = word / 2^32 x f_adc, the clk_adc frequency of the grade
    * - 0x02
      - CIC_FACTOR
      - 3:0

@@ -6,7 +6,8 @@ handset modem. It registers one 12-bit real IF sample from the ADC on every
 clk_adc cycle, mixes each of the two carriers in the ADC's window down to
 baseband, decimates and filters each to its network's sample rate, and sends
 timestamped sample packets to the modem fabric. The block is built flat on
-ASAP7 and closed at 1.0625 GHz at SS (0.63 V, 100 C). Ports, registers and
+ASAP7 and signed off at SS (0.63 V, 100 C) at two speed grades, with clk_adc
+at 1.0625 GHz and at 1.2288 GHz, on one layout (section Speed grades). Ports, registers and
 packets are given in the Lyndhurst-DFE interface document. The sign-off
 limits are the specification's, kept in the sign-off configuration.
 
@@ -68,7 +69,8 @@ The total decimation is 4 x R x r x D. The FIR computes 16 multiply-accumulates
 per rail for every output, so it makes one output per 16 clk_h cycles with one
 multiplier per rail (8 with two). A path can therefore run only with
 R x r x D >= 8 (>= 4 with two multipliers). The fastest output rate is
-1062.5 / 32 = 33.2 MS/s per path and the slowest 1062.5 / 512 = 2.1 MS/s.
+1062.5 / 32 = 33.2 MS/s per path and the slowest 1062.5 / 512 = 2.1 MS/s at
+grade 1, and 1228.8 / 32 = 38.4 MS/s and 2.4 MS/s at grade 2.
 
 Arithmetic
 ~~~~~~~~~~
@@ -199,26 +201,31 @@ Clocks
 
    * - Clock
      - Source
-     - Period (ns)
+     - Period, grade 1 (ns)
+     - Period, grade 2 (ns)
      - Setup uncertainty (ps)
      - Units
    * - clk_adc
      - port ``clk_adc``, west
      - 0.941176
+     - 0.813802
      - 30
      - input register, NCO, mixer, halfband 1 input pack, divider counter
    * - clk_h
      - clock gate on clk_adc, open 1 cycle in 2
      - 1.882352
+     - 1.627604
      - 55
      - halfband 1, FIR, coefficient RAM, gain
    * - clk_q
      - clock gate on clk_adc, open 1 cycle in 4
      - 3.764704
+     - 3.255208
      - 110
      - halfband 2, CIC, Farrow, capture, readback writer, control, timebase, windows
    * - clk_bb
      - port ``clk_bb``, east
+     - 2.0
      - 2.0
      - 60
      - receiver, transmitter, clk_bb side of every FIFO
@@ -298,6 +305,74 @@ enabled register sets of 32 bits or more. A latch array would cost one cell
 a bit, but latches cannot be scanned, so the storage stays in scan
 flip-flops.
 
+Speed grades
+------------
+
+The block runs at two speed grades, which differ only in the clk_adc
+frequency. Grade 1 runs from an ADC clocked at 1062.5 MHz. Grade 2 runs from
+one clocked at 1228.8 MHz (40 x 30.72 MHz, the usual NR sampling rate). One
+layout serves both: it is built at grade 2 and signed off at both grades
+unchanged, so a part that meets grade 2 meets grade 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Grade 1
+     - Grade 2
+     - Period at grade 2 (ns)
+   * - clk_adc
+     - 1062.5 MHz
+     - 1228.8 MHz
+     - 0.813802
+   * - clk_h
+     - 531.25 MHz
+     - 614.4 MHz
+     - 1.627604
+   * - clk_q
+     - 265.625 MHz
+     - 307.2 MHz
+     - 3.255208
+   * - clk_bb
+     - 500 MHz
+     - 500 MHz
+     - 2.0
+   * - scan shift
+     - 100 MHz
+     - 100 MHz
+     - 10.0
+
+Every other limit holds at both grades in absolute terms:
+
+* setup uncertainty of 30, 55, 110 and 60 ps on clk_adc, clk_h, clk_q and
+  clk_bb, and 10 ps of hold uncertainty on each
+* the ADC input delay of 0.38 ns and the 1.0 ns budgets of the configuration
+  and output streams
+* clock insertion of at most 350 ps on clk_adc and clk_bb and 420 ps through
+  the dividers, and skew of at most 80 ps within each domain and at the
+  crossing pairs
+* SLVT in at most 32% of the cells, and signals on M1 to M7
+* static IR drop of at most 3% on each rail, with the same macro power
+* ADC pin to Farrow input latency within 12 clk_q cycles (39.1 ns at grade 2)
+* the sustained output rate and no lost ADC sample in the workload run
+
+The function is the same at both grades. The ports give the same samples,
+packets, timestamps, erasure flags and status, and the clk_adc side behaves
+the same cycle for cycle. clk_bb stays at 500 MHz, so the clk_adc to clk_bb
+ratio moves from 2.125 at grade 1 to 2.458 at grade 2, and the cycles at
+which the east streams move against clk_adc differ between the grades.
+
+The power budget is one energy per ADC sample: at most 49.8 mW at grade 1,
+and 49.8 x 1228.8 / 1062.5 = 57.6 mW at grade 2, both on the one layout.
+Nearly all of the block's power (the macros, the registers, the clock trees
+and the logic) scales with the related clocks, and only leakage and the
+clk_bb side do not. Each grade's figure takes its activity from the workload
+run at that grade's clk_adc period.
+
+The functional constraints take the grade from the variable ``GRADE`` (1 or
+2), which the build sets to 2 and each grade's sign-off configuration sets
+to its own grade.
+
 Resets
 ------
 
@@ -336,7 +411,8 @@ Latency
 -------
 
 Samples move from the ``adc_data`` pin to the Farrow input with a fixed
-latency, which the design keeps under 12 clk_q cycles (48 clk_adc cycles).
+latency, which the design keeps under 12 clk_q cycles (48 clk_adc cycles) at
+both grades.
 Timestamps do not depend on it, because the Farrow counts its inputs from the
 path start.
 
