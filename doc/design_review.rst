@@ -257,7 +257,7 @@ plan and the specification now carry, and the run that covers it.
      - A power cap of release 1.2's power scaled by the clock ratio (55.1 mW) leaves room only for part of the leakage and the clk_bb side, since nearly all of the block's power scales with the related clocks, and every timing fix adds leakage or capacitance. The same layout at grade 1 had no budget at all.
      - The budget is one energy per ADC sample: 49.8 mW at grade 1 and 57.6 mW at grade 2, on the same layout. Sizing comes before threshold voltage, LVT and SLVT only where a path needs them, and cells go back to RVT where slack allows.
      - Power goals of both grades' sign-off runs, and the breakdown by kind and threshold voltage at grade 2 against release 1.2
-     - power figures of the record runs R21: see the release record
+     - R22: 51.46 mW at grade 2 against 57.6 mW, 48.13 mW at grade 1 against 49.8 mW; no SLVT cell, 5,972 LVT cells, 5,048 moved back to RVT by the ECO stage
    * - S2
      - serious
      - The gap was planned from the project's own per-group register figures, which leave out the clock-gating checks and need not match sign-off. The enables of the clk_adc path gates run from clk_q registers in the east control unit to the west clock head, with no figure.
@@ -269,13 +269,13 @@ plan and the specification now carry, and the run that covers it.
      - One locked limits file gives each clock's longest period, so a grade 2 run passes with any clk_adc period up to 941 ps, and nothing shows that 813.8 ps was met.
      - A second sign-off configuration for grade 2 includes the same limits and adds goals on its clk_adc period (0.81381 ns) and its power (57.6 mW). Both configurations judge the same layout.
      - Goals check of grade 2's release run, the period goal included
-     - period goal in grade 2's configuration; run in R21
+     - R22: grade 2's goals check passes with a period of 0.8138 ns, setup +30.2 ps at SS
    * - S4
      - serious
      - The testbench clocks clk_bb at a fixed 500 MHz, so at grade 2 the clk_adc to clk_bb ratio moves from 2.125 to 2.458. The FIFOs and back-pressure at the new ratio, the sustained 38.4 MS/s per path, and grade 2's power activity came from no run.
      - The ports keep the same samples, packets, timestamps, erasure flags and status, and the clk_adc side cycle for cycle. The testbench runs every case at both grades, and grade 2's power takes its activity from grade 2's workload run.
      - Bench, gate-level and power checks of grade 2's sign-off run at 0.813802 ns, and the workload's output interval and lost samples at both grades
-     - bench at grade 2 on release 1.2's RTL passes 16 of 16 items (R20); full checks in R21
+     - R20: bench at grade 2 on release 1.2's RTL 16 of 16; R22 at grade 2: bench 16 of 16, gate-level and power checks at 0.813802 ns, output interval 16 clk_h cycles, no sample lost
 
 Results
 -------

@@ -141,8 +141,9 @@ for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
 paths to the outputs, and fails where one differs by more than 0.5 ps. In
-the hand-off of release 1.2 (run R19), all 24 differences are 0.000 ps, as
-they were in R15 and R18.
+the hand-off of release 1.3 (run R22), with the functional files of both
+grades and the shift files, all 36 differences are 0.000 ps, as the 24 of
+R15, R18 and R19 were.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -198,8 +199,9 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. In the hand-off of release 1.2 (run R19) all
-72 arcs pass, the largest difference being 0.41 ps.
+pessimistic against the block. In the hand-off of release 1.3 (run R22) all
+72 arcs pass, the largest difference being 0.60 ps (``scan_out[27]``, shift
+at SS, the view pessimistic). Release 1.2's (R19) was 0.41 ps.
 
 In release 1.1 (run R18) the setup of ``cfg_tvalid`` at SS failed, the view
 giving 18.20 ps against the block's 11.49 ps. The model writer times input
@@ -249,12 +251,12 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In the release run R19 of release 1.2, as in R18, the latest insertion at SS is 326 ps
-on clk_adc, 349 ps on clk_h, 355 ps on clk_q and 158 ps on clk_bb (190, 201,
-210 and 90 ps at FF). Skew is at most 40.5 ps within a domain and 29.9 ps at
-a crossing register pair at SS, and 29.0 and 18.5 ps at FF. The
-clock report in ``signoff/reports/clock_report.rst`` gives each figure with
-its registers.
+In the release runs R22 of release 1.3, the latest insertion at SS is 328 ps
+on clk_adc, 364 ps on clk_h, 368 ps on clk_q and 177 ps on clk_bb (195, 212,
+218 and 105 ps at FF). Skew is at most 34.0 ps within a domain and 47.1 ps at
+a crossing register pair at SS, and 24.8 and 26.4 ps at FF. The trees are the
+same at both grades. The clock report in ``signoff/reports/clock_report.rst``
+gives each figure with its registers.
 
 Port budgets
 ------------

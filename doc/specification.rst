@@ -442,9 +442,11 @@ floorplan stage. Release 1.0 (commit 21bae5e, 81,291 cells, A_c =
 239.706 x 161.190 um (38,638 um2).
 
 The top integrates the block at release 1.1's outline and pin positions, so a
-later release keeps both exactly. Release 1.2 changes only metal on release
-1.1's layout, and sign-off's frozen check holds its outline, pins and pin
-order to that layout.
+later release keeps both exactly. Release 1.2 changed only metal on release
+1.1's layout. Release 1.3 is a new layout, and its floorplan takes the die and
+every pin's layer, shape and place from release 1.2's final DEF instead of
+sizing the die from the netlist. Its netlist is 74 um2 larger, so the core
+stands at 56.3% at the floorplan stage.
 
 Macros
 ~~~~~~
@@ -509,8 +511,10 @@ carries that buffer and the pin alone, and any gate inside the block that
 reads the output takes it from the buffer's input. A top loads an output
 with up to the Liberty view's largest capacitance, and a gate on the pin net
 would pass the slow edge of that load to its own fan-out. The final stage
-moves every such input in release 1.2 (``cfg_tready``, ``out_tvalid`` and
-``out_tlast``, five pins).
+moved every such input in release 1.2 (``cfg_tready``, ``out_tvalid`` and
+``out_tlast``, five pins). From release 1.3 on, the clock tree stage moves
+them as it buffers the ports, four in release 1.3's netlist, and an own check
+fails on a final DEF with any such input.
 
 Clock head and datapath
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -597,10 +601,11 @@ analysis takes 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
 the activity of the testbench's workload run for the logic.
 
-In the release run R18 of release 1.1 the workload draws 47.7 mW, of which sign-off puts
-35.8 mW in the macros, and the worst static drop is 9.4 mV (1.35%) on VDD and 11.0 mV
-(1.57%) on VSS, both at path 1's readback FIFO macro on the east edge. Release 1.0 (run
-R15) drew 51.4 mW.
+In the release runs R22 of release 1.3 the workload draws 51.5 mW at grade 2 and 48.1 mW
+at grade 1, of which sign-off puts 37.3 and 35.8 mW in the macros. The worst static drop
+at grade 2 is 9.7 mV (1.39%) on VDD and 11.4 mV (1.62%) on VSS, and at grade 1 9.4 mV
+(1.35%) and 11.0 mV (1.58%), all at path 1's readback FIFO macro on the east edge.
+Release 1.2 (run R19) drew 47.7 mW at grade 1, and release 1.0 (run R15) 51.4 mW.
 
 Test
 ----
@@ -698,8 +703,10 @@ Size
      - 71,777
      - 18,198
 
-The figures are those of the synthesis of release 1.1 (commit 8f3d582),
-split by unit with ``make breakdown``, which gives each cell without a
+The figures are those of the synthesis of release 1.1 (commit 8f3d582) at
+grade 1. Release 1.3 synthesizes at grade 2's period and gives 72,650 cells
+with the same 18,198 registers (run R22). The table's figures are split by
+unit with ``make breakdown``, which gives each cell without a
 hierarchical name the unit that most of its loads have. Release 1.0 (commit
 21bae5e) had 81,291 cells and 18,598 registers. The planned size is 50,000
 cells, and the sign-off limits set a ceiling of 100,000.

@@ -15,7 +15,13 @@ Stimulus
 --------
 
 clk_adc runs at the period given by ``+period_ns`` (0.941176 ns by default)
-and clk_bb at 2.0 ns. ``test_mode``, ``scan_en`` and ``scan_in`` stay at 0.
+and clk_bb at 2.0 ns. Sign-off adds the period of its configuration's design
+description, so every run goes at 0.941176 ns in the grade 1 configuration
+and at 0.813802 ns in the grade 2 configuration, and CI runs the bench at
+both. At grade 2 the clk_adc to clk_bb ratio is 2.458 instead of 2.125, so
+the east streams move at other clk_adc cycles, while the samples, packets,
+timestamps, erasure flags and status that the bench compares are the same.
+``test_mode``, ``scan_en`` and ``scan_in`` stay at 0.
 The bench counts clk_adc edges from the edge at which ``adc_rst_n`` is first
 sampled high, as the interface document defines the sample index (section Time
 and sample index), and drives sample ``x[s mod 1024]`` of the reference ADC
@@ -483,6 +489,15 @@ to its first problem where it names several.
    * - Floorplan
      - Placed DEF with ``u_path0.u_store.u_capture_ram2.u_macro`` flipped from N to FN, so that its pins face east
      - ``FAIL  macro u_path0.u_store.u_capture_ram2.u_macro orientation FN, pins west (wanted N)``
+   * - Output ports
+     - Final DEF with a cell input added to the net of ``out_tvalid``, as release 1.1's layout had
+     - ``output ports: FAIL, 1 of 97 output nets with internal loads or no driver``
+   * - Outline and pins
+     - Final DEF with ``adc_data[0]`` moved one track pair (1.08 um) up the west edge
+     - ``outline: FAIL, 2 differences from flow/outline_1_2.txt``
+   * - Grade descriptions
+     - Functional constraints whose grade 2 period is 815.000 ps, against the committed grade 2 design description
+     - ``grades: FAIL, designs/lyndhurst_dfe_grade2.json not as written from design.json and build/faults/grades/func.sdc``
 
 Note that the crossing report judges exceptions and unconstrained endpoints,
 not slack. The planted multicycle path also leaves the clk_adc to clk_h hold
@@ -558,6 +573,11 @@ bench before the eviction requests of the ``rates`` run and gave 29 of 30 and
 16 of 20, with mutant 102 surviving as well. The other two draws gave the
 same figures and survivors with that bench and with the final one. Release
 1.1's default draw (2f759f6, R18) gave 28 of 30 and 16 of 20.
+
+Release 1.3 keeps release 1.2's RTL and bench, so the seeded draws were not
+repeated. Its release runs R22 ran the default draw at both grades, at
+0.813802 and 0.941176 ns, and each gave 29 of 30 and 16 of 20 with the same
+five survivors.
 
 Three mutants that earlier benches let pass are caught by the bench of
 release 1.2. Each was also built by hand in a copy of the RTL outside the
