@@ -208,3 +208,33 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,644
      - r19_release_1_2.rst
+   * - R20
+     - 539708f layout, 5620cff constraints
+     - release 1.2's layout timed at grade 2 by sign-off's slack check, SIGNOFF FAIL (slack), every path group tabled
+     - -97.9
+     - -2,756
+     - +6.4 (FF)
+     - \-
+     - \-
+     - 20,644
+     - r20_grade2_gap.rst
+   * - R21
+     - 718277a flow
+     - release 1.3's layout, ``--record`` runs of both grades in the working build, SIGNOFF PASS at both
+     - +30.2 (grade 2), +162.3 (grade 1)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 20,946
+     - r22_release_1_3.rst
+   * - R22
+     - 50ed5ea
+     - release 1.3, sign-off of both grades from a fresh clone, SIGNOFF PASS with the release bars at both
+     - +30.2 (grade 2), +162.3 (grade 1)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 20,946
+     - r22_release_1_3.rst
