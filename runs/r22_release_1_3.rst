@@ -138,6 +138,14 @@ Both runs took 62 to 64 minutes side by side, beside two DRC draws of three
 threads each. Every figure in the ``figures`` lines equals R21's, and the
 record check found the main figures within 2% of runs/signoff.csv.
 
+R23 then ran the target itself, ``make signoff SIGNOFF_FLAGS=--release``, in
+a second fresh clone at 50ed5ea with an empty build folder: GDS and views,
+the grade 2 configuration with ``-j 8`` (39 minutes), then the grade 1
+configuration (43 minutes), then the own checks (14 minutes). Both ended in
+SIGNOFF PASS with 30 checks passed and the same ``figures`` lines as R22, and
+the own checks passed. It took 1 hour 45 minutes in all, and its synthesized
+netlist, final DEF, final netlist and SPEF equal R22's byte for byte.
+
 signoff/reports/r22_signoff_grade2.txt and r22_signoff_grade1.txt hold the
 excerpts.
 
@@ -308,8 +316,9 @@ limits, and the clock network takes 0.73 mW more at grade 2 than release
 Path groups
 -----------
 
-``make path-groups RUN=R21`` times the final layout at both grades on the
-flow's extraction (``scripts/path_groups.py``). Its worst setup at grade 2,
+``make path-groups`` times the final layout at both grades on the flow's
+extraction (``scripts/path_groups.py``), in R21's build and again in R22's
+clone, with the same figures. Its worst setup at grade 2,
 func SS, is +21.0 ps against sign-off's +30.2 ps on its own extraction. The
 table gives the functional groups at SS with R20's figure for release 1.2 at
 grade 2.
@@ -370,6 +379,9 @@ grade 2.
 
 At FF every functional group has at least +287.0 ps of setup at grade 2,
 and hold is at least +13.0 ps. Shift mode is at least +1,623 ps of setup.
+The timer's recovery and removal group holds no endpoint in either mode,
+corner or grade, because no cell of the netlist has an asynchronous set or
+reset pin.
 The full tables are build/checks/path_groups_grade2.rst and
 path_groups_grade1.rst of the run, which make path-groups writes again.
 
@@ -486,9 +498,9 @@ Not checked or left open
 - Retiming and SLVT were not needed, so the RTL, its unit benches and the
   seeded mutation draws are release 1.2's and were not run again. The
   default draw ran in both release runs.
-- ``make signoff`` runs the two configurations one after the other. R22 ran
-  them side by side by hand, as above, to halve the time; the command
-  lines are those of the target.
+- R22 ran the two configurations side by side by hand, with the target's
+  command lines, to halve the time. R23 ran ``make signoff`` itself, one
+  configuration after the other, with the same result.
 - The RTL-to-netlist comparison rests 1,499 of 55,703 compare points on
   20,000 random cycles instead of a proof, at both grades, as in release 1.2.
 - The macros' Liberty views are typical only, so paths and power through

@@ -238,3 +238,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,946
      - r22_release_1_3.rst
+   * - R23
+     - 50ed5ea
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a second fresh clone, both grades one after the other and the own checks, SIGNOFF PASS at both with R22's figures
+     - +30.2 (grade 2), +162.3 (grade 1)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 20,946
+     - r22_release_1_3.rst
