@@ -59,8 +59,10 @@ timing change, and every stage met timing in its own estimate:
 Slack is in picoseconds, worst setup per capture clock at SS in the flow's
 timer, and worst hold over both modes and corners. Global routing had no
 overflow, and detailed routing and every router check after it found no
-violation. Since timing was met at the first pass, no threshold voltage
-had to be raised, no SLVT cell was used, and the RTL is unchanged.
+violation. Since timing was met at the first pass, no separate threshold
+voltage step was run: the repair stages' sizing picked LVT cells as in
+earlier releases (11,020 ahead of the ECO stage, against R19's final 9,286),
+no SLVT cell was used, and the RTL is unchanged.
 
 Three other changes made the layout:
 
