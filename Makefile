@@ -64,13 +64,20 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp $(SYNTH_DIR)/$(TOP).v
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 
-# Global placement, scan stitch and detailed placement
-$(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/floorplan.odb
+# Spare cell clusters, planned on the floorplan
+MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+$(FLOW_DIR)/spare_plan.tsv: $(FLOW_DIR)/floorplan.odb flow/settings.tcl scripts/spare_plan.py
+	python3 scripts/spare_plan.py --def $(FLOW_DIR)/floorplan.def --settings flow/settings.tcl \
+	    $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $@
+
+# Global placement, scan stitch, spare cells and detailed placement
+$(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/spare_plan.tsv
 	@$(STAMP) $@ $(FLOW_DIR)/floorplan.stamp $(SDC_FUNC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_nets.tcl \
-	    flow/report_timing.tcl flow/checks.tcl "$(PNR)"
+	    flow/spares.tcl flow/spare_flops.tcl $(FLOW_DIR)/spare_plan.tsv flow/report_timing.tcl flow/checks.tcl "$(PNR)"
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp $(FLOW_DIR)/floorplan.odb
 	OUT_DIR=$(FLOW_DIR) FLOORPLAN_DB=$(FLOW_DIR)/floorplan.odb SDC=$(SDC_FUNC) PNR_HOOK=$(PNR_HOOK) \
+	    SPARE_PLAN=$(FLOW_DIR)/spare_plan.tsv \
 	    $(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || { tail -20 $(FLOW_DIR)/place.log; exit 1; }
 	python3 scripts/flow_log_check.py $(FLOW_DIR)/place.log
 	@grep "^timing:" $(FLOW_DIR)/place.log

@@ -2,7 +2,7 @@
 
 BACKEND_DIR := build/backend
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl flow/test_controls.tcl
+BACKEND_COMMON := $(FLOW_COMMON) flow/corners.tcl flow/report_timing.tcl flow/test_controls.tcl flow/spare_flops.tcl
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_64x64

@@ -7,6 +7,7 @@ source $flow_dir/settings.tcl
 source $flow_dir/corners.tcl
 
 read_db $::env(PLACE_DB)
+source $flow_dir/spare_flops.tcl
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 foreach mode {func shift} {
@@ -397,7 +398,9 @@ proc climb {iterm needed allowed} {
 # heads would be padded to the same latency, over the clk_adc insertion limit, so they are held below that
 # limit instead, by moving them up the tree builder's padding chains, and no further ahead of the divided
 # heads than the crossing allowance. The cap leaves 15 ps of the 350 ps limit to routing.
-set sinks [all_registers -clock_pins]
+set sinks [lmap pin [all_registers -clock_pins] {
+    expr {[regexp {^spare_[gcr]\d+_dff\d+/} [get_full_name $pin]] ? [continue] : $pin}
+}]
 set tolerance 10.0
 set large_head 100
 set adc_heads {root u_clock_gen.u_gate_adc_p0.u_icg u_clock_gen.u_gate_adc_p1.u_icg}
@@ -687,6 +690,7 @@ source $flow_dir/rc.tcl
 estimate_parasitics -placement
 
 # Repair the nets that the moved clock head stretched, the test controls' too
+hold_spare_flops
 source $flow_dir/test_controls.tcl
 
 # Reorder the scan chains by clock arrival
@@ -710,6 +714,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+free_spare_flops
 write_db $out_dir/cts.odb
 write_def $out_dir/cts.def
 write_verilog -remove_cells {TAPCELL*} $out_dir/cts.v

@@ -12,6 +12,8 @@ source $flow_dir/router_report.tcl
 source $flow_dir/corners.tcl
 
 read_db $::env(FILLED_DB)
+source $flow_dir/spare_flops.tcl
+hold_spare_flops
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
@@ -138,7 +140,7 @@ foreach inst [$block getInsts] {
     if {![string match *_ASAP7_75t_L $master_name] || [string match {FILLER*} $master_name]
         || [string match {TAPCELL*} $master_name]} continue
     incr lvt_before
-    if {[on_clock_network $inst] || [rvt_master $inst] eq "NULL"} continue
+    if {[on_clock_network $inst] || [rvt_master $inst] eq "NULL" || [string match spare_* [$inst getName]]} continue
     lappend candidates $inst
 }
 set swapped {}
@@ -190,6 +192,7 @@ detailed_route -check_only -output_drc $out_dir/final_drc.rpt
 puts "eco: router check of the whole layout, [route_violations $out_dir/final_drc.rpt] violations"
 
 # Write the final database, DEF and netlists
+free_spare_flops
 write_db $out_dir/final.odb
 write_def $::env(FINAL_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/final.v

@@ -16,9 +16,14 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains on the placed flops
 source $flow_dir/scan_stitch.tcl
+
+# Add the spare cell clusters
+source $flow_dir/spares.tcl
+source $flow_dir/spare_flops.tcl
 global_connect
 
 # Buffer the nets that scan and placement left long, then legalize
+hold_spare_flops
 estimate_parasitics -placement
 repair_design
 global_connect
@@ -40,6 +45,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -unconstrained -path_delay max -group_path_count 1
 
+free_spare_flops
 write_db $out_dir/place.odb
 write_def $out_dir/place.def
 write_verilog -remove_cells {TAPCELL*} $out_dir/place.v

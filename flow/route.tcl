@@ -8,6 +8,8 @@ source $flow_dir/router_report.tcl
 source $flow_dir/corners.tcl
 
 read_db $::env(CTS_DB)
+source $flow_dir/spare_flops.tcl
+hold_spare_flops
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
@@ -55,6 +57,7 @@ report_design_area
 # repair. The check stays, to show that count.
 puts "route: antenna violations [check_antennas]"
 
+free_spare_flops
 write_db $out_dir/groute.odb
 write_def $out_dir/groute.def
 

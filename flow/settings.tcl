@@ -62,3 +62,25 @@ set scan_groups {
 }
 set scan_max_length 650
 set scan_strip_width 12.0
+
+# Spare cells
+# Each kind is given with the kit's cell and the count in every cluster. The kit has no two-input mux, so
+# AO22 stands in for it, with a spare inverter on the select.
+set spare_kinds {
+    {inv   INVxp33_ASAP7_75t_R   4}
+    {buf   BUFx2_ASAP7_75t_R     2}
+    {nand  NAND2xp33_ASAP7_75t_R 4}
+    {nor   NOR2xp33_ASAP7_75t_R  4}
+    {aoi   AOI22xp33_ASAP7_75t_R 2}
+    {oai   OAI22xp33_ASAP7_75t_R 2}
+    {xor   XOR2xp5_ASAP7_75t_R   2}
+    {mux   AO22x1_ASAP7_75t_R    2}
+    {dff   SDFHx1_ASAP7_75t_R    2}
+    {tielo TIELOx1_ASAP7_75t_R   1}
+    {tiehi TIEHIx1_ASAP7_75t_R   1}
+}
+set spare_tied_high {nand aoi oai mux}
+set spare_pitch 20.0
+set spare_free_share 0.5
+set spare_reach 15.0
+set spare_place_reach 14.2
