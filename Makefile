@@ -119,7 +119,9 @@ bumps: $(FLOW_DIR)/floorplan.odb
 	python3 scripts/bump_points.py --def $(FLOW_DIR)/floorplan.def --out signoff/bumps.toml
 
 # The project's own checks beside sign-off: each runs, and the target fails if any of them failed
+# SPARE_PATCH names the patch file of a metal-only change, whose used spares the spare check then accepts.
 CHECKS_DIR := build/checks
+SPARE_PATCH ?=
 own-checks: $(FINAL_GDS)
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	python3 scripts/check_utilization.py --def $(FLOW_DIR)/floorplan.def || failed="$$failed utilization"; \
@@ -140,6 +142,8 @@ own-checks: $(FINAL_GDS)
 	python3 scripts/ir_feed_points.py --def $(FINAL_DEF) || failed="$$failed feed-points"; \
 	python3 scripts/check_output_ports.py --def $(FINAL_DEF) || failed="$$failed output-ports"; \
 	python3 scripts/check_outline.py --def $(FINAL_DEF) --reference $(OUTLINE) || failed="$$failed outline"; \
+	python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(BACKEND_DIR)/final.v --settings flow/settings.tcl \
+	    $(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) || failed="$$failed spares"; \
 	python3 scripts/grade_design.py --check || failed="$$failed grades"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 

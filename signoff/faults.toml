@@ -75,3 +75,18 @@ says = "outline: FAIL"
 needs = ["build/flow/final.def"]
 release = true
 
+[[fault]]
+name = "spare_unlisted_use"
+build = "python3 tests/faults/plant.py use-spare --netlist build/backend/final.v build/backend/final.v build/flow/final.def build/flow/final.def"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --netlist build/backend/final.v --settings flow/settings.tcl"
+says = "unlisted use"
+needs = ["build/flow/final.def", "build/backend/final.v"]
+release = true
+
+[[fault]]
+name = "spare_cluster_missing"
+build = "python3 tests/faults/plant.py drop-cluster --netlist build/backend/final.v build/backend/final.v build/flow/final.def build/flow/final.def"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --netlist build/backend/final.v --settings flow/settings.tcl"
+says = "missing cluster"
+needs = ["build/flow/final.def", "build/backend/final.v"]
+release = true

@@ -1,7 +1,8 @@
 # Planted faults of the own checks
 
 FAULTS_DIR := build/faults
-FAULTS := utilization slvt scan four-state clocks crossings bumps feed-points floorplan output-ports outline grades
+FAULTS := utilization slvt scan four-state clocks crossings bumps feed-points floorplan output-ports outline grades \
+    spare-use spare-cluster
 PLANT := python3 tests/faults/plant.py
 EXPECT := tests/faults/expect.sh $(FAULTS_DIR)
 TIMING_SESSION = $(VIEW_TOOL) -exit -no_init -no_splash -threads $(THREADS)
@@ -84,6 +85,20 @@ fault-grades:
 	    "sed 's/2 { set adc_period 813.802 }/2 { set adc_period 815.000 }/' $(SDC_FUNC) > $(FAULTS_DIR)/grades/func.sdc \
 	    && ! cmp -s $(SDC_FUNC) $(FAULTS_DIR)/grades/func.sdc && echo 'plant: grade 2 period 815.000 ps in the grade table'" \
 	    python3 scripts/grade_design.py --check --sdc $(FAULTS_DIR)/grades/func.sdc
+
+fault-spare-use:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/spare-use/final.def 'spares: FAIL, .*unlisted use' \
+	    "$(PLANT) use-spare --netlist $(BACKEND_DIR)/final.v $(FAULTS_DIR)/spare-use/final.v \
+	    $(FINAL_DEF) $(FAULTS_DIR)/spare-use/final.def" \
+	    python3 scripts/check_spares.py --def $(FAULTS_DIR)/spare-use/final.def --netlist $(FAULTS_DIR)/spare-use/final.v \
+	    --settings flow/settings.tcl
+
+fault-spare-cluster:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/spare-cluster/final.def 'spares: FAIL, .*missing cluster' \
+	    "$(PLANT) drop-cluster --netlist $(BACKEND_DIR)/final.v $(FAULTS_DIR)/spare-cluster/final.v \
+	    $(FINAL_DEF) $(FAULTS_DIR)/spare-cluster/final.def" \
+	    python3 scripts/check_spares.py --def $(FAULTS_DIR)/spare-cluster/final.def \
+	    --netlist $(FAULTS_DIR)/spare-cluster/final.v --settings flow/settings.tcl
 
 # Every fault must be caught; an input that could not be made counts as missed
 own-check-faults: $(addprefix fault-,$(FAULTS))

@@ -231,6 +231,81 @@ def port_load(args):
     say(f"{args.instance}/{args.term} added to the net of output {args.port}")
 
 
+def def_counts(text, section, change):
+    pattern = re.compile(rf"^{section} (\d+) ;", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise ValueError(f"no {section} section")
+    return text[:match.start(1)] + str(int(match.group(1)) + change) + text[match.end(1):]
+
+
+def use_spare(args):
+    text = Path(args.input).read_text()
+    spare = args.spare
+    if not spare:
+        found = re.search(r"^\s*-\s+(spare_[gcr]\d+_inv\d+)\s", text, re.MULTILINE)
+        if not found:
+            raise ValueError(f"{args.input}: no spare inverter")
+        spare = found.group(1)
+    connection = f"( {spare} A )"
+
+    # Move the inverter's input from its tie net onto the signal net in the layout
+    nets = re.search(r"^NETS \d+ ;", text, re.MULTILINE)
+    if not nets:
+        raise ValueError(f"{args.input}: no NETS section")
+    tie = re.compile(r"^(\s*-\s+(\S+)\s[^;+]*?)\s*" + re.escape(connection), re.MULTILINE).search(text, nets.end())
+    if not tie:
+        raise ValueError(f"{args.input}: {spare} A is on no net")
+    text = text[:tie.end(1)] + text[tie.end():]
+    target = re.compile(r"^\s*-\s+" + re.escape(args.net) + r"\s", re.MULTILINE).search(text, nets.end())
+    if not target:
+        raise ValueError(f"{args.input}: no net {args.net}")
+    text = text[:target.end()] + connection + " " + text[target.end():]
+    Path(args.output).write_text(text)
+
+    # Move it in the netlist too
+    netlist_in, netlist_out = args.netlist
+    netlist = Path(netlist_in).read_text()
+    pin = re.compile(r"(\s" + re.escape(spare) + r"\s*\([^;]*?\.A\()\s*" + re.escape(tie.group(2)) + r"\s*\)",
+                     re.DOTALL)
+    netlist, count = pin.subn(lambda match: match.group(1) + args.net + ")", netlist, count=1)
+    if count != 1:
+        raise ValueError(f"{netlist_in}: {spare} A is not on {tie.group(2)}")
+    Path(netlist_out).write_text(netlist)
+    say(f"{spare} A moved from {tie.group(2)} onto {args.net}, a use that no patch lists")
+
+
+def drop_cluster(args):
+    text = Path(args.input).read_text()
+    cluster = args.cluster
+    if not cluster:
+        found = sorted(set(re.findall(r"^\s*-\s+spare_(g\d+)_[a-z]+\d+\s", text, re.MULTILINE)))
+        if not found:
+            raise ValueError(f"{args.input}: no grid cluster of spares")
+        cluster = found[0]
+
+    # Remove the cluster's cells and tie nets from the layout
+    prefix = re.escape(f"spare_{cluster}_")
+    text, cells = re.subn(r"^\s*-\s+" + prefix + r"[a-z]+\d+\s[^;]*;\n", "", text, flags=re.MULTILINE)
+    text, nets = re.subn(r"^\s*-\s+" + prefix + r"(?:lo|hi)\s.*?;\n", "", text, flags=re.MULTILINE | re.DOTALL)
+    if not cells or nets != 2:
+        raise ValueError(f"{args.input}: cluster {cluster} has {cells} cells and {nets} tie nets")
+    text = def_counts(def_counts(text, "COMPONENTS", -cells), "NETS", -nets)
+    Path(args.output).write_text(text)
+
+    # Remove them from the netlist too
+    netlist_in, netlist_out = args.netlist
+    netlist = Path(netlist_in).read_text()
+    netlist, instances = re.subn(r"^\s*\w+\s+" + prefix + r"[a-z]+\d+\s*\(.*?\);\n", "", netlist,
+                                 flags=re.MULTILINE | re.DOTALL)
+    netlist, wires = re.subn(r"^\s*wire\s+" + prefix + r"(?:lo|hi);\n", "", netlist, flags=re.MULTILINE)
+    if instances != cells:
+        raise ValueError(f"{netlist_in}: cluster {cluster} has {instances} instances, the layout {cells}")
+    Path(netlist_out).write_text(netlist)
+    say(f"cluster {cluster} removed, {cells} cells and {nets} tie nets from the layout, {instances} instances "
+        f"and {wires} wires from the netlist")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a built file with one fault planted")
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -281,6 +356,17 @@ def main():
     command.add_argument("--instance", default="planted_load")
     command.add_argument("--term", default="A")
     command.set_defaults(plant=port_load)
+
+    command = commands.add_parser("use-spare", help="DEF and netlist with a spare inverter's input on a signal net")
+    command.add_argument("--netlist", nargs=2, required=True, metavar=("INPUT", "OUTPUT"))
+    command.add_argument("--spare", default="", help="spare inverter; the layout's first one if not given")
+    command.add_argument("--net", default="scan_en")
+    command.set_defaults(plant=use_spare)
+
+    command = commands.add_parser("drop-cluster", help="DEF and netlist without one cluster of spares")
+    command.add_argument("--netlist", nargs=2, required=True, metavar=("INPUT", "OUTPUT"))
+    command.add_argument("--cluster", default="", help="cluster name; the first grid cluster if not given")
+    command.set_defaults(plant=drop_cluster)
 
     for command in commands.choices.values():
         command.add_argument("input")
