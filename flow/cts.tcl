@@ -158,7 +158,10 @@ foreach name $head_gates {
 # Build the trees
 # Each gate drives the small root cell of its own tree, since the one-finger gate loses 15 ps or more
 # into the larger input of a tree cell.
-set max_skew 30
+# The tree builder's skew limit covers its own skew, the derates and a reserve that it keeps for routing,
+# so it takes the specification's 80 ps. At 30 ps the reserve alone used up the limit, and at grade 2
+# the builder then cut the sink clusters smaller, for about 930 more buffers.
+set max_skew 80
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $root_cell -tree_buf $tree_cell -buf_list $tree_cells \
     -max_skew $max_skew -no_gate_clones
@@ -437,7 +440,9 @@ for {set round 1} {$round <= 4} {incr round} {
         } else {
             set net [[[$block findInst $head] findITerm GCLK] getNet]
         }
-        if {$slow_gap < -$tolerance} {
+        # Move a clk_adc head over the cap even within the tolerance, which would otherwise take most of
+        # the margin that the cap leaves to routing.
+        if {$slow_gap < -$tolerance || ($head in $adc_heads && $latest > $adc_insertion_cap)} {
             if {$head eq "root"} {
                 set pins [trunk_pins $net]
             } else {
