@@ -47,15 +47,23 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Sort the scan flops into their groups
+# Spare flops are left out: a tie cell drives their clock pins, and a metal change stitches a used one in.
+set spare_name {^spare_([gcr]\d+)_([a-z]+)(\d+)$}
 set groups {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp $spare_name [$inst getName]]} {
+        incr spares
+        continue
+    }
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
         error "scan stitch: no clock port reaches [$inst getName]"
     }
     dict lappend groups $root $inst
 }
+puts "scan stitch: $spares spare flops left out"
 
 # Mark synchronizer first stages: their data comes from a flop of the other group or from a port
 set first_stages {}
@@ -162,7 +170,7 @@ close $chain_file
 
 # Remove the tie cells that drove scan_out before and now drive nothing
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [regexp $spare_name [$inst getName]]} continue
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
