@@ -61,6 +61,7 @@ groups = {
     "logic": (layout.layer(2, 0), 0x9a9a9a, 0x9a9a9a, True),
     "clock tree": (layout.layer(3, 0), 0x3080ff, 0x3080ff, True),
     "clock head": (layout.layer(4, 0), 0xff3030, 0xff3030, True),
+    "spare": (layout.layer(6, 0), 0x40e060, 0x40e060, True),
     "macro": (layout.layer(5, 0), 0xe8d060, 0xfff0a0, True),
 }
 counts = dict.fromkeys(groups, 0)
@@ -76,6 +77,8 @@ for name, master, x, y, orient in placed:
         width, height = height, width
     if master.startswith("fake"):
         group = "macro"
+    elif name.startswith("spare_"):
+        group = "spare"
     elif name.startswith("u_clock_gen.u_gate") or name.startswith("clkbuf_0_clk_adc"):
         group = "clock head"
     elif name.startswith("clkbuf_") or "clock_buffer" in name:
@@ -100,14 +103,14 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-for group in ("die", "logic", "macro", "clock tree", "clock head"):
+for group in ("die", "logic", "macro", "clock tree", "spare", "clock head"):
     layer, frame, fill, filled = groups[group]
     properties = lay.LayerProperties()
     properties.source = f"{layout.get_info(layer).layer}/0"
     properties.frame_color = frame
     properties.fill_color = fill
     properties.dither_pattern = 0 if filled else 1
-    properties.width = 2 if group in ("die", "clock head") else 1
+    properties.width = 2 if group in ("die", "clock head", "spare") else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
