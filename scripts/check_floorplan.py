@@ -15,6 +15,8 @@ TOLERANCE = 0.002
 # The floorplan moves each macro by less than one M4 track to put its pins on tracks
 TRACK_SNAP = 0.048
 
+SPARE_NAME = re.compile(r"^spare_([gcr]\d+)_([a-z]+)(\d+)$")
+
 
 class Report:
     def __init__(self):
@@ -233,10 +235,14 @@ def check_chains(report, settings, design, chains_path):
         chain, clock, position, flop, inverted, first_stage = line.split("\t")
         chains[int(chain)].append((int(position), clock, flop.replace("\\", ""), first_stage == "1"))
 
-    scan_flops = {name for name, component in design["components"].items() if component[0].startswith("SDFH")}
+    # Unused spare flops stay off the chains; a spare that a metal change stitched in is listed like any other
     listed = [flop for members in chains.values() for _, _, flop, _ in members]
+    scan_flops = {name for name, component in design["components"].items() if component[0].startswith("SDFH")}
+    spares = {name for name in scan_flops if SPARE_NAME.match(name) and name not in listed}
+    scan_flops -= spares
     report.result(set(listed) == scan_flops and len(listed) == len(scan_flops),
-                  f"{len(scan_flops)} scan flops, each in exactly one chain ({len(listed)} listed)")
+                  f"{len(scan_flops)} scan flops, each in exactly one chain ({len(listed)} listed, "
+                  f"{len(spares)} unused spare flops left out)")
 
     for clock, count, first in groups:
         count, first = int(count), int(first)

@@ -29,10 +29,29 @@ set report [open $report_file w]
 puts $report "corner\titem\tclock\tpins\tmin_ps\tmean_ps\tmax_ps\tskew_ps\tlimit_ps\tresult\tfirst_pin\tsecond_pin\tdetail"
 
 # Sort the register clock pins by the clock they see, the divided one where the master reaches too
+# A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
+set net_tied {}
+proc tie_driven {pin} {
+    global net_tied
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} { return 0 }
+    set name [get_full_name $net]
+    if {![dict exists $net_tied $name]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        dict set net_tied $name [expr {[llength $driver] == 1
+            && [regexp {^TIE(LO|HI)} [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]}]
+    }
+    return [dict get $net_tied $name]
+}
 set domains {}
 foreach clock [dict keys $insertion_limits] { dict set domains $clock {} }
 set owner {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
+    if {[tie_driven $pin]} {
+        incr tied
+        continue
+    }
     set names [lmap clock [get_property $pin clocks] { get_name $clock }]
     set domain ""
     foreach clock {clk_q clk_h clk_adc clk_bb} {
@@ -42,6 +61,8 @@ foreach pin [all_registers -clock_pins] {
     dict lappend domains $domain $pin
     dict set owner [get_full_name $pin] $domain
 }
+puts "clocks: $tied register clock pins driven by a tie cell left out"
+puts $report "$corner\ttied\t\t$tied\t\t\t\t\t\tpass\t\t\tdriven by a tie cell, left out"
 
 # Check that a tree drives every register of each clock
 set misses 0

@@ -57,10 +57,15 @@ def main():
         except (ValueError, OSError) as error:
             print(f"crossing report: FAIL, {error}")
             return 1
+        if os.path.exists(table_file):
+            rows[corner] = read_rows(table_file)
+            stopped = [row for row in rows[corner] if row["kind"] == "ideal"]
+            if stopped:
+                print(f"crossing report: FAIL, {stopped[0]['detail']}")
+                return 1
         if status != 0 or not os.path.exists(table_file):
             print(f"crossing report: FAIL, the {corner}-corner session did not finish")
             return 1
-        rows[corner] = read_rows(table_file)
         if not any(row["kind"] == "group" for row in rows[corner]):
             print(f"crossing report: FAIL, the {corner}-corner table has no path group")
             return 1
@@ -111,6 +116,18 @@ def main():
             problems.append(f"{where} names {enable}, which the RTL does not hold")
         exceptions.append([where, row["launch"], row["capture"], enable, comment or "no comment"])
 
+    # Clock pins that a tie cell drives
+    tied = {}
+    for corner in CORNERS:
+        setting = next((row for row in rows[corner] if row["kind"] == "setting"), None)
+        if setting is None or not setting["detail"].isdigit():
+            problems.append(f"no count of the tie-driven register clock pins in the {corner}-corner table")
+            continue
+        tied[corner] = int(setting["detail"])
+    tied_text = (f"{tied['slow']} at both corners" if set(tied) == set(CORNERS) and len(set(tied.values())) == 1
+                 else " and ".join(f"{tied.get(corner, 'no count')} at the {corner} corner" for corner in CORNERS))
+    print(f"crossing report: register clock pins driven by a tie cell, left out of the tree check: {tied_text}")
+
     # Write the report
     setting = next(row for row in rows["slow"] if row["kind"] == "setting")
     title = f"Crossing report, speed grade {os.environ['GRADE']}" if os.environ.get("GRADE") else "Crossing report"
@@ -118,6 +135,8 @@ def main():
     lines += [f"The layout {os.path.basename(args.def_file)} is timed with {', '.join(args.sdc.split())} "
               f"in one session for each corner, with the SS Liberty files at the slow corner and the FF files "
               f"at the fast one. {parasitics_note(args)} The clocks are {setting['launch']}. "
+              f"Register clock pins that a tie cell drives, those of the unused spare flip-flops, are on no tree "
+              f"and are left out of that decision ({tied_text}). "
               f"Slack is in picoseconds and includes the constraints' derates and uncertainty. "
               f"Endpoints count each register input once.", ""]
     lines += ["Path groups", "-----------", ""]

@@ -11,21 +11,66 @@ source $project/flow/kit.tcl
 read_def $::env(DEF)
 
 # Propagate the clocks only once a tree drives the registers
+# A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
 set ::clock_tree_built 1
-set seen {}
+set tied 0
+set untreed ""
+set net_driver {}
 foreach pin [all_registers -clock_pins] {
-    set net [get_nets -of_objects $pin]
-    if {[dict exists $seen [get_full_name $net]]} continue
-    dict set seen [get_full_name $net] 1
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] == 1} {
-        set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
-        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+        set kind other
+        set source "no net"
+    } else {
+        set name [get_full_name $net]
+        if {![dict exists $net_driver $name]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] == 1} {
+                set instance [get_cells -of_objects $driver]
+                set cell [get_lib_cells -of_objects $instance]
+                set source "[get_full_name $instance] ([get_name $cell])"
+                if {[regexp {^TIE(LO|HI)} [get_name $cell]]} {
+                    set kind tie
+                } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set kind tree
+                } else {
+                    set kind other
+                }
+            } else {
+                set kind other
+                set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
+                set source [expr {[llength $ports] ? "the port [get_full_name [lindex $ports 0]]" : "no single cell"}]
+            }
+            dict set net_driver $name [list $kind $source]
+        }
+        lassign [dict get $net_driver $name] kind source
     }
-    set ::clock_tree_built 0
-    break
+    if {$kind eq "tie"} {
+        incr tied
+    } elseif {$kind ne "tree"} {
+        if {$untreed eq ""} { set untreed "[get_full_name $pin] is driven by $source" }
+        set ::clock_tree_built 0
+    }
 }
+puts "crossings: $tied register clock pins driven by a tie cell left out of the tree check"
 set clocking [expr {$::clock_tree_built ? "propagated through the built tree" : "ideal, since no clock tree is built yet"}]
+set header "kind\tcorner\tlaunch\tcapture\tsetup_ps\tsetup_endpoints\thold_ps\thold_endpoints\tdetail"
+
+# Stop on a routed layout that the check above would time with ideal clocks
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed && !$::clock_tree_built} {
+    set reason "the layout is routed, but $untreed, which is no buffer, inverter or tie cell, so the clocks would be ideal"
+    puts "crossings: FAIL, $reason"
+    set report [open $report_file w]
+    puts $report $header
+    puts $report "ideal\t$corner\t\t\t\t\t\t\t$reason"
+    close $report
+    exit 1
+}
+
 read_sdc $::env(SDC)
 source $project/flow/rc.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -38,8 +83,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 puts "crossings: corner $corner, clocks $clocking, parasitics from $parasitics"
 
 set report [open $report_file w]
-puts $report "kind\tcorner\tlaunch\tcapture\tsetup_ps\tsetup_endpoints\thold_ps\thold_endpoints\tdetail"
-puts $report "setting\t$corner\t$clocking\t$parasitics\t\t\t\t\t"
+puts $report $header
+puts $report "setting\t$corner\t$clocking\t$parasitics\t\t\t\t\t$tied"
 
 # Worst slack and endpoint count of each group
 foreach launch $related {

@@ -5,6 +5,7 @@ import argparse
 import concurrent.futures
 import math
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -139,6 +140,10 @@ def read_table(path, mode, corner):
         if row["kind"] == "end":
             ended = True
             row["note"] = row["detail"]
+            tied = re.search(r"(\d+) register clock pins driven by a tie cell left out", row["detail"])
+            if not tied:
+                raise Failure(f"{path}:{number_} gives no count of the register clock pins driven by a tie cell")
+            row["tied"] = int(tied.group(1))
             rows.append(row)
             continue
         if row["kind"] not in KINDS:
@@ -291,8 +296,10 @@ def main():
                  and row["hold_ps"] is not None]
         timed = [row for row in rows if row["kind"] not in ("end", "unconstrained")
                  and (row["setup_endpoints"] or row["hold_endpoints"])]
+        tied = next(row["tied"] for row in rows if row["kind"] == "end")
         say(f"path groups: {mode} {corner}: {len(timed)} groups with paths, worst setup {min(setups):+.1f} ps, "
-            f"worst hold {min(holds):+.1f} ps, {len(negative)} groups negative"
+            f"worst hold {min(holds):+.1f} ps, {len(negative)} groups negative, "
+            f"{tied} register clock pins driven by a tie cell left out"
             + "".join(f"\n  {row['group']}: setup {slack_text(row['setup_ps'])} ps, hold {slack_text(row['hold_ps'])} ps"
                       for row in negative))
     print(f"path groups: table written to {args.table}", flush=True)

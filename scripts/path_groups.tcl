@@ -93,7 +93,43 @@ puts "path groups: $mode $corner, [llength $libraries] Liberty files"
 read_verilog $::env(NETLIST)
 link_design $top
 
-# Propagate the clocks only once a tree drives the registers: the netlist is a routed layout's.
+# Check that a built tree drives every register clock pin, since the clocks are propagated below
+# A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
+set treed 0
+set tied 0
+set untreed {}
+set net_driver {}
+foreach pin [all_registers -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    set kind other
+    if {[llength $net] == 1} {
+        set name [get_full_name $net]
+        if {![dict exists $net_driver $name]} {
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] == 1} {
+                set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
+                if {[regexp {^TIE(LO|HI)} [get_name $cell]]} {
+                    set kind tie
+                } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set kind tree
+                }
+            }
+            dict set net_driver $name $kind
+        }
+        set kind [dict get $net_driver $name]
+    }
+    switch -- $kind {
+        tree { incr treed }
+        tie { incr tied }
+        default { lappend untreed [get_full_name $pin] }
+    }
+}
+if {[llength $untreed]} {
+    fail "$mode $corner, [llength $untreed] register clock pins have no built tree and no tie cell on their net, such as [lindex $untreed 0]"
+}
+puts "path groups: $mode $corner, $treed register clock pins on the built tree, $tied driven by a tie cell left out"
+
+# Propagate the clocks: the netlist is a routed layout's.
 # The SDC sets the port budgets from the mean clock arrival at the registers (at_mean_arrival), so the
 # parasitics are read before it, as sign-off reads them; without them the reference register differs and
 # port paths move by about a picosecond. They are read again after it, so that the SDC's loads reach every net.
@@ -390,7 +426,7 @@ if {[info exists has_unconstrained]} {
         "" "" "paths without a required time, not timed"] \t]
 }
 puts $table [join [list end $mode $corner "" "" "" "" "" "" "" "" "" "" "" "" "" "" "" "" "" "" \
-    "[llength $libraries] Liberty files, $unannotated drivers of nets without a load have no parasitics"] \t]
+    "[llength $libraries] Liberty files, $unannotated drivers of nets without a load have no parasitics, $tied register clock pins driven by a tie cell left out"] \t]
 close $table
 file rename -force $partial $::env(TSV)
 puts "path groups: $mode $corner, [llength $sorted] groups written to $::env(TSV)"

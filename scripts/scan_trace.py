@@ -14,6 +14,7 @@ import sys
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+SPARE_NAME = re.compile(r"^spare_([gcr]\d+)_([a-z]+)(\d+)$")
 ICG_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
     reg enable_latch;
     always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;
@@ -232,9 +233,15 @@ def main():
                   f"first difference at position {index}")
         expected[chain] = (len(order), inversions % 2)
         print(f"scan: chain {chain:2d} on {clocks[chain]}: traced {len(order)} flops, output inverted {inversions % 2}")
-    scanned = sum(1 for master, _ in instances.values() if master.startswith("SDF"))
+
+    # Unused spare flops stay off the chains; a spare that a metal change stitched in is listed like any other
+    chained = {flop for members in chains.values() for flop in members}
+    spares = sum(1 for name, (master, _) in instances.items()
+                 if master.startswith("SDF") and SPARE_NAME.match(name) and name not in chained)
+    scanned = sum(1 for master, _ in instances.values() if master.startswith("SDF")) - spares
     listed = sum(len(members) for members in chains.values())
-    print(f"scan: {listed} flops in the chains, {scanned} scan flops in the netlist")
+    print(f"scan: {listed} flops in the chains, {scanned} scan flops in the netlist, "
+          f"{spares} unused spare flops left out")
     if listed != scanned:
         problems.append(f"{scanned - listed} scan flops are on no chain")
 

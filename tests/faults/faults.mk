@@ -1,7 +1,7 @@
 # Planted faults of the own checks
 
 FAULTS_DIR := build/faults
-FAULTS := utilization slvt scan four-state clocks crossings bumps feed-points floorplan output-ports outline grades \
+FAULTS := utilization slvt scan four-state clocks crossings ideal-clocks bumps feed-points floorplan output-ports outline grades \
     spare-use spare-cluster
 PLANT := python3 tests/faults/plant.py
 EXPECT := tests/faults/expect.sh $(FAULTS_DIR)
@@ -10,11 +10,12 @@ FOUR_STATE_TREE := $(FAULTS_DIR)/four-state/project
 
 .PHONY: own-check-faults $(addprefix fault-,$(FAULTS))
 
-# Timing checks on given parasitics and constraints
+# Timing checks on given parasitics and constraints, the crossing report on a given layout too
 clock_check = python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(1) --spef-fast $(1) --out $(2) \
     --openroad "$(TIMING_SESSION)" $(3)
-crossing_check = python3 scripts/crossing_report.py --def $(FINAL_DEF) --sdc $(1) --spef-slow $(BACKEND_DIR)/final.spef \
-    --spef-fast $(BACKEND_DIR)/final.spef --out $(2) --openroad "$(TIMING_SESSION)" $(3)
+crossing_check = python3 scripts/crossing_report.py --def $(or $(4),$(FINAL_DEF)) --sdc $(1) \
+    --spef-slow $(BACKEND_DIR)/final.spef --spef-fast $(BACKEND_DIR)/final.spef --out $(2) \
+    --openroad "$(TIMING_SESSION)" $(3)
 
 # Faults, each in its own folder: plant the bad input, run the check on it, and expect its message
 fault-utilization:
@@ -52,6 +53,13 @@ fault-crossings:
 	    "cat $(SDC_FUNC) tests/faults/unexplained_multicycle.sdc > $(FAULTS_DIR)/crossings/func.sdc \
 	    && echo 'plant: a multicycle path from clk_adc to clk_h that names no enable'" \
 	    $(call crossing_check,$(FAULTS_DIR)/crossings/func.sdc,$(FAULTS_DIR)/crossings/report,$(FAULTS_DIR)/crossings/crossing_report.rst)
+
+# One register clock pin moved onto a clock gate's output, ahead of the tree, would time the routed layout
+# with ideal clocks.
+fault-ideal-clocks:
+	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/ideal-clocks/final.def 'crossing report: FAIL, .*clocks would be ideal' \
+	    "$(PLANT) gate-clock-pin $(FINAL_DEF) $(FAULTS_DIR)/ideal-clocks/final.def" \
+	    $(call crossing_check,$(SDC_FUNC),$(FAULTS_DIR)/ideal-clocks/report,$(FAULTS_DIR)/ideal-clocks/crossing_report.rst,$(FAULTS_DIR)/ideal-clocks/final.def)
 
 fault-bumps:
 	@$(EXPECT) $(@:fault-%=%) $(FAULTS_DIR)/bumps/bumps.toml 'bump points: FAIL, .* differs from' \

@@ -306,6 +306,58 @@ def drop_cluster(args):
         f"and {wires} wires from the netlist")
 
 
+def move_cell(args):
+    text = Path(args.input).read_text()
+    name = re.escape(args.cell) if args.cell else r"(?!FILLER|TAPCELL)\S+"
+    pattern = re.compile(r"^(\s*-\s+(" + name + r")\s+\S+\s.*?\+\s+PLACED\s+\(\s*)(-?\d+)", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise ValueError(f"{args.input}: no placed cell {args.cell or 'outside fill and taps'}")
+    x = int(match.group(3)) + args.dx
+    text = text[:match.start(3)] + str(x) + text[match.end(3):]
+    Path(args.output).write_text(text)
+    say(f"cell {match.group(2)} moved from x {match.group(3)} to {x}")
+
+
+def gate_clock_pin(args):
+    text = Path(args.input).read_text()
+    start, end = text.index("\nCOMPONENTS "), text.index("\nEND COMPONENTS")
+    masters = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", text[start:end], re.MULTILINE))
+    nets_start, nets_end = text.index("\nNETS "), text.index("\nEND NETS")
+    nets = text[nets_start:nets_end]
+    gate_pin = f"( {args.gate} GCLK )"
+    gate_at = nets.find(gate_pin)
+    if gate_at < 0:
+        raise ValueError(f"{args.input}: no net on {args.gate}/GCLK")
+
+    # Take the first flip-flop on a leaf net of the clock tree
+    leaf = re.compile(r"^\s*-\s+(clknet_leaf_\S+)(.*?);$", re.MULTILINE | re.DOTALL)
+    found = None
+    for match in leaf.finditer(nets):
+        for instance in re.findall(r"\(\s*(\S+)\s+CLK\s*\)", match.group(2)):
+            if re.match(r"S?DFF?H", masters.get(instance, "")):
+                found = (match, instance)
+                break
+        if found:
+            break
+    if not found:
+        raise ValueError(f"{args.input}: no flip-flop on a leaf net of the clock tree")
+    match, instance = found
+
+    # Move its clock pin onto the gate's output, ahead of the tree
+    pin = re.compile(r"\s*\(\s*" + re.escape(instance) + r"\s+CLK\s*\)")
+    body = pin.sub("", match.group(2), count=1)
+    gate_net = re.findall(r"^\s*-\s+(\S+)", nets[:gate_at], re.MULTILINE)[-1]
+    if gate_at > match.end(2):
+        gate_at -= len(match.group(2)) - len(body)
+    nets = nets[:match.start(2)] + body + nets[match.end(2):]
+    at = gate_at + len(gate_pin)
+    nets = nets[:at] + f" ( {instance} CLK )" + nets[at:]
+    Path(args.output).write_text(text[:nets_start] + nets + text[nets_end:])
+    say(f"{plain(instance)}/CLK moved from {match.group(1)} onto {gate_net}, the output of the clock gate "
+        f"{args.gate}, ahead of the clock tree")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a copy of a built file with one fault planted")
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -367,6 +419,15 @@ def main():
     command.add_argument("--netlist", nargs=2, required=True, metavar=("INPUT", "OUTPUT"))
     command.add_argument("--cluster", default="", help="cluster name; the first grid cluster if not given")
     command.set_defaults(plant=drop_cluster)
+
+    command = commands.add_parser("move-cell", help="DEF with one cell moved along its row")
+    command.add_argument("--cell", help="default: the first placed cell that is neither fill nor a tap")
+    command.add_argument("--dx", type=int, default=540, help="database units")
+    command.set_defaults(plant=move_cell)
+
+    command = commands.add_parser("gate-clock-pin", help="DEF with one register clock pin on a clock gate's output")
+    command.add_argument("--gate", default="u_clock_gen.u_gate_h.u_icg")
+    command.set_defaults(plant=gate_clock_pin)
 
     for command in commands.choices.values():
         command.add_argument("input")
