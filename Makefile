@@ -113,37 +113,42 @@ check: $(FLOW_DIR)/place.odb
 
 # Clock tree, routing, GDS and sign-off
 include flow/backend.mk
+include flow/metal_eco.mk
 
 # Feed points of the drop analysis, written into the sign-off configuration from the floorplan's grid
 bumps: $(FLOW_DIR)/floorplan.odb
 	python3 scripts/bump_points.py --def $(FLOW_DIR)/floorplan.def --out signoff/bumps.toml
 
 # The project's own checks beside sign-off: each runs, and the target fails if any of them failed
-# SPARE_PATCH names the patch file of a metal-only change, whose used spares the spare check then accepts.
+# They judge the released layout, or the patched copy of a metal-only change (make metal-eco-checks), whose
+# folder, DEF, GDS and patch the CHECKED_ variables then name. The floorplan is the release's in both.
 CHECKS_DIR := build/checks
-SPARE_PATCH ?=
-own-checks: $(FINAL_GDS)
+CHECKED_DIR ?= $(BACKEND_DIR)
+CHECKED_DEF ?= $(FINAL_DEF)
+CHECKED_GDS ?= $(FINAL_GDS)
+CHECKED_PATCH ?=
+own-checks: $(CHECKED_GDS)
 	@mkdir -p $(CHECKS_DIR); failed=""; \
 	python3 scripts/check_utilization.py --def $(FLOW_DIR)/floorplan.def || failed="$$failed utilization"; \
-	python3 scripts/check_slvt.py $(BACKEND_DIR)/final.v || failed="$$failed slvt"; \
-	python3 scripts/scan_trace.py --netlist $(BACKEND_DIR)/final.v --chains $(BACKEND_DIR)/scan_chains.tsv \
-	    --threads $(THREADS) || failed="$$failed scan"; \
+	python3 scripts/check_slvt.py $(CHECKED_DIR)/final.v || failed="$$failed slvt"; \
+	python3 scripts/scan_trace.py --netlist $(CHECKED_DIR)/final.v --chains $(CHECKED_DIR)/scan_chains.tsv \
+	    --out $(CHECKS_DIR)/scan --threads $(THREADS) || failed="$$failed scan"; \
 	scripts/four_state_reset.sh || failed="$$failed four-state"; \
-	python3 scripts/clock_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \
-	    --spef-fast $(BACKEND_DIR)/final.spef --out $(CHECKS_DIR)/clocks $(CHECKS_DIR)/clock_report.rst \
+	python3 scripts/clock_report.py --def $(CHECKED_DEF) --spef-slow $(CHECKED_DIR)/final.spef \
+	    --spef-fast $(CHECKED_DIR)/final.spef --out $(CHECKS_DIR)/clocks $(CHECKS_DIR)/clock_report.rst \
 	    || failed="$$failed clocks"; \
 	for grade in 2 1; do \
-	    GRADE=$$grade python3 scripts/crossing_report.py --def $(FINAL_DEF) --spef-slow $(BACKEND_DIR)/final.spef \
-	        --spef-fast $(BACKEND_DIR)/final.spef --out $(CHECKS_DIR)/crossings_grade$$grade \
+	    GRADE=$$grade python3 scripts/crossing_report.py --def $(CHECKED_DEF) --spef-slow $(CHECKED_DIR)/final.spef \
+	        --spef-fast $(CHECKED_DIR)/final.spef --out $(CHECKS_DIR)/crossings_grade$$grade \
 	        $(CHECKS_DIR)/crossing_report_grade$$grade.rst || failed="$$failed crossing-report-grade$$grade"; \
 	done; \
 	python3 scripts/bump_points.py --def $(FLOW_DIR)/floorplan.def --out $(CHECKS_DIR)/bumps.toml \
 	    --compare signoff/bumps.toml || failed="$$failed bumps"; \
-	python3 scripts/ir_feed_points.py --def $(FINAL_DEF) || failed="$$failed feed-points"; \
-	python3 scripts/check_output_ports.py --def $(FINAL_DEF) || failed="$$failed output-ports"; \
-	python3 scripts/check_outline.py --def $(FINAL_DEF) --reference $(OUTLINE) || failed="$$failed outline"; \
-	python3 scripts/check_spares.py --def $(FINAL_DEF) --netlist $(BACKEND_DIR)/final.v --settings flow/settings.tcl \
-	    $(if $(SPARE_PATCH),--patch $(SPARE_PATCH)) || failed="$$failed spares"; \
+	python3 scripts/ir_feed_points.py --def $(CHECKED_DEF) || failed="$$failed feed-points"; \
+	python3 scripts/check_output_ports.py --def $(CHECKED_DEF) || failed="$$failed output-ports"; \
+	python3 scripts/check_outline.py --def $(CHECKED_DEF) --reference $(OUTLINE) || failed="$$failed outline"; \
+	python3 scripts/check_spares.py --def $(CHECKED_DEF) --netlist $(CHECKED_DIR)/final.v --settings flow/settings.tcl \
+	    $(if $(CHECKED_PATCH),--patch $(CHECKED_PATCH)) || failed="$$failed spares"; \
 	python3 scripts/grade_design.py --check || failed="$$failed grades"; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 

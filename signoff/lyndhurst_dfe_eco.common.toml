@@ -1,0 +1,96 @@
+# Lyndhurst-DFE sign-off settings of a metal-only change, shared by both speed grades
+# The patched copy is judged against the released layout, whose base layers, pins, outline and clock tree
+# it must keep. The reference of the equivalence proof is the change's netlist from make metal-eco: the
+# synthesized netlist with the rehearsal's trial flip-flop added, since that register has no RTL; a
+# functional change names its resynthesized netlist instead. The macros, scan, crossings and
+# goals below repeat those of lyndhurst_dfe.common.toml, whose [files] the change replaces.
+
+# The change's folder, as make metal-eco writes it, and the released layout that it started from
+[vars]
+eco_dir = "build/eco/rehearsal"
+start = "build/flow/final.def"
+
+[files]
+synth = "$eco_dir/reference.v"
+def = "$eco_dir/final.def"
+gds = "$eco_dir/final.gds"
+
+[frozen]
+start = "$start"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g0605_dff0"]
+reason = "The rehearsal's trial flip-flop is a spare whose clock pin moves from its cluster's tie cell to the clk_q leaf of the capture spacing gate, so it is the one new sink of the clock tree."
+
+# kit macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched by location after global placement"
+
+# clock-domain crossings between clk_bb and the clk_adc family
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n", "bb_rst_n"]
+reason = "Both resets are asynchronous at the pins, and each is released through a two-flop synchronizer in its own domain."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_stream.u_cfg_fifo.wgray", "u_stream.u_cfg_fifo.rgray",
+    "u_stream.u_status_fifo.wgray", "u_stream.u_status_fifo.rgray",
+    "u_stream.u_rf_fifo.wgray", "u_stream.u_rf_fifo.rgray",
+    "u_path0.u_store.u_rb_fifo.wgray", "u_path0.u_store.u_rb_fifo.rgray", "u_path0.u_store.u_rb_fifo.pgray",
+    "u_path1.u_store.u_rb_fifo.wgray", "u_path1.u_store.u_rb_fifo.rgray", "u_path1.u_store.u_rb_fifo.pgray",
+]
+gated_by = ["u_clock_gen.rst_q"]
+reason = "Gray-coded FIFO pointers and published-packet counts change one bit per step. The clk_q synchronizers take the retimed clk_q reset as a synchronous clear."
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_control.ready",
+    "u_stream.u_cfg_fifo.u_flush_w.req", "u_stream.u_cfg_fifo.u_flush_w.ack",
+    "u_stream.u_cfg_fifo.u_flush_r.req", "u_stream.u_cfg_fifo.u_flush_r.ack",
+    "u_stream.u_status_fifo.u_flush_w.req", "u_stream.u_status_fifo.u_flush_w.ack",
+    "u_stream.u_status_fifo.u_flush_r.req", "u_stream.u_status_fifo.u_flush_r.ack",
+    "u_stream.u_rf_fifo.u_flush_w.req", "u_stream.u_rf_fifo.u_flush_w.ack",
+    "u_stream.u_rf_fifo.u_flush_r.req", "u_stream.u_rf_fifo.u_flush_r.ack",
+    "u_path0.u_store.u_rb_fifo.u_flush_q.req", "u_path0.u_store.u_rb_fifo.u_flush_q.ack",
+    "u_path0.u_store.u_rb_fifo.u_flush_bb.req", "u_path0.u_store.u_rb_fifo.u_flush_bb.ack",
+    "u_path1.u_store.u_rb_fifo.u_flush_q.req", "u_path1.u_store.u_rb_fifo.u_flush_q.ack",
+    "u_path1.u_store.u_rb_fifo.u_flush_bb.req", "u_path1.u_store.u_rb_fifo.u_flush_bb.ack",
+]
+gated_by = ["u_clock_gen.rst_q"]
+reason = "Levels are held until the far side answers through its own synchronizer. The clk_q synchronizers take the retimed clk_q reset as a synchronous clear."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream.u_cfg_fifo.mem", "u_stream.u_status_fifo.mem", "u_stream.u_rf_fifo.mem"]
+reason = "A FIFO word is read only after the write pointer that publishes it has passed the reader's synchronizer."
+
+# Targets reached by release 1.1, held at both grades
+[[goal]]
+figure = "synth_cells"
+max = 73000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 14430
+
+[[goal]]
+figure = "die_area_um2"
+max = 36850
