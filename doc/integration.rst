@@ -398,6 +398,24 @@ sample takes 25 clk_adc cycles (6.25 clk_q cycles) from the ``adc_data`` pin
 to the CIC output, within the 12 clk_q cycles that the specification allows.
 Timestamps do not depend on this latency.
 
+Metal-only changes
+------------------
+
+From release 1.4 on, the block carries spare cells (specification, section
+Spare cells), so that a later functional change can be made in metal alone.
+Such a change keeps the base layers as they are, with every cell, the fill
+and the pins in place. It may alter signal wires and vias on all of the
+block's routing layers, M1 to M7, and it leaves the power mesh on M8 and M9
+untouched.
+
+Because the LEF abstract blocks the layers that the block uses over the whole
+die, the abstract, the pins and the outline stay as they were, and the top
+sees no new pin. The change moves the block's timing. The Liberty views, the
+netlists, the SPEF, the DEF and the GDS are therefore delivered again, and you
+time the top with the new views. A change that takes a spare flip-flop into a
+scan chain also delivers ``scan_chains.tsv`` again, and your scan patterns
+must be generated from the new one.
+
 Known limitations
 -----------------
 

@@ -664,6 +664,275 @@ clk_bb, which 24 chains would cut into 779 and 737, over the 650 limit. The
 chain count and the port width were therefore raised to 27 chains on clk_adc
 and 3 on clk_bb, at most 635 and 491 long.
 
+Spare cells
+-----------
+
+Release 1.4 is a new layout of the unchanged RTL that carries spare cells
+among the logic. A later functional change can then be made by rewiring
+spares in the routing layers alone, while the cells, fill and pins stay as
+they are (a metal-only change). The layouts of release 1.3 and earlier have
+no spares.
+
+The spares are sized for a change of up to about 30 gates and 4 flip-flops
+within one unit. They stand in clusters, and every standard-cell row site
+must have a cluster within 15 um, so that such a change finds its cells next
+to the logic it changes. The distance is the Euclidean distance from the
+center of the site to the center of the bounding box of the cluster's placed
+cells. A cluster holds 22 logic cells and 2 flip-flops, and a change of that
+size draws on a few neighboring clusters.
+
+Cluster plan
+~~~~~~~~~~~~
+
+``scripts/spare_plan.py`` plans the clusters from the floorplan DEF and the
+flow settings, and writes each cluster's name, kind and target in um to
+``build/flow/spare_plan.tsv``. The core is the bounding box of the rows,
+(2.16, 2.16) to (231.93, 155.25) um, and each macro's box grown by the
+1.08 um halo is blocked. The plan has three kinds of cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Placed
+   * - Grid
+     - ``g``, then the column and row of the square, two digits each
+       (``g0305``)
+     - one in each 20 x 20 um square whose free part is at least half of its
+       part in the core, at the centroid of the free part
+   * - Channel
+     - ``c``, then the macro row and the channel (``c12``)
+     - one at the center of each channel between two neighboring macros of a
+       row
+   * - Reach
+     - ``r``, then a count of two digits (``r04``)
+     - one on the row site whose nearest cluster target is farthest, added
+       while any site is more than 14.2 um from every target
+
+The squares are counted from the core's lower-left corner, and the last
+column and row are cut at the core's edge, 9.77 um wide and 13.09 um tall. A
+square's free part is its part in the core less the blocked area.
+
+Macro row 0 is the south row (path 1) and macro row 1 the north row (path 0).
+The five channels of a row count from 0 at the west. A channel runs from the
+west macro's east edge to the east macro's west edge less both halos, about
+11.5 um, and over the height that both macros cover. Channels 1 to 3 lie
+between capture RAMs and are 42 um deep. The capture RAMs' pin wiring runs
+in the channels, where a capture change is likely. A channel fills less than
+half of any grid square, and the grid alone leaves it without a cluster over
+most of its depth. The channel clusters close that gap.
+
+With the grid and one cluster at mid-depth of each channel alone, the sites
+at the closed ends of the 42 um channels and beside the macros are about
+21 um from a cluster, which the reach clusters cover. Their limit of 14.2 um
+is the distance from a grid square's center to its corner, and it leaves
+0.8 um of the 15 um rule to the moves that legalization makes.
+
+The placement stage places the clusters after global placement and the scan
+stitch and before the first detailed placement, each at its target, and
+detailed placement legalizes them on the rows. A tie cell drives the spare
+flip-flops' clock pins, and the stitch, which expects a clock port there,
+would stop on them if they were placed before it.
+
+Release 1.4's plan and final layout give these figures (R24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+   * - Grid clusters
+     - 75
+   * - Channel clusters
+     - 10
+   * - Reach clusters
+     - 12
+   * - Spare cells in the final layout
+     - 2,522 in 97 clusters
+   * - Spare cell area in the final layout (um2)
+     - 240.4, 1.7% of the standard cell area
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Each cluster holds the cells below, which the flow settings list in
+``spare_kinds``. All are RVT, at the kit's smallest drive of each function.
+The last column gives the cluster's tie net that the inputs of each kind are
+on, ``_lo`` for low and ``_hi`` for high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs on
+   * - ``inv``
+     - ``INVxp33_ASAP7_75t_R``
+     - 4
+     - ``_lo`` net
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - ``_lo`` net
+   * - ``nand``
+     - ``NAND2xp33_ASAP7_75t_R``
+     - 4
+     - ``_hi`` net
+   * - ``nor``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 4
+     - ``_lo`` net
+   * - ``aoi``
+     - ``AOI22xp33_ASAP7_75t_R``
+     - 2
+     - ``_hi`` net
+   * - ``oai``
+     - ``OAI22xp33_ASAP7_75t_R``
+     - 2
+     - ``_hi`` net
+   * - ``xor``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 2
+     - ``_lo`` net
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - ``_hi`` net
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``_lo`` net (CLK, D, SE and SI)
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - none, its output L drives the ``_lo`` net
+   * - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - none, its output H drives the ``_hi`` net
+
+The kit has no two-input multiplexer. The ``mux`` spares are therefore AO22
+cells, which with an inverter on the select give the nearest function. The
+flip-flop is SDFH, the scan chains' flip-flop, with a QN output only. A
+cluster holds 26 cells and 2.48 um2, of which the two flip-flops take
+0.73 um2.
+
+Names and ties
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_<cluster>_<kind><n>``, with n counted from 0 within
+its kind (``spare_g0305_nand3``, ``spare_c12_dff1``, ``spare_r04_tielo0``).
+The checks and a later change find each spare, its cluster and its kind by
+the name alone, which matches ``^spare_([gcr]\d+)_([a-z]+)(\d+)$``.
+
+The tie-low cell of a cluster drives the net ``spare_<cluster>_lo`` and the
+tie-high cell the net ``spare_<cluster>_hi``. Each spare input is on one of
+the two nets, as the table above gives, and the outputs (Y and QN) are left
+without a net. No spare drives a net that logic reads.
+
+A spare flip-flop's clock pin is driven by a tie cell, so it is on no clock
+tree and no scan chain. The scan stitch leaves the spare flip-flops out by
+name, and the scan trace does not count them among the unchained scan
+flip-flops. The scripts that walk the register clock pins (the scan stitch,
+the scan trace, and the clock, crossing and path group reports) skip the pins
+that a tie cell drives, because such a pin is on no clock. The crossing report
+decides from those pins whether the clocks are propagated, and it fails when
+it would time a routed layout with ideal clocks.
+
+Optimization
+~~~~~~~~~~~~
+
+The combinational spares, the tie cells and the two tie nets of each cluster
+are dont_touch, so that no repair, resizing, threshold voltage swap or buffer
+removal changes them. The spare flip-flops are left free, because the tree
+builder stops on a dont_touch flip-flop. The repair stages, buffer removal and
+the threshold voltage swap skip them by name instead, so that they keep the
+cell that the table gives.
+
+Sign-off needs no entry for the spares. Since no spare drives logic, the
+equivalence proof is unchanged, and their leakage enters the power figure.
+The spares add no sink to any clock tree.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is applied to the routed and filled layout. The cells, fill and
+pins stay, and only signal wires and vias on M1 to M7 change (the
+Lyndhurst-DFE integration guide, section Metal-only changes). You describe
+the change in a patch file, ``eco/<name>.eco``, with one statement a line. A
+``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Effect
+   * - ``use SPARE``
+     - takes SPARE into use and clears its dont_touch before it is rewired
+   * - ``net NAME``
+     - creates the net NAME
+   * - ``connect INST PIN NET``
+     - moves the pin off its present net, if it has one, onto NET
+   * - ``disconnect INST PIN``
+     - takes the pin off its net
+   * - ``chain CHAIN after FLOP SPARE``
+     - puts SPARE into scan chain CHAIN right after FLOP in the chain file
+
+A statement that names an instance, pin or net that neither the layout nor a
+``net`` line of the file holds is an error. A used spare keeps its ties on
+each pin that no ``connect`` or ``disconnect`` line names. Each spare that a
+change rewires needs a ``use`` line, because the spare check takes a spare
+without one as unused.
+
+The changed nets are those that a ``connect`` line names, those that a
+``connect`` or ``disconnect`` line takes a pin off, and those that a ``net``
+line creates. The router routes the changed nets alone and holds every other
+wire as it is.
+
+A spare flip-flop that a change uses is wired like the registers it joins:
+
+* Its clock pin goes on the nearest leaf net of its domain behind the same
+  clock gate as those registers, so that it is clocked and gated as they are.
+* It is stitched by metal into a chain of its domain (chains 0 to 26 for
+  clk_adc, clk_h and clk_q, chains 27 to 29 for clk_bb), since the block
+  keeps full scan. ``connect`` lines wire its SI, SE and QN into the chain,
+  and a ``chain`` line gives its place.
+* The chain file is written again with the new stage, and the scan trace and
+  pattern generation read that one.
+
+The equivalence proof of a change compares the changed netlist with its
+reference. For a change with new RTL that is the resynthesized netlist. A
+change that adds only registers with tied data, such as the rehearsal's
+trial flip-flop, takes the synthesized netlist with those registers added
+on the clock of a register that shares their leaf, which ``make metal-eco``
+writes.
+
+A change is signed off with an ECO sign-off configuration at both grades.
+It includes the same locked limits, and its frozen table holds the base
+layers, pins, pin order, outline and clock tree, with the new clock sink of
+each used spare flip-flop listed as an exception with its reason. The
+project's own checks run on the changed layout too.
+
+Spare check
+~~~~~~~~~~~
+
+The spare check reads the final DEF and netlist and fails on any of these:
+
+* a cluster of the plan that is missing, or a cluster whose count of a kind
+  differs from the table
+* an unused spare with an input off its cluster's tie nets or a load on its
+  output
+* an unused spare flip-flop whose clock pin is not tied or is on a tree
+* a standard-cell row site more than 15 um from its nearest cluster
+
+When a change has a patch file, the check reads it and judges the spares that
+it names by their new connections instead. A use of a spare that the patch
+file does not list and a missing cluster are the check's planted faults. In
+release 1.4's final layout the largest distance from a row site to its
+nearest cluster is 14.25 um, at the south edge of the core (x = 41.9 um, R24).
+
 Size
 ----
 

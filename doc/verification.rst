@@ -498,6 +498,15 @@ to its first problem where it names several.
    * - Grade descriptions
      - Functional constraints whose grade 2 period is 815.000 ps, against the committed grade 2 design description
      - ``grades: FAIL, designs/lyndhurst_dfe_grade2.json not as written from design.json and build/faults/grades/func.sdc``
+   * - Crossing report, clocks
+     - Final DEF in which the clock pin of ``u_stream.u_rf_fifo.mem[45]`` is moved ahead of the tree onto the output of the clk_h gate, so that the routed layout would be timed with ideal clocks
+     - ``crossing report: FAIL, the layout is routed, but u_stream.u_rf_fifo.mem[45]$_DFF_P_/CLK is driven by u_clock_gen.u_gate_h.u_icg (ICGx1_ASAP7_75t_R)``
+   * - Spare cells, use
+     - Final DEF and netlist with the input of ``spare_c00_inv0`` moved from its tie net onto ``scan_en``, which no patch file lists
+     - ``spares: FAIL, 1 problem: 1 unlisted use``
+   * - Spare cells, cluster
+     - Final DEF and netlist without cluster ``g0000``, its 26 cells and its two tie nets
+     - ``spares: FAIL, 2 problems: 1 missing cluster, 1 reach``
 
 Note that the crossing report judges exceptions and unconstrained endpoints,
 not slack. The planted multicycle path also leaves the clk_adc to clk_h hold
