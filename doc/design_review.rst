@@ -301,31 +301,31 @@ scratch copy of its layout.
      - With every spare marked dont_touch, the tree builder stops on a dont_touch spare flip-flop, and a later change is refused on each spare that it rewires.
      - Only the combinational spares and the tie cells and nets are dont_touch. The spare flip-flops are left free and skipped by name in repair, buffer removal and the threshold voltage swap. A change clears dont_touch on the spares it uses before it rewires them.
      - Release 1.4's layout built through the clock tree stage with the spares in (R24), and the rehearsal's patch applied with no connection refused (R26)
-     - not run
+     - R24: the tree stage ran with the 194 spare flip-flops free and the other 2,328 spares dont_touch; R26: the patch took 5 spares into use and made its 16 pin moves with none refused
    * - P2
      - serious
      - Spare scan flip-flops placed before the scan stitch stop it, because a tie cell and not a clock port drives their clock pins. Placed after it, they fail the scan trace with about 140 scan flip-flops on no chain. A used spare flip-flop listed as unscanned would break full scan.
      - The clusters are placed right after the stitch, and the stitch and the scan trace skip spare names. A used spare flip-flop is stitched by metal into a chain of its domain, and the chain file is written again.
      - Scan trace on release 1.4's layout (R24) and on the rehearsal's patched copy (R26), with the trial flip-flop in a clk_q chain that shifts
-     - not run
+     - R24: 30 chains trace and shift with 194 unused spare flip-flops left out; R26: chain 17 traces and shifts with the trial flip-flop in it
    * - P3
      - serious
      - The crossing report decides whether the clocks are propagated by walking every register clock pin. A spare flip-flop's tie-driven clock pin makes it time both grades with ideal clocks, where it passes without the skew of the crossing pairs.
      - The scripts that walk register clock pins skip the pins that a tie cell drives, and the crossing report fails when it would time a routed layout with ideal clocks.
      - Crossing reports of both grades on release 1.4's layout, timed with propagated clocks (R24), and the report seen to fail on a routed layout forced to ideal clocks (planted fault)
-     - not run
+     - R24: both grades' crossing reports timed with propagated clocks, 194 tie-driven pins left out; planted fault ideal-clocks caught
    * - P4
      - serious
      - On a 20 um grid, the channels west of capture RAMs 1 and 3, 11.5 um clear, fill less than half of any square and get no cluster below y = 40 um. A site at a channel's mouth, where a capture change is likely, is about 45 um from the nearest cluster.
      - One more cluster at mid-depth in each macro channel, and a limit of 15 um on the distance from any standard-cell site to its nearest cluster in the spare check.
      - Largest distance in the spare check on release 1.4's layout (R24), and the check's failure on a planted missing cluster. The grid and channel clusters alone left 21.7 um, which the reach clusters close.
-     - not run
+     - R24: farthest site 14.25 um from a cluster; planted missing cluster caught
    * - P5
      - serious
      - The rehearsal was judged by the frozen check and timing alone, while the later change has to pass a full ECO sign-off and the project's own checks. The spare check failed by design on any used spare, the trial's clk_q flip-flop included.
      - The spare check reads the change's patch file and judges the spares it names by their new connections. The rehearsal runs through an ECO sign-off configuration at both grades, with the same locked limits and with base layers, pins, pin order, outline and clock tree frozen and the trial flip-flop listed, and through the own checks.
      - Rehearsal record (R26): the ECO sign-off configuration's runs at both grades and the own checks on the patched copy
-     - not run
+     - R26: ECO configuration at grade 2 SIGNOFF PASS (29 passed, frozen 6 of 6, 0 cells moved, 12 nets rerouted) and at grade 1 slack passed; own checks on the patched copy passed, the spare check judging the 5 used spares by the patch
 
 Results
 -------

@@ -7,7 +7,8 @@ pair and signals on M1 to M7. It takes the ADC data and ``clk_adc`` on its
 west edge and talks to the modem fabric on its east edge, so you place it
 between the ADC interface and the fabric. One layout serves both speed
 grades, with clk_adc at 1062.5 MHz (grade 1) or 1228.8 MHz (grade 2), and
-release 1.3 keeps release 1.2's die, pins, layers and pin order, so it drops
+release 1.4, like release 1.3, keeps release 1.2's die, pins, layers and pin
+order, so it drops
 into the same slot. The ports and registers are given
 in the Lyndhurst-DFE interface document, and the floorplan, power grid and
 scan in the Lyndhurst-DFE specification (sections Floorplan, Power and Test).
@@ -141,9 +142,9 @@ for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
 paths to the outputs, and fails where one differs by more than 0.5 ps. In
-the hand-off of release 1.3 (run R22), with the functional files of both
-grades and the shift files, all 36 differences are 0.000 ps, as the 24 of
-R15, R18 and R19 were.
+the hand-off of release 1.4 (layout of run R24), with the functional files of
+both grades and the shift files, all 36 differences are 0.000 ps, as in
+release 1.3 (R22) and the 24 of R15, R18 and R19 were.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -199,9 +200,9 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. In the hand-off of release 1.3 (run R22) all
-72 arcs pass, the largest difference being 0.60 ps (``scan_out[27]``, shift
-at SS, the view pessimistic). Release 1.2's (R19) was 0.41 ps.
+pessimistic against the block. In the hand-off of release 1.4 (layout of run R24)
+all 72 arcs pass, the largest difference being 0.32 ps. Release 1.3's (R22)
+was 0.60 ps and release 1.2's (R19) 0.41 ps.
 
 In release 1.1 (run R18) the setup of ``cfg_tvalid`` at SS failed, the view
 giving 18.20 ps against the block's 11.49 ps. The model writer times input
@@ -251,10 +252,11 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In the release runs R22 of release 1.3, the latest insertion at SS is 328 ps
-on clk_adc, 364 ps on clk_h, 368 ps on clk_q and 177 ps on clk_bb (195, 212,
-218 and 105 ps at FF). Skew is at most 34.0 ps within a domain and 47.1 ps at
-a crossing register pair at SS, and 24.8 and 26.4 ps at FF. The trees are the
+In release 1.4 (the layout of runs R24 and R25), the latest insertion at SS
+is 323 ps on clk_adc, 343 ps on clk_h, 348 ps on clk_q and 160 ps on clk_bb
+(194, 201, 207 and 95 ps at FF). Skew is at most 33.8 ps within a domain and
+26.9 ps at a crossing register pair at SS, and 26.7 and 21.1 ps at FF
+(release 1.3: 34.0, 47.1, 24.8 and 26.4 ps). The trees are the
 same at both grades. The clock report in ``signoff/reports/clock_report.rst``
 gives each figure with its registers.
 

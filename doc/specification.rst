@@ -601,11 +601,12 @@ analysis takes 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
 the activity of the testbench's workload run for the logic.
 
-In the release runs R22 of release 1.3 the workload draws 51.5 mW at grade 2 and 48.1 mW
+In the release runs R25 of release 1.4 the workload draws 50.8 mW at grade 2 and 47.6 mW
 at grade 1, of which sign-off puts 37.3 and 35.8 mW in the macros. The worst static drop
-at grade 2 is 9.7 mV (1.39%) on VDD and 11.4 mV (1.62%) on VSS, and at grade 1 9.4 mV
+at grade 2 is 9.7 mV (1.39%) on VDD and 11.4 mV (1.63%) on VSS, and at grade 1 9.4 mV
 (1.35%) and 11.0 mV (1.58%), all at path 1's readback FIFO macro on the east edge.
-Release 1.2 (run R19) drew 47.7 mW at grade 1, and release 1.0 (run R15) 51.4 mW.
+Release 1.3 (run R22) drew 51.5 and 48.1 mW, release 1.2 (run R19) 47.7 mW at grade 1,
+and release 1.0 (run R15) 51.4 mW.
 
 Test
 ----
@@ -973,8 +974,8 @@ Size
      - 18,198
 
 The figures are those of the synthesis of release 1.1 (commit 8f3d582) at
-grade 1. Release 1.3 synthesizes at grade 2's period and gives 72,650 cells
-with the same 18,198 registers (run R22). The table's figures are split by
+grade 1. Releases 1.3 and 1.4 synthesize at grade 2's period and give 72,650 cells
+with the same 18,198 registers (runs R22 and R25). The table's figures are split by
 unit with ``make breakdown``, which gives each cell without a
 hierarchical name the unit that most of its loads have. Release 1.0 (commit
 21bae5e) had 81,291 cells and 18,598 registers. The planned size is 50,000

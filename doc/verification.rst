@@ -499,14 +499,17 @@ to its first problem where it names several.
      - Functional constraints whose grade 2 period is 815.000 ps, against the committed grade 2 design description
      - ``grades: FAIL, designs/lyndhurst_dfe_grade2.json not as written from design.json and build/faults/grades/func.sdc``
    * - Crossing report, clocks
-     - Final DEF in which the clock pin of ``u_stream.u_rf_fifo.mem[45]`` is moved ahead of the tree onto the output of the clk_h gate, so that the routed layout would be timed with ideal clocks
-     - ``crossing report: FAIL, the layout is routed, but u_stream.u_rf_fifo.mem[45]$_DFF_P_/CLK is driven by u_clock_gen.u_gate_h.u_icg (ICGx1_ASAP7_75t_R)``
+     - Final DEF in which the clock pin of ``u_stream.u_rf_fifo.mem[148]`` is moved ahead of the tree onto the output of the clk_h gate, so that the routed layout would be timed with ideal clocks
+     - ``crossing report: FAIL, the layout is routed, but u_stream.u_rf_fifo.mem[148]$_DFF_P_/CLK is driven by u_clock_gen.u_gate_h.u_icg (ICGx1_ASAP7_75t_R)``
    * - Spare cells, use
      - Final DEF and netlist with the input of ``spare_c00_inv0`` moved from its tie net onto ``scan_en``, which no patch file lists
      - ``spares: FAIL, 1 problem: 1 unlisted use``
    * - Spare cells, cluster
      - Final DEF and netlist without cluster ``g0000``, its 26 cells and its two tie nets
      - ``spares: FAIL, 2 problems: 1 missing cluster, 1 reach``
+
+On release 1.4's layout (R24), ``make own-check-faults THREADS=3`` caught all
+15 faults.
 
 Note that the crossing report judges exceptions and unconstrained endpoints,
 not slack. The planted multicycle path also leaves the clk_adc to clk_h hold
@@ -583,10 +586,14 @@ bench before the eviction requests of the ``rates`` run and gave 29 of 30 and
 same figures and survivors with that bench and with the final one. Release
 1.1's default draw (2f759f6, R18) gave 28 of 30 and 16 of 20.
 
-Release 1.3 keeps release 1.2's RTL and bench, so the seeded draws were not
-repeated. Its release runs R22 ran the default draw at both grades, at
-0.813802 and 0.941176 ns, and each gave 29 of 30 and 16 of 20 with the same
-five survivors.
+Releases 1.3 and 1.4 keep release 1.2's RTL and bench, so the seeded draws
+were not repeated. Release 1.3's runs R22 ran the default draw at both
+grades, at 0.813802 and 0.941176 ns, and each gave 29 of 30 and 16 of 20 with
+the same five survivors. In release 1.4's runs R24 and R25, sign-off set
+mutants 5 and 30 of the all-modules draw aside by its own rule, as changes
+of a RAM's idle pins, unused reads, word order or scan mode, and drew
+others, so each gave 30 of 30 and 16 of 20 with the four control survivors
+93, 96, 102 and 108.
 
 Three mutants that earlier benches let pass are caught by the bench of
 release 1.2. Each was also built by hand in a copy of the RTL outside the

@@ -248,3 +248,33 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,946
      - r22_release_1_3.rst
+   * - R24
+     - 4212a54 flow
+     - release 1.4's layout with 97 spare clusters, ``--record`` runs of both grades in the working build, SIGNOFF PASS at both
+     - +20.3 (grade 2), +147.6 (grade 1)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,954
+     - r24_release_1_4.rst
+   * - R25
+     - faef529
+     - release 1.4, sign-off of both grades from a fresh clone, SIGNOFF PASS with the release bars at both, figures equal to R24's
+     - +20.3 (grade 2), +147.6 (grade 1)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,954
+     - r24_release_1_4.rst
+   * - R26
+     - faef529 layout
+     - rehearsal of the metal-only stage on a copy of R24's layout, ECO configuration at grade 2 in full and at grade 1 by its slack, own checks on the patched copy, SIGNOFF PASS at grade 2 in the ``--record`` run after a first run failed only ``record`` for want of recorded rows, slack passed at grade 1, 12 nets rerouted and no cell moved
+     - +20.3 (grade 2), +147.6 (grade 1)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 20,954
+     - r24_release_1_4.rst
