@@ -215,7 +215,10 @@ spare check among them) and every recorded figure within its bound:
 
 Their ``figures`` lines equal R24's. ``make own-checks`` then passed in the
 same clone with R24's figures, and ``make reports RUN=R25`` copied its clock
-and crossing reports into signoff/reports/.
+and crossing reports into signoff/reports/. ``make handoff`` passed there
+too, as it had in R24's build: the stand-alone constraints of both grades and
+shift time as the project's in all 36 comparisons (0.000 ps), and the 72 arcs
+of the four Liberty views lie at most 0.32 ps from the routed block.
 
 In R24's build, ``make own-checks`` passed: utilization 56.71%, SLVT 0% of
 84,052 cells (79,139 RVT, 4,913 LVT), 30 chains of up to 620 flops that trace
