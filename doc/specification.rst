@@ -836,11 +836,11 @@ without a net. No spare drives a net that logic reads.
 A spare flip-flop's clock pin is driven by a tie cell, so it is on no clock
 tree and no scan chain. The scan stitch leaves the spare flip-flops out by
 name, and the scan trace does not count them among the unchained scan
-flip-flops. The scripts that walk the register clock pins (the scan stitch,
-the scan trace, and the clock, crossing and path group reports) skip the pins
-that a tie cell drives, because such a pin is on no clock. The crossing report
-decides from those pins whether the clocks are propagated, and it fails when
-it would time a routed layout with ideal clocks.
+flip-flops. The clock, crossing and path group reports, which walk the
+register clock pins, skip the pins that a tie cell drives, because such a pin
+is on no clock. The crossing report decides from those pins whether the
+clocks are propagated, and it fails when it would time a routed layout with
+ideal clocks.
 
 Optimization
 ~~~~~~~~~~~~
