@@ -30,25 +30,13 @@ puts $report "corner\titem\tclock\tpins\tmin_ps\tmean_ps\tmax_ps\tskew_ps\tlimit
 
 # Sort the register clock pins by the clock they see, the divided one where the master reaches too
 # A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
-set net_tied {}
-proc tie_driven {pin} {
-    global net_tied
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} { return 0 }
-    set name [get_full_name $net]
-    if {![dict exists $net_tied $name]} {
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        dict set net_tied $name [expr {[llength $driver] == 1
-            && [regexp {^TIE(LO|HI)} [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]]]}]
-    }
-    return [dict get $net_tied $name]
-}
+source $project/scripts/clock_pin_driver.tcl
 set domains {}
 foreach clock [dict keys $insertion_limits] { dict set domains $clock {} }
 set owner {}
 set tied 0
 foreach pin [all_registers -clock_pins] {
-    if {[tie_driven $pin]} {
+    if {[lindex [clock_pin_driver $pin] 0] eq "tie"} {
         incr tied
         continue
     }

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-from clock_report import CORNERS, SCRIPTS, add_arguments, parasitics_note, run_corner, table
+from clock_report import CORNERS, SCRIPTS, add_arguments, parasitics_note, run_corner, table, tied_text
 
 RELATED = ("clk_adc", "clk_h", "clk_q")
 ENABLE = re.compile(r"\benable\s+([A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*)", re.IGNORECASE)
@@ -124,9 +124,8 @@ def main():
             problems.append(f"no count of the tie-driven register clock pins in the {corner}-corner table")
             continue
         tied[corner] = int(setting["detail"])
-    tied_text = (f"{tied['slow']} at both corners" if set(tied) == set(CORNERS) and len(set(tied.values())) == 1
-                 else " and ".join(f"{tied.get(corner, 'no count')} at the {corner} corner" for corner in CORNERS))
-    print(f"crossing report: register clock pins driven by a tie cell, left out of the tree check: {tied_text}")
+    tied_note = tied_text(tied)
+    print(f"crossing report: register clock pins driven by a tie cell, left out of the tree check: {tied_note}")
 
     # Write the report
     setting = next(row for row in rows["slow"] if row["kind"] == "setting")
@@ -136,7 +135,7 @@ def main():
               f"in one session for each corner, with the SS Liberty files at the slow corner and the FF files "
               f"at the fast one. {parasitics_note(args)} The clocks are {setting['launch']}. "
               f"Register clock pins that a tie cell drives, those of the unused spare flip-flops, are on no tree "
-              f"and are left out of that decision ({tied_text}). "
+              f"and are left out of that decision ({tied_note}). "
               f"Slack is in picoseconds and includes the constraints' derates and uncertainty. "
               f"Endpoints count each register input once.", ""]
     lines += ["Path groups", "-----------", ""]

@@ -13,38 +13,11 @@ read_def $::env(DEF)
 # Propagate the clocks only once a tree drives the registers
 # A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
 set ::clock_tree_built 1
+source $project/scripts/clock_pin_driver.tcl
 set tied 0
 set untreed ""
-set net_driver {}
 foreach pin [all_registers -clock_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} {
-        set kind other
-        set source "no net"
-    } else {
-        set name [get_full_name $net]
-        if {![dict exists $net_driver $name]} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-            if {[llength $driver] == 1} {
-                set instance [get_cells -of_objects $driver]
-                set cell [get_lib_cells -of_objects $instance]
-                set source "[get_full_name $instance] ([get_name $cell])"
-                if {[regexp {^TIE(LO|HI)} [get_name $cell]]} {
-                    set kind tie
-                } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                    set kind tree
-                } else {
-                    set kind other
-                }
-            } else {
-                set kind other
-                set ports [get_ports -quiet -of_objects $net -filter "direction==input"]
-                set source [expr {[llength $ports] ? "the port [get_full_name [lindex $ports 0]]" : "no single cell"}]
-            }
-            dict set net_driver $name [list $kind $source]
-        }
-        lassign [dict get $net_driver $name] kind source
-    }
+    lassign [clock_pin_driver $pin] kind source
     if {$kind eq "tie"} {
         incr tied
     } elseif {$kind ne "tree"} {

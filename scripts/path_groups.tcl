@@ -95,30 +95,12 @@ link_design $top
 
 # Check that a built tree drives every register clock pin, since the clocks are propagated below
 # A tie cell drives the clock pin of an unused spare flip-flop, which is on no tree, so such pins are left out.
+source $project/scripts/clock_pin_driver.tcl
 set treed 0
 set tied 0
 set untreed {}
-set net_driver {}
 foreach pin [all_registers -clock_pins] {
-    set net [get_nets -quiet -of_objects $pin]
-    set kind other
-    if {[llength $net] == 1} {
-        set name [get_full_name $net]
-        if {![dict exists $net_driver $name]} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-            if {[llength $driver] == 1} {
-                set cell [get_lib_cells -of_objects [get_cells -of_objects $driver]]
-                if {[regexp {^TIE(LO|HI)} [get_name $cell]]} {
-                    set kind tie
-                } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                    set kind tree
-                }
-            }
-            dict set net_driver $name $kind
-        }
-        set kind [dict get $net_driver $name]
-    }
-    switch -- $kind {
+    switch -- [lindex [clock_pin_driver $pin] 0] {
         tree { incr treed }
         tie { incr tied }
         default { lappend untreed [get_full_name $pin] }
