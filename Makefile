@@ -65,10 +65,8 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 # Spare cell clusters, planned on the floorplan
-MACRO_LEFS := $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
-$(FLOW_DIR)/spare_plan.tsv: $(FLOW_DIR)/floorplan.odb flow/settings.tcl scripts/spare_plan.py
-	python3 scripts/spare_plan.py --def $(FLOW_DIR)/floorplan.def --settings flow/settings.tcl \
-	    $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --out $@
+$(FLOW_DIR)/spare_plan.tsv: $(FLOW_DIR)/floorplan.odb flow/settings.tcl scripts/spare_plan.py scripts/check_floorplan.py
+	python3 scripts/spare_plan.py --def $(FLOW_DIR)/floorplan.def --settings flow/settings.tcl --out $@
 
 # Global placement, scan stitch, spare cells and detailed placement
 $(FLOW_DIR)/place.stamp: FORCE $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/spare_plan.tsv

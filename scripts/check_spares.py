@@ -7,9 +7,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-from check_floorplan import LEFS, PLATFORM, read_settings, tcl_list
+from check_floorplan import LEFS, PLATFORM, SPARE_NAME as SPARE, read_settings, tcl_list
 
-SPARE = re.compile(r"^spare_([gcr]\d+)_([a-z]+)(\d+)$")
 TIE_NET = re.compile(r"^spare_[gcr]\d+_(lo|hi)$")
 REACH_CLUSTER = re.compile(r"^r\d+$")
 

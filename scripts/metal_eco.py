@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-SPARE = re.compile(r"^spare_([gcr]\d+)_([a-z]+)(\d+)$")
+from check_floorplan import SPARE_NAME as SPARE
 ARGUMENTS = {"use": 1, "net": 1, "connect": 3, "disconnect": 2, "chain": 4}
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -259,9 +259,12 @@ def reference(args):
     statements = read_patch(args.patch)
     synth = Path(args.synth).read_text()
     final = Path(args.netlist).read_text()
-    clocked = {arguments[0]: arguments[2] for _, kind, arguments in statements
-               if kind == "connect" and SPARE.match(plain(arguments[0])) and SPARE.match(plain(arguments[0])).group(2) == "dff"
-               and arguments[1] == "CLK"}
+    clocked = {}
+    for _, kind, arguments in statements:
+        if kind == "connect" and arguments[1] == "CLK":
+            match = SPARE.match(plain(arguments[0]))
+            if match and match.group(2) == "dff":
+                clocked[arguments[0]] = arguments[2]
     rewired = {(arguments[0], arguments[1]) for _, kind, arguments in statements if kind in ("connect", "disconnect")}
     lines = []
     for spare, leaf in sorted(clocked.items()):

@@ -11,10 +11,11 @@ import shlex
 import subprocess
 import sys
 
+from check_floorplan import SPARE_NAME
+
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
-SPARE_NAME = re.compile(r"^spare_([gcr]\d+)_([a-z]+)(\d+)$")
 ICG_MODEL = """module {name} (input CLK, input ENA, input SE, output GCLK);
     reg enable_latch;
     always @(CLK or ENA or SE) if (!CLK) enable_latch = ENA | SE;

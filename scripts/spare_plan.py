@@ -7,36 +7,12 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_lef_sizes, read_settings, tcl_list
+
 SITE_STEP = 4
 
 
-def read_settings(path):
-    text = Path(path).read_text()
-    settings = {}
-    for match in re.finditer(r"^set\s+(\w+)\s+", text, re.M):
-        start = match.end()
-        if text[start] != "{":
-            settings[match.group(1)] = text[start:].split()[0]
-            continue
-        depth = 0
-        for end in range(start, len(text)):
-            depth += {"{": 1, "}": -1}.get(text[end], 0)
-            if depth == 0:
-                break
-        settings[match.group(1)] = text[start + 1:end]
-    return settings
-
-
-def read_macro_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths:
-        text = Path(path).read_text()
-        for macro, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
-            sizes[macro] = (float(width), float(height))
-    return sizes
-
-
-def read_floorplan(path, sizes):
+def read_floorplan(path, sizes, masters):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     rows = []
@@ -48,7 +24,7 @@ def read_floorplan(path, sizes):
     row_height = min(b[1] for b in rows[1:] if b[1] > rows[0][1]) - rows[0][1] if len(rows) > 1 else 0.27
     macros = []
     for name, master, x, y in re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
-        if master in sizes:
+        if master in masters:
             width, height = sizes[master]
             macros.append((name, int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
     return rows, abs(row_height), macros
@@ -134,12 +110,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    rows, row_height, macros = read_floorplan(args.def_path, read_macro_sizes(args.lef))
+    masters = {entry[0] for entry in tcl_list(settings["macro_row"])}
+    rows, row_height, macros = read_floorplan(args.def_path, read_lef_sizes(), masters)
     if not macros:
         print("spare plan: FAIL, no macros found in the floorplan")
         return 1
