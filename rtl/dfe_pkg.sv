@@ -1,8 +1,12 @@
 // Lyndhurst-DFE shared constants
 package dfe_pkg;
 
-  // build size
-  parameter int FIR_MULTIPLIERS = 1;
+  // build size: FIR multipliers per rail, 1 (the laid-out block) or 2; a bench may build with 2 by
+  // defining DFE_FIR_MULTIPLIERS
+`ifndef DFE_FIR_MULTIPLIERS
+`define DFE_FIR_MULTIPLIERS 1
+`endif
+  parameter int FIR_MULTIPLIERS = `DFE_FIR_MULTIPLIERS;
 
   // configuration packet types
   localparam logic [3:0] CFG_REGISTER = 4'd1;
