@@ -33,7 +33,7 @@ export LIBRARIES
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/rc.tcl $(PNR_HOOK) $(TOOLS_DIR)/tools.mk "$(LIBRARIES)" "GRADE=$(GRADE)"
 STAMP := python3 scripts/flow_stamp.py
 
-.PHONY: all synth floorplan place pictures equiv early check bumps own-checks unit ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan place pictures equiv early check bumps own-checks unit bench ci ci-function ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place pictures
@@ -186,11 +186,16 @@ reports:
 unit:
 	python3 scripts/unit_benches.py --sim "$(SIM)" --out build/unit
 
+# Top-level bench, the sign-off's runs and those of tb/runs, at one and two FIR multipliers per rail
+bench:
+	python3 scripts/bench_runs.py --sim "$(SIM)" --out build/bench
+
 # Continuous integration
 # The unit benches take seconds and run first. The function checks and the flow share nothing, so they run
 # side by side, and so do the three checks of the placed design.
 ci:
 	$(MAKE) unit
+	$(MAKE) bench
 	$(MAKE) -j2 ci-function ci-flow
 
 ci-function:
