@@ -117,7 +117,8 @@ Time and sample index
 Every time in a packet is an ADC sample index. Sample index 0 is the
 ``adc_data`` value sampled on the sixth rising edge of ``clk_adc`` after the
 edge at which ``adc_rst_n`` is first sampled high (that edge counts as 0), and
-each later edge adds one. The index is 64 bits wide and does not wrap in the
+each later edge adds one. Each release of ``adc_rst_n`` sets sample index 0
+again. The index is 64 bits wide and does not wrap in the
 life of the product. Timestamps carry 16 more fraction bits.
 
 Configuration packets
@@ -144,7 +145,7 @@ A configuration packet is a header beat followed by data beats, and
    * - 4:0
      - Coefficient set (coefficient load and timed retune)
 
-Other header bits must be 0 and are ignored.
+Other header bits must be 0 and are ignored. Fields that a packet's type does not use are ignored.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -168,7 +169,7 @@ Other header bits must be 0 and are ignored.
 A packet whose type is not listed, or whose ``cfg_tlast`` comes earlier or
 later than its type's length, is malformed. It has no effect except a
 MALFORMED status packet, and the beats up to its ``cfg_tlast`` are accepted and
-discarded.
+discarded. MALFORMED can come before the packet's last beat is taken.
 
 Packets are executed in the order they arrive. A packet takes effect after it
 has been accepted whole.
@@ -176,10 +177,13 @@ has been accepted whole.
 Registers
 ---------
 
-Registers are written with type 1 packets. The path bit selects the path's
-copy of a path register and is ignored for a global one. A write that the
+Registers are written with type 1 packets. MIN_LEAD and RF_LEAD are global,
+and every other register has a copy for each path, which the path bit
+selects. The path bit is ignored for a global register. A write that the
 table does not allow, or whose value is out of range, changes nothing and
-returns WRITE_REFUSED.
+returns WRITE_REFUSED. A value that needs bits above the register's Bits
+column, or lies outside the range that its description gives, is out of
+range. The value written to FLUSH or STATUS_REQUEST is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -282,16 +286,21 @@ with, and a retune does not change the register.
 A running path applies a FARROW_RATIO write at its next packet start, from
 the Farrow input that follows the packet's first Farrow output. The packet's
 timestamp still comes from the old ratio, so the first spacing of that packet
-can differ from the new one by up to one ADC sample. A GAIN write applies at
-the next gain output. An ERASE_GUARD write applies to windows
-checked after it.
+can differ from the new one by up to one ADC sample. A write made before the
+path's first Farrow input applies from the path's first sample. A GAIN write
+applies at the next gain output. An ERASE_GUARD write applies to the samples
+that the capture unit checks after it.
 
 Output packets
 --------------
 
 Three kinds of packet leave on ``out``. When more than one is ready, the block
 sends RF requests first, then status packets, then sample packets of the two
-paths in turn. A packet, once started, is sent whole.
+paths in turn. A status packet or RF request is ready once it is in the
+block's output FIFO of its kind, which holds four of each, and a sample
+packet once it is whole in its path's readback FIFO. Later status packets and
+RF requests wait in the control logic. The block chooses a packet when it
+offers the packet's first beat, and a packet, once started, is sent whole.
 
 .. list-table:: Sample packet header (beat 0)
    :header-rows: 1
@@ -323,7 +332,10 @@ half of the last beat at 0. The packet has 2 + ceil(count / 2) beats.
 The timestamp is that of the packet's first sample. A sample's timestamp is the
 timestamp of the packet plus its position in the packet times the spacing
 4 x R x D x FARROW_RATIO / 2^16 samples, with the values in force for that
-packet. The erasure run names the first and the last erased sample of the
+packet. This is the only timestamp a sample has. The Farrow's own instant of
+a later sample in the packet (specification, section Timestamps) can differ
+from it by less than 4 x R x 2^-16 samples, and only a retune's packet split
+uses that instant, as section Retunes, gaps and RF windows says. The erasure run names the first and the last erased sample of the
 packet. When a packet meets more than one window, the run covers all of them,
 so a clean sample between two windows can be flagged, but an erased sample is
 never missed.
@@ -382,7 +394,7 @@ Sequence numbers start at 0 when the path is enabled.
    * - 0x07
      - OVERFLOW
      - 0
-     - packets dropped since enable
+     - packets dropped since the path's last enable
    * - 0x08
      - RESET_DONE
      - 0
@@ -402,7 +414,11 @@ Sequence numbers start at 0 when the path is enabled.
    * - 0x0C
      - STATUS_REPORT
      - path enabled in bit 0
-     - packets dropped since enable
+     - packets dropped since the path's last enable
+
+Status packets come in the order in which the packets that caused them were
+executed. Those of one window request come in the order in which its windows
+were first checked.
 
 .. list-table:: RF retune request (3 beats)
    :header-rows: 1
@@ -435,8 +451,11 @@ The block holds up to 4 windows for each path. A request is refused as LATE
 when its start is less than MIN_LEAD after the current time, and as
 TABLE_FULL when its path already holds 4 windows.
 
-A new window is checked against the held windows in slot order. When it
-overlaps a window, one of the two wins:
+A new window is checked against the held windows in slot order. Two windows
+overlap when each starts before the other ends, so a window of duration 0
+overlaps a held window only when it starts after that window's start and
+before its end, and two windows of duration 0 never overlap. When the new
+window overlaps a held one, one of the two wins:
 
 1. A window whose RF request has been sent always wins.
 2. Otherwise the higher priority wins, then the earlier deadline, then path 0.
@@ -446,24 +465,31 @@ The slots are checked in order, path 0's four slots first, and a placed window
 takes the lowest free slot of its path. The loser moves to the end of the
 winner's window and the check starts again from the first slot. The deadline is
 the latest allowed start, so a window whose start would pass its deadline is
-refused (REFUSED, with the requested start). A moved window is reported
+refused (REFUSED, with the requested start). The deadline is checked only when
+a window moves. A moved window is reported
 (MOVED) with its final start, and a window granted unchanged is not reported.
 A held window that loses leaves its slot, keeps its start, and is checked
 again after the new one is placed, in the order in which held windows lost. A
 full tie with a window being checked again goes to the held one. Windows never
 overlap once placed. LATE is checked before TABLE_FULL. A window leaves the
 table once its RF request has been accepted and the current time has passed its
-end by the other path's ERASE_GUARD plus 65536 samples.
+end by the other path's ERASE_GUARD plus 65536 samples. A window reported
+RF_LOST leaves it as if its RF request had been accepted.
 
 The RF request for a window is sent RF_LEAD samples before its start. It then
-can no longer move. The granted start is the retune's start for everything:
+can no longer move. An RF request that cannot be sent before its window ends,
+because ``out_tready`` or a reset holds it back, is reported as RF_LOST
+instead. The granted start is the retune's start for everything:
 the RF request, the NCO frequency, the coefficient set and the packet split. A
 refused retune changes nothing.
 
 A retune changes the NCO frequency word exactly at its start sample. The
-phase stays continuous. The first output sample whose timestamp is at or after
+phase stays continuous. The first output sample whose instant is at or after
 the start begins a new packet and is the first one filtered with the new
-coefficient set.
+coefficient set. A sample's instant is the one that the Farrow gives it
+(specification, section Timestamps). It equals the sample's timestamp when the
+sample begins a packet, so the new packet's timestamp is at or after the
+start.
 
 Every output sample of the window's path whose timestamp lies in the window is
 erased. Every output sample of the other path whose timestamp lies in the
@@ -479,7 +505,8 @@ coefficient 0 takes the oldest and the newest sample. With FIR_TAPS = T, the
 coefficients below 16 - T/2 count as 0.
 
 A coefficient load into a set that the path may still read is refused
-(COEF_REFUSED). The protected sets are the set in use, the sets of the path's
+(COEF_REFUSED). A stopped path has no set in use. The protected sets are the
+set in use, the sets of the path's
 held retunes, and, after a retune has started, the old set until the first
 sample filtered with the new set has left the FIR. Loads into other sets can
 be made at any time, also while the path runs, and take effect at once.
@@ -520,19 +547,23 @@ divider phase is set again (2 cycles of synchronizer and 12 of dividing, see
 the specification, section Resets).
 
 ``adc_rst_n`` alone
-   Every register returns to its reset value and both paths stop. A sample
-   packet that is being sent on ``out`` is finished. Packets that were waiting
-   are lost, counted, and reported in the RESET_DONE status packet that
-   follows the reset. A configuration packet that the reset cut is discarded
-   to its ``cfg_tlast``, also the beats that arrive after the reset.
+   Every register returns to its reset value and both paths stop. The
+   coefficient sets keep their contents. A sample packet that is being sent
+   on ``out`` is finished. Packets that were waiting are lost, counted, and
+   reported in the RESET_DONE status packet that follows the reset. RESET_DONE
+   follows every release of ``adc_rst_n``, also at power-up, where its value
+   is 0. A configuration packet that the reset cut is discarded to its
+   ``cfg_tlast``, also the beats that arrive after the reset.
 
 ``bb_rst_n`` alone
    The paths keep sampling. Sample packets that are published but not yet
    sent are lost. Packets that cannot be published while the output side is in
-   reset are dropped and counted as an overflow. An RF request that was not
-   accepted on ``out`` before the reset is sent again (RF_RESENT) when its
-   window has not ended, otherwise it is reported as RF_LOST. Held retunes and
-   gaps keep their windows.
+   reset are dropped and counted as an overflow. An RF request that had fallen
+   due and was not accepted on ``out`` before the reset is sent again
+   (RF_RESENT) when its window has not ended, otherwise it is reported as
+   RF_LOST. Held retunes and gaps keep their windows. Of the configuration
+   packets taken whole but not yet executed, the one that the control logic
+   has begun is executed, and the rest are discarded without status.
 
 An access in the first cycle after a reset ends is served like any other,
 with ``cfg_tready`` still low as above.

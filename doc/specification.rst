@@ -141,17 +141,22 @@ Timestamps
 The nominal instant of CIC output k of a path that started at ADC sample S is
 ``T(k) = S + 4R(k + 1) - 1``, the index of the last ADC sample that enters it.
 A Farrow output produced on input k lies ``mu`` output periods after it, where
-mu is the distance before step 3, so its timestamp in units of 2^-16 samples
-is ``T(k) x 2^16 + ((mu x ratio) >> 16) x 4R``. The timestamp of FIR output q
-is that of Farrow output qD. Filter group delays are not subtracted: they are
-fixed for a configuration and you can correct for them.
+mu is the distance before step 3, so its instant in units of 2^-16 samples
+is ``T(k) x 2^16 + ((mu x ratio) >> 16) x 4R``. FIR output q takes the
+instant of Farrow output qD. A packet's timestamp is the instant of its first
+output, and the later outputs' timestamps follow from it and the spacing (see
+the interface document, section Output packets), which erasure uses. Only the
+retune split compares the instant itself with the start. Because the shift
+truncates, the two differ by less than 4R x 2^-16 samples. Filter group delays
+are not subtracted: they are fixed for a configuration and you can correct for
+them.
 
 Packets
 ~~~~~~~
 
 A path produces packets of up to 64 samples. A new packet starts with the
-first sample after 64, with the first sample at or after a retune's start, and
-with the first sample after a FLUSH write. A FARROW_RATIO write waits for the
+first sample after 64, with the first sample whose instant is at or after a
+retune's start, and with the first sample after a FLUSH write. A FARROW_RATIO write waits for the
 next packet start and then applies to all the packet's samples, so every
 packet has one spacing. The Farrow decides packet starts, because it is the
 first stage that knows each sample's timestamp, and marks the Farrow output
