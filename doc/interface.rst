@@ -449,7 +449,13 @@ A timed retune or a gap asks for a window of the single RF retune,
 [start, start + duration), where a retune's duration is its settling time.
 The block holds up to 4 windows for each path. A request is refused as LATE
 when its start is less than MIN_LEAD after the current time, and as
-TABLE_FULL when its path already holds 4 windows.
+TABLE_FULL when its path already holds 4 windows. The block decides one
+request at a time, and judges LATE when it takes the request: 40 samples
+after the request's last beat when no earlier request is being decided. A
+request whose window makes held windows lose and move takes longer to
+decide, at most 38,400 samples with ``out_tready`` high (specification,
+section Latency), so a request sent right behind it is safe from LATE only
+with a start at least MIN_LEAD plus that time after its own last beat.
 
 A new window is checked against the held windows in slot order. Two windows
 overlap when each starts before the other ends, so a window of duration 0

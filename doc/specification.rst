@@ -421,6 +421,23 @@ both grades.
 Timestamps do not depend on it, because the Farrow counts its inputs from the
 path start.
 
+The window table runs on clk_q and takes one request at a time. A request's
+last beat reaches the table 10 clk_q cycles (40 samples) later, through the
+configuration FIFO's synchronizer and the control logic, and the table
+judges LATE and TABLE_FULL in that cycle. Placing a request costs at most 83
+cycles: at most 7 moves of 9 cycles (a CHECK for each slot up to the window
+it loses to, then MOVE), because the candidate's start only increases and it
+passes no window twice, and then 8 CHECK cycles and PLACE. A held window
+loses only to a candidate that strictly outranks it, and a window whose RF
+request is due never loses, so the held window ranked k-th below the request
+loses at most 2^(k-1) times, at most 127 times in all. Each loss costs a LOAD
+and a further pass of at most 72 cycles, and REPORT posts at most 8 statuses
+in at most 16 cycles, with two clk_q cycles a status when out takes them at
+once. A request is therefore decided, with its last status handed to the
+status path, at most 9,600 clk_q cycles (38,400 samples) after its last beat,
+and a request queued behind it waits that long before it is judged. The
+cascades that the testbench's runs make end within a few hundred samples.
+
 Floorplan
 ---------
 
