@@ -431,9 +431,10 @@ passes no window twice, and then 8 CHECK cycles and PLACE. A held window
 loses only to a candidate that strictly outranks it, and a window whose RF
 request is due never loses, so the held window ranked k-th below the request
 loses at most 2^(k-1) times, at most 127 times in all. Each loss costs a LOAD
-and a further pass of at most 72 cycles, and REPORT posts at most 8 statuses
-in at most 16 cycles, with two clk_q cycles a status when out takes them at
-once. A request is therefore decided, with its last status handed to the
+and a further pass of at most 73 cycles. REPORT posts at most 8 statuses in
+16 cycles and waits a few more where the 4-entry status FIFO fills, since out
+takes a status packet every 6 clk_bb cycles. That gives 9,488 cycles and
+some margin: a request is decided, with its last status handed to the
 status path, at most 9,600 clk_q cycles (38,400 samples) after its last beat,
 and a request queued behind it waits that long before it is judged. The
 cascades that the testbench's runs make end within a few hundred samples.
