@@ -141,17 +141,22 @@ Timestamps
 The nominal instant of CIC output k of a path that started at ADC sample S is
 ``T(k) = S + 4R(k + 1) - 1``, the index of the last ADC sample that enters it.
 A Farrow output produced on input k lies ``mu`` output periods after it, where
-mu is the distance before step 3, so its timestamp in units of 2^-16 samples
-is ``T(k) x 2^16 + ((mu x ratio) >> 16) x 4R``. The timestamp of FIR output q
-is that of Farrow output qD. Filter group delays are not subtracted: they are
-fixed for a configuration and you can correct for them.
+mu is the distance before step 3, so its instant in units of 2^-16 samples
+is ``T(k) x 2^16 + ((mu x ratio) >> 16) x 4R``. FIR output q takes the
+instant of Farrow output qD. A packet's timestamp is the instant of its first
+output, and the later outputs' timestamps follow from it and the spacing (see
+the interface document, section Output packets), which erasure uses. Only the
+retune split compares the instant itself with the start. Because the shift
+truncates, the two differ by less than 4R x 2^-16 samples. Filter group delays
+are not subtracted: they are fixed for a configuration and you can correct for
+them.
 
 Packets
 ~~~~~~~
 
 A path produces packets of up to 64 samples. A new packet starts with the
-first sample after 64, with the first sample at or after a retune's start, and
-with the first sample after a FLUSH write. A FARROW_RATIO write waits for the
+first sample after 64, with the first sample whose instant is at or after a
+retune's start, and with the first sample after a FLUSH write. A FARROW_RATIO write waits for the
 next packet start and then applies to all the packet's samples, so every
 packet has one spacing. The Farrow decides packet starts, because it is the
 first stage that knows each sample's timestamp, and marks the Farrow output
@@ -415,6 +420,24 @@ latency, which the design keeps under 12 clk_q cycles (48 clk_adc cycles) at
 both grades.
 Timestamps do not depend on it, because the Farrow counts its inputs from the
 path start.
+
+The window table runs on clk_q and takes one request at a time. A request's
+last beat reaches the table 10 clk_q cycles (40 samples) later, through the
+configuration FIFO's synchronizer and the control logic, and the table
+judges LATE and TABLE_FULL in that cycle. Placing a request costs at most 83
+cycles: at most 7 moves of 9 cycles (a CHECK for each slot up to the window
+it loses to, then MOVE), because the candidate's start only increases and it
+passes no window twice, and then 8 CHECK cycles and PLACE. A held window
+loses only to a candidate that strictly outranks it, and a window whose RF
+request is due never loses, so the held window ranked k-th below the request
+loses at most 2^(k-1) times, at most 127 times in all. Each loss costs a LOAD
+and a further pass of at most 73 cycles. REPORT posts at most 8 statuses in
+16 cycles and waits a few more where the 4-entry status FIFO fills, since out
+takes a status packet every 6 clk_bb cycles. That gives 9,488 cycles and
+some margin: a request is decided, with its last status handed to the
+status path, at most 9,600 clk_q cycles (38,400 samples) after its last beat,
+and a request queued behind it waits that long before it is judged. The
+cascades that the testbench's runs make end within a few hundred samples.
 
 Floorplan
 ---------
