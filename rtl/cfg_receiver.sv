@@ -3,6 +3,9 @@
 module cfg_receiver (
     input  logic        clk,
     input  logic        rst,
+    input  logic        adc_rst_n,
+    input  logic        bb_rst_n,
+    input  logic        adc_reset,
 
     input  logic [31:0] cfg_tdata,
     input  logic        cfg_tvalid,
@@ -42,13 +45,20 @@ module cfg_receiver (
         beat_last <= cfg_tlast;
     end
 
-    // Leave room for the beat held here, one in flight and one more
+    // Leave room for the beat held here, one in flight and one more. The
+    // bb_rst_n pin also clears it directly, so that it is low when a short
+    // pulse ends before the synchronized reset has asserted.
+    logic accepting;
+
     always_ff @(posedge clk) begin
         if (rst)
-            cfg_tready <= 1'b0;
+            accepting <= 1'b0;
         else
-            cfg_tready <= control_ready && fifo_ready && fifo_free >= 5'd3;
+            accepting <= bb_rst_n && control_ready && !adc_reset && fifo_ready && fifo_free >= 5'd3;
     end
+
+    // Close the port at the reset pins, because the synchronized resets arrive two or three edges late
+    assign cfg_tready = accepting && !rst && adc_rst_n && bb_rst_n;
 
     // Packet length from the header's type
     logic [3:0] beat_length;

@@ -39,6 +39,7 @@ module lyndhurst_dfe (
   logic       rst_h;
   logic       rst_q;
   logic       rst_bb;
+  logic       adc_rst_bb;
   logic [1:0] q_phase;
   logic [1:0] run_adc;
   logic [1:0] run_h;
@@ -73,6 +74,16 @@ module lyndhurst_dfe (
     .clk         (clk_bb),
     .rst_n_async (bb_rst_n),
     .rst         (rst_bb)
+  );
+
+  // adc_rst_n seen on clk_bb, released one edge late so that the control unit's
+  // ready flag has been seen low by then
+  reset_sync #(
+    .STAGES (3)
+  ) u_adc_bb_reset (
+    .clk         (clk_bb),
+    .rst_n_async (adc_rst_n),
+    .rst         (adc_rst_bb)
   );
 
   // ADC sample and time
@@ -126,6 +137,9 @@ module lyndhurst_dfe (
   stream_io u_stream (
     .clk_bb            (clk_bb),
     .rst_bb            (rst_bb),
+    .adc_rst_n         (adc_rst_n),
+    .bb_rst_n          (bb_rst_n),
+    .adc_rst_bb        (adc_rst_bb),
     .clk_q             (clk_q),
     .rst_q             (rst_q),
     .scan_en           (scan_en),

@@ -3,6 +3,9 @@
 module stream_io (
     input  logic              clk_bb,
     input  logic              rst_bb,
+    input  logic              adc_rst_n,
+    input  logic              bb_rst_n,
+    input  logic              adc_rst_bb,
     input  logic              clk_q,
     input  logic              rst_q,
     input  logic              scan_en,
@@ -74,6 +77,9 @@ module stream_io (
     cfg_receiver u_receiver (
         .clk           (clk_bb),
         .rst           (rst_bb),
+        .adc_rst_n     (adc_rst_n),
+        .bb_rst_n      (bb_rst_n),
+        .adc_reset     (adc_rst_bb),
         .cfg_tdata     (cfg_tdata),
         .cfg_tvalid    (cfg_tvalid),
         .cfg_tlast     (cfg_tlast),
@@ -193,6 +199,7 @@ module stream_io (
     transmitter u_transmitter (
         .clk              (clk_bb),
         .rst              (rst_bb),
+        .bb_rst_n         (bb_rst_n),
         .out_tdata        (out_tdata),
         .out_tvalid       (out_tvalid),
         .out_tlast        (out_tlast),

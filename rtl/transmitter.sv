@@ -3,6 +3,7 @@
 module transmitter (
     input  logic              clk,
     input  logic              rst,
+    input  logic              bb_rst_n,
 
     output logic [63:0]       out_tdata,
     output logic              out_tvalid,
@@ -169,10 +170,11 @@ module transmitter (
     end
 
     // Output register, loaded whenever it is empty or its beat is taken
+    logic       out_full;
     logic       out_load;
     logic [1:0] out_source;
 
-    assign out_load = !out_tvalid || out_tready;
+    assign out_load = !out_full || out_tready;
     assign slice_read = out_load && slice_count != 2'd0;
 
     always_ff @(posedge clk) begin
@@ -180,7 +182,7 @@ module transmitter (
             slice_count <= '0;
             slice_write_index <= 1'b0;
             slice_read_index <= 1'b0;
-            out_tvalid <= 1'b0;
+            out_full <= 1'b0;
             out_tlast <= 1'b0;
         end else begin
             slice_count <= slice_count + 2'(slice_write) - 2'(slice_read);
@@ -188,8 +190,11 @@ module transmitter (
                 slice_write_index <= !slice_write_index;
             if (slice_read)
                 slice_read_index <= !slice_read_index;
-            if (out_load)
-                out_tvalid <= slice_count != 2'd0;
+            // Clear at the pin too, for a pulse that ends before the synchronized reset asserts
+            if (!bb_rst_n)
+                out_full <= 1'b0;
+            else if (out_load)
+                out_full <= slice_count != 2'd0;
             if (slice_read)
                 out_tlast <= slice_last[slice_read_index];
         end
@@ -201,6 +206,9 @@ module transmitter (
             out_source <= slice_source[slice_read_index];
         end
     end
+
+    // Close the port at the pin, because the synchronized reset arrives two edges late
+    assign out_tvalid = out_full && !rst && bb_rst_n;
 
     // Register each accepted beat for the sources
     logic       accepted;

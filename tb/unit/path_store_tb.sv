@@ -107,6 +107,9 @@ module path_store_tb;
     stream_io u_stream (
         .clk_bb            (clk_bb),
         .rst_bb            (rst_bb),
+        .adc_rst_n         (!rst_q),
+        .bb_rst_n          (!rst_bb),
+        .adc_rst_bb        (rst_q),
         .clk_q             (clk_q_free),
         .rst_q             (rst_q),
         .scan_en           (1'b0),

@@ -43,6 +43,9 @@ module stream_io_tb;
     stream_io dut (
         .clk_bb            (clk_bb),
         .rst_bb            (rst_bb),
+        .adc_rst_n         (!rst_q),
+        .bb_rst_n          (!rst_bb),
+        .adc_rst_bb        (rst_q),
         .clk_q             (clk_q),
         .rst_q             (rst_q),
         .scan_en           (1'b0),
@@ -163,13 +166,14 @@ module stream_io_tb;
         end
     end
 
-    // cfg_tready must stay low from shortly after a clk_q reset until control is ready
-    int reset_age = 0;
-
+    // Both resets close the ports at once, at the pin levels that the bench drives
     always @(posedge clk_bb) begin
-        reset_age <= rst_q ? reset_age + 1 : 0;
-        if (reset_age > 4 && cfg_tready) begin
-            $error("cfg_tready high during clk_q reset");
+        if ((rst_q || rst_bb) && cfg_tready) begin
+            $error("cfg_tready high during a reset");
+            errors++;
+        end
+        if (rst_bb && out_tvalid) begin
+            $error("out_tvalid high during the clk_bb reset");
             errors++;
         end
     end
