@@ -102,6 +102,26 @@ set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins u_clock_gen.u_res
 # Same reason as above, for bb_rst_n in the clk_bb domain.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports bb_rst_n] -to [get_pins u_bb_reset.u_sync.stage1_q*/D]
 set_false_path -hold -from [get_ports bb_rst_n] -to [get_pins u_bb_reset.u_sync.stage1_q*/D]
+# Same reason as above, for adc_rst_n into its three-flop synchronizer in the clk_bb domain.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports adc_rst_n] -to [get_pins u_adc_bb_reset.u_sync.stage1_q*/D]
+set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins u_adc_bb_reset.u_sync.stage1_q*/D]
+# Both pins close cfg_tready, and bb_rst_n closes out_tvalid, through gates and without waiting for a
+# synchronizer. Each arc is bounded to one clk_bb period, as a synchronizer input is, and hold is not checked
+# because the pins have no clock.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports bb_rst_n] -to [get_ports {cfg_tready out_tvalid}]
+set_false_path -hold -from [get_ports bb_rst_n] -to [get_ports {cfg_tready out_tvalid}]
+# Same reason as above, for adc_rst_n, which closes cfg_tready alone.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports adc_rst_n] -to [get_ports cfg_tready]
+set_false_path -hold -from [get_ports adc_rst_n] -to [get_ports cfg_tready]
+# The receiver registers its handshake from the closed cfg_tready, and the transmitter from the closed
+# out_tvalid, so that the block takes exactly the beats that the fabric sees taken. bb_rst_n also clears the
+# ready and valid flops at once. A flop may resolve either way at an edge where its pin falls, as the fabric's
+# own does, so each of these arcs is bounded to one clk_bb period and hold is not checked.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports bb_rst_n] -to [get_pins {u_stream.u_receiver.beat_valid$*/D u_stream.u_receiver.accepting$*/D u_stream.u_transmitter.accepted$*/D u_stream.u_transmitter.out_full$*/D}]
+set_false_path -hold -from [get_ports bb_rst_n] -to [get_pins {u_stream.u_receiver.beat_valid$*/D u_stream.u_receiver.accepting$*/D u_stream.u_transmitter.accepted$*/D u_stream.u_transmitter.out_full$*/D}]
+# Same reason as above, for adc_rst_n through cfg_tready.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports adc_rst_n] -to [get_pins {u_stream.u_receiver.beat_valid$*/D}]
+set_false_path -hold -from [get_ports adc_rst_n] -to [get_pins {u_stream.u_receiver.beat_valid$*/D}]
 
 # Stream FIFOs, clk_bb and clk_q
 # The configuration FIFO runs from clk_bb to clk_q, the status and RF request FIFOs from clk_q to clk_bb.
