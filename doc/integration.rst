@@ -308,11 +308,18 @@ Resets
 ------
 
 ``adc_rst_n`` and ``bb_rst_n`` are active low and can be asserted at any time
-without regard to either clock. Each passes a two-flop synchronizer in the
-block. The interface document (section Resets) sets the minimum width of
-``adc_rst_n`` at 14 clk_adc cycles, because the dividers must finish their
-reset sequence. ``bb_rst_n`` must stay low for at least two clk_bb cycles so
-that its synchronizer sees it.
+without regard to either clock. Each passes a two-flop synchronizer in its own
+domain, and ``adc_rst_n`` also a three-flop synchronizer on clk_bb. The
+interface document (section Resets) sets the minimum width of ``adc_rst_n`` at
+14 clk_adc cycles, because the dividers must finish their reset sequence.
+``bb_rst_n`` must stay low for at least two clk_bb cycles so that its
+synchronizer sees it.
+
+The pins also close the stream ports through gates, without waiting for a
+synchronizer. ``cfg_tready`` falls with either pin and ``out_tvalid`` with
+``bb_rst_n``, within one clk_bb period, which the constraints bound. Because
+a pin is asynchronous, a port can fall close to a clk_bb edge, and the fabric
+can then take that edge's handshake either way, as the block does.
 
 At power-up, hold both resets low, start both clocks, and release the resets
 in either order. Drive ``bb_rst_n`` from the reset of the fabric's stream

@@ -378,7 +378,9 @@ Resets
 
 ``adc_rst_n`` and ``bb_rst_n`` are active low and asynchronous at the pin.
 Each passes a two-flop synchronizer in its own domain, and every flip-flop
-uses its domain's reset synchronously. Both clocks keep running during reset.
+uses its domain's reset synchronously. ``adc_rst_n`` also passes a three-flop
+synchronizer on clk_bb, which holds the receiver's ready flop low. Both clocks
+keep running during reset.
 
 ``adc_rst_n``
    When the synchronized reset asserts, the dividers keep dividing for 12
@@ -396,6 +398,40 @@ uses its domain's reset synchronously. Both clocks keep running during reset.
 
 Each reset is also carried to the other side by the flush handshake of every
 FIFO, which passes its own two-flop synchronizers.
+
+A synchronized reset asserts up to three clk_bb edges after its pin falls,
+which can be after a minimum pulse has ended, so the pins close the stream
+ports themselves.
+
+.. list-table:: Stream ports in reset
+   :header-rows: 1
+
+   * - Port
+     - Driven by
+   * - ``cfg_tready``
+     - the receiver's ready flop, ``adc_rst_n``, ``bb_rst_n`` and the inverted clk_bb reset
+   * - ``out_tvalid``
+     - the transmitter's valid flop, ``bb_rst_n`` and the inverted clk_bb reset
+
+The receiver registers its handshake from the gated ``cfg_tready`` and the
+transmitter from the gated ``out_tvalid``, so the block counts exactly the
+beats that the fabric sees. ``bb_rst_n`` also clears the ready and valid flops
+at the next clk_bb edge, so they are low when a two-cycle pulse ends before
+the clk_bb reset asserts, and the clk_bb reset keeps the ports closed until
+it ends. A handshake flop can resolve either way at an edge where a pin falls,
+as the fabric's own flop can.
+
+After ``adc_rst_n``, ``cfg_tready`` rises only once the control unit is out of
+reset. The three-flop synchronizer clears the ready flop at most four clk_bb
+edges (8 ns) after the pin falls, within the minimum pulse of 14 clk_adc
+cycles (11.4 ns at grade 2). The control unit's ready flag falls at most 11
+clk_adc cycles after the pin: two of synchronizer, one to set the divided
+reset, and two clk_q edges at the divided rate. Its own synchronizer shows it
+on clk_bb at most two clk_bb edges later. The three-flop synchronizer releases
+at least two clk_bb edges after the pin rises, so at least 14 clk_adc cycles
+and two clk_bb edges after the pin fell. The ready flag has been seen low by
+then, with a margin of three clk_adc cycles, and the ready flop waits for it to
+rise again.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
