@@ -1994,6 +1994,534 @@ module lyndhurst_dfe_tb;
     if (start_index[0] != start) fail($sformatf("path 0 started at %0d, %0d was assumed", start_index[0], start));
   endtask
 
+  // output headers in the order they leave, each with the clk_bb edge after which it was first offered
+  logic [63:0] header_log [$];
+  realtime header_log_offered [$];
+  int order_beats_left = 0;
+  bit order_offered = 1'b0;
+  realtime order_offer_edge = 0;
+  realtime order_last_edge = 0;
+
+  // RF requests and statuses of before an adc reset that must not be offered after it
+  int stale_keys [$];
+  realtime stale_from = 0;
+
+  function automatic int packet_key(logic [3:0] kind, int path, int tag);
+    return (int'(kind) << 16) | (path << 8) | tag;
+  endfunction
+
+  function automatic int beats_of(logic [63:0] header);
+    case (header[63:60])
+      OUT_SAMPLE: return 2 + (int'(header[47:41]) + 1) / 2;
+      OUT_STATUS: return 2;
+      OUT_RF: return 3;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic offered_header(input logic [63:0] header);
+    int key = packet_key(header[63:60], int'(header[59]), int'(header[47:40]));
+    if (stale_from <= 0 || order_offer_edge < stale_from || !(header[63:60] inside {OUT_STATUS, OUT_RF})) return;
+    foreach (stale_keys[index])
+      if (stale_keys[index] == key)
+        fail($sformatf("%s path %0d tag %02h of before the adc reset at %0.3f ns first offered on out after it, header %h",
+                       header[63:60] == OUT_RF ? "RF request" : "status packet", header[59], header[47:40],
+                       stale_from, header));
+  endtask
+
+  always @(posedge clk_bb) begin
+    if (!bb_rst_n) begin
+      order_beats_left = 0;
+      order_offered = 1'b0;
+    end else if (out_tvalid === 1'b1) begin
+      if (order_beats_left == 0 && !order_offered) begin
+        order_offered = 1'b1;
+        order_offer_edge = order_last_edge;
+        offered_header(out_tdata);
+      end
+      if (out_tready === 1'b1) begin
+        if (order_beats_left == 0) begin
+          header_log.push_back(out_tdata);
+          header_log_offered.push_back(order_offer_edge);
+          order_beats_left = beats_of(out_tdata);
+          order_offered = 1'b0;
+        end
+        order_beats_left--;
+      end
+    end
+    order_last_edge = $realtime;
+  end
+
+  // port levels at every clk_bb edge of a pin reset, with no grace
+  bit levels_checked = 1'b0;
+  int bb_low_edges = 0;
+  int adc_low_edges = 0;
+
+  always @(posedge clk_bb) begin
+    bb_low_edges = bb_rst_n ? 0 : bb_low_edges + 1;
+    adc_low_edges = adc_rst_n ? 0 : adc_low_edges + 1;
+    if (levels_checked && !bb_rst_n && (cfg_tready !== 1'b0 || out_tvalid !== 1'b0))
+      fail($sformatf("clk_bb edge %0d of bb_rst_n low with cfg_tready %b and out_tvalid %b", bb_low_edges,
+                     cfg_tready, out_tvalid));
+    if (levels_checked && !adc_rst_n && cfg_tready !== 1'b0)
+      fail($sformatf("clk_bb edge %0d of adc_rst_n low with cfg_tready %b", adc_low_edges, cfg_tready));
+  end
+
+  // reset pulses
+  localparam realtime CLK_BB_PERIOD = 2.0;
+  localparam realtime CLK_BB_RISE = 1.3;
+
+  // A pin reset reaches the clk_bb side within about 14 clk_adc and 3 clk_bb cycles, so a sample packet
+  // first offered this long after adc_rst_n falls is one that the reset should have cleared.
+  localparam realtime ADC_RESET_REACH = 40.0;
+
+  function automatic bit clear_of_bb_edge(realtime moment);
+    realtime phase = moment - CLK_BB_RISE - CLK_BB_PERIOD * $floor((moment - CLK_BB_RISE) / CLK_BB_PERIOD);
+    return phase >= 0.25 && phase <= CLK_BB_PERIOD - 0.25;
+  endfunction
+
+  // Release on a falling clk_adc edge at least 0.25 ns from a rising clk_bb edge, so that the level checks
+  // never sample the pin in the step in which it moves.
+  task automatic adc_reset_now(input int cycles);
+    wanted[power_on_status].seen = 1'b1;
+    adc_rst_n = 1'b0;
+    stale_from = $realtime;
+    note($sformatf("adc_rst_n asserted for %0d clk_adc cycles", cycles));
+    repeat (cycles) @(posedge clk_adc);
+    @(negedge clk_adc);
+    while (!clear_of_bb_edge($realtime)) @(negedge clk_adc);
+    adc_rst_n = 1'b1;
+    gates_reset_released();
+    reset_settings();
+    note("adc_rst_n released");
+  endtask
+
+  task automatic bb_reset_cycles(input int cycles);
+    @(negedge clk_bb);
+    bb_rst_n = 1'b0;
+    note($sformatf("bb_rst_n asserted for %0d clk_bb cycles", cycles));
+    repeat (cycles) @(negedge clk_bb);
+    bb_rst_n = 1'b1;
+    note("bb_rst_n released");
+  endtask
+
+  task automatic wait_reset_done(input int reports, input string round);
+    while (last_status(RESET_DONE, -1) < reports) begin
+      if (adc_now() > RESET_REPORT_DELAY)
+        fail($sformatf("%s: no RESET_DONE within %0d samples of the adc reset", round, RESET_REPORT_DELAY));
+      @(posedge clk_bb);
+    end
+  endtask
+
+  // Close both sessions once RESET_DONE shows that the readback FIFOs are cleared.
+  task automatic close_sessions(input int reports, input string round);
+    wait_reset_done(reports, round);
+    while (packet_beats.size() > 0 || header_pending) @(posedge clk_bb);
+    live = '{1'b0, 1'b0};
+    gates_drained(0, FLUSH_DELAY);
+    gates_drained(1, FLUSH_DELAY);
+    window_path.delete();
+    window_start.delete();
+    window_end.delete();
+  endtask
+
+  task automatic wait_status_after(input int first, input logic [7:0] code, input int path, input logic [7:0] tag,
+                                   input longint limit, input string what);
+    forever begin
+      for (int index = first; index < received.size(); index++)
+        if (received[index].code == code && received[index].path == path && received[index].tag == tag) return;
+      if (adc_now() > limit) fail($sformatf("%s: no status %02h for tag %02h by sample %0d", what, code, tag, limit));
+      @(posedge clk_bb);
+    end
+  endtask
+
+  function automatic logic [7:0] status_request_optional(int path, string what);
+    logic [7:0] tag = new_tag();
+    expect_status(STATUS_REPORT, path, tag, 0, 64'd0, 1'b1, what, 1'b1, 1'b0, 1);
+    post('{header_word(TYPE_REGISTER, path, 0, REG_STATUS_REQUEST, tag, 0), 32'd0});
+    return tag;
+  endfunction
+
+  function automatic logic [7:0] status_request_now(int path, bit enabled, string what);
+    logic [7:0] tag = new_tag();
+    expect_status(STATUS_REPORT, path, tag, longint'(enabled), 64'd0, 1'b1, what, 1'b0, 1'b0, 1);
+    post('{header_word(TYPE_REGISTER, path, 0, REG_STATUS_REQUEST, tag, 0), 32'd0});
+    return tag;
+  endfunction
+
+  // configuration packets waiting at a clk_bb reset
+  localparam int BURST_PACKETS = 24;
+
+  // Coefficient loads first, so that the control falls behind, then short packets, so that it takes a new
+  // header every few cycles when the reset comes.
+  function automatic void post_burst_packet(int index);
+    int path = index % 2;
+    logic [7:0] tag;
+    if (index < 4) begin
+      load_coefficients(path, 8 + index, index);
+    end else if (index % 2 == 0) begin
+      tag = new_tag();
+      expect_status(WRITE_REFUSED, path, tag, longint'(REG_CIC_FACTOR), 64'd9, 1'b1, "CIC_FACTOR 9 in a burst", 1'b1);
+      post('{header_word(TYPE_REGISTER, path, 0, REG_CIC_FACTOR, tag, 0), 32'd9}, -1, 1'b0);
+    end else begin
+      void'(status_request_optional(path, "status report in a burst"));
+    end
+  endfunction
+
+  // Feed the burst back to back up to the given clk_bb cycle, then let the master finish its packet, so
+  // that the reset falls between packets.
+  task automatic cfg_burst(input int cycles);
+    int sent = 0;
+    for (int cycle = 0; cycle < cycles && sent < BURST_PACKETS; cycle++) begin
+      if (cfg_queue.size() < 10) begin
+        post_burst_packet(sent);
+        sent++;
+      end
+      @(posedge clk_bb);
+    end
+    cfg_sync();
+    note($sformatf("%0d burst packets taken whole", sent));
+  endtask
+
+  task automatic cfg_gap_request(input int path);
+    logic [7:0] tag = new_tag();
+    longint start = adc_now() + 1000000;
+    send_window(1, path, 0, tag, 0, start, 32'd0, 100, start + 100000);
+    cfg_sync();
+    note($sformatf("gap request tag %02h taken whole", tag));
+    wait_index(cfg_accept_index + 2);
+  endtask
+
+  // One burst, or one gap request when the burst length is 0, then bb_rst_n at a packet boundary. The
+  // extra cycles move the reset against clk_q.
+  task automatic cfg_reset_round(input int round, input int cycles, input int extra, input int width);
+    logic [7:0] tags [4];
+    int first;
+    string what = $sformatf("round %0d", round);
+    if (cycles > 0) cfg_burst(cycles);
+    else cfg_gap_request(round % 2);
+    repeat (extra) @(negedge clk_bb);
+    bb_reset_cycles(width);
+    first = received.size();
+    for (int request = 0; request < 4; request++)
+      tags[request] = status_request_now(request % 2, 1'b0, $sformatf("status report after the reset of %s", what));
+    cfg_sync();
+    for (int request = 0; request < 4; request++)
+      wait_status_after(first, STATUS_REPORT, request % 2, tags[request], cfg_accept_index + 2000,
+                        $sformatf("STATUS_REQUEST %0d after the bb reset of %s", request, what));
+    note($sformatf("%s: every STATUS_REQUEST after the reset answered", what));
+  endtask
+
+  task automatic run_cfg_reset();
+    int cycles [14] = '{5, 23, 58, 80, 110, 110, 110, 110, 150, 150, 150, 150, 0, 0};
+    int widths [14] = '{3, 10, 4, 9, 5, 8, 6, 7, 3, 10, 4, 5, 3, 4};
+    foreach (cycles[round]) cfg_reset_round(round, cycles[round], round % 4, widths[round]);
+
+    // the block works on
+    configure_workload(0);
+    enable_path(0, 0);
+    wait_packets(0, 2);
+  endtask
+
+  // adc resets racing the transmitter
+  localparam longint WORKLOAD_PERIOD = 2048;
+
+  function automatic int sample_headers_from(int first);
+    for (int index = first; index < header_log.size(); index++)
+      if (header_log[index][63:60] == OUT_SAMPLE) return index;
+    return -1;
+  endfunction
+
+  function automatic logic [63:0] lost_so_far();
+    int found = last_status(RESET_DONE, -1);
+    return found < 0 ? 64'd0 : received[found].value;
+  endfunction
+
+  // RESET_DONE counts the lost packets since bb_rst_n, so its value never falls.
+  task automatic race_settle(input int reports, input logic [63:0] lost_before, input string round);
+    close_sessions(reports, round);
+    if (lost_so_far() < lost_before)
+      fail($sformatf("%s: RESET_DONE counts %0d lost packets, fewer than the %0d before", round, lost_so_far(),
+                     lost_before));
+    ready_mask = 16'hFFFF;
+    ready_hold_low = 1'b0;
+  endtask
+
+  // A: path 0 alone with out idle, adc_rst_n just before its next packet is offered
+  task automatic race_before_offer(input realtime lead, input int cycles);
+    int first;
+    int reports;
+    logic [63:0] lost_before;
+    realtime offered;
+    string what = $sformatf("race A, %0.1f ns before the offer, %0d cycles", lead, cycles);
+    configure_workload(0);
+    first = header_log.size();
+    enable_path(0, 0);
+    wait_packets(0, 1);
+    first = sample_headers_from(first);
+    offered = header_log_offered[first] + real'(WORKLOAD_PERIOD) * period_ns;
+    if ($realtime > offered - lead) fail($sformatf("%s: packet 1 is offered too soon to place the reset", what));
+    #(offered - lead - $realtime);
+    reports = received.size();
+    lost_before = lost_so_far();
+    expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b0, what);
+    stale_after[0] = $realtime + ADC_RESET_REACH;
+    adc_reset_now(cycles);
+    race_settle(reports, lost_before, what);
+    note($sformatf("%s: path 0 sent %0d packets", what, compared[0]));
+  endtask
+
+  // B: both paths with a packet waiting, out released from a stall, and adc_rst_n after the release. The
+  // extra cycles move the release against clk_q, so that the flush reaches the clk_bb side in every cycle
+  // around the next header take.
+  // C: a status packet goes ahead of the waiting sample packets, and adc_rst_n follows its first offer.
+  task automatic race_after_release(input int extra, input realtime delay, input bit status_first, input int cycles);
+    int reports;
+    logic [63:0] lost_before;
+    logic [7:0] tag;
+    string what = $sformatf("race %s, %0d extra cycles, %0.1f ns after the %s", status_first ? "C" : "B", extra,
+                            delay, status_first ? "status packet is offered" : "release");
+    configure_workload(0);
+    configure_workload(1);
+    ready_hold_low = 1'b1;
+    enable_path(0, 0);
+    enable_path(1, 1);
+    cfg_sync();
+    wait_index(enable_index[1] + START_MARGIN + START_ALIGN + CONTROL_DELAY + WORKLOAD_PERIOD + 400);
+    if (!out_tvalid || out_tdata[63:60] != OUT_SAMPLE) fail($sformatf("%s: no sample packet offered in the stall", what));
+    if (status_first) begin
+      tag = status_request_now(0, 1'b1, what);
+      cfg_sync();
+      wait_index(cfg_accept_index + 100);
+    end
+    repeat (extra + 1) @(negedge clk_bb);
+    out_tready = 1'b1;
+    ready_hold_low = 1'b0;
+    if (status_first) begin
+      do begin
+        @(posedge clk_bb);
+        if (adc_now() > cfg_accept_index + 1000) fail($sformatf("%s: the status packet was never offered", what));
+      end while (!(out_tvalid && out_tdata[63:60] == OUT_STATUS && out_tdata[47:40] == tag));
+    end
+    #(delay);
+    reports = received.size();
+    lost_before = lost_so_far();
+    expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b0, what);
+    stale_after[0] = $realtime + ADC_RESET_REACH;
+    stale_after[1] = $realtime + ADC_RESET_REACH;
+    adc_reset_now(cycles);
+    race_settle(reports, lost_before, what);
+    note($sformatf("%s: paths sent %0d and %0d packets", what, compared[0], compared[1]));
+  endtask
+
+  task automatic run_adc_reset_race();
+    for (int step = 0; step <= 10; step++) race_before_offer(10.0 + step, 14 + step % 7);
+    for (int phase = 0; phase < 16; phase++) race_after_release(phase % 8, 52.0 + 3.0 * (phase / 8), 1'b0, 14 + phase % 7);
+    for (int phase = 0; phase < 8; phase++) race_after_release(phase, 4.0 + 8.0 * phase, 1'b1, 14 + phase % 7);
+
+    // the block works on
+    configure_workload(0);
+    configure_workload(1);
+    enable_path(0, 0);
+    enable_path(1, 1);
+    wait_packets(0, 2);
+    wait_packets(1, 2);
+    status_barrier(0, 1'b1);
+  endtask
+
+  // transmitter order around a stall and an adc reset
+  localparam longint ORDER_STALL = 2200;
+  localparam longint ORDER_DUE = 150;
+  localparam longint ORDER_HOLD = 400;
+
+  task automatic stall_when_idle();
+    do @(negedge clk_bb); while (packet_beats.size() > 0 || out_tvalid);
+    ready_hold_low = 1'b1;
+  endtask
+
+  // Stop out after the given beat of a 34-beat sample packet.
+  task automatic stop_after_beat(input int beat, input longint limit, input string what);
+    forever begin
+      @(negedge clk_bb);
+      if (packet_beats.size() == beat && packet_length == 34 && packet_beats[0][63:60] == OUT_SAMPLE) break;
+      if (adc_now() > limit) fail($sformatf("%s: no sample packet reached beat %0d by sample %0d", what, beat, limit));
+    end
+    out_tready = 1'b0;
+    ready_hold_low = 1'b1;
+    note($sformatf("%s: out stopped after beat %0d of the path %0d packet seq %0d", what, beat,
+                   packet_beats[0][59], packet_beats[0][58:48]));
+  endtask
+
+  // B: the RF request falls due while out is stopped near the end of a sample packet
+  task automatic rf_after_stop(input int beat);
+    logic [7:0] tag = new_tag();
+    longint stall;
+    longint due;
+    longint stop;
+    int held;
+    string what = $sformatf("stop after beat %0d", beat);
+    stall_when_idle();
+    stall = adc_now();
+    due = stall + ORDER_STALL + ORDER_DUE;
+    add_window(1, due + rf_lead, 100);
+    expect_rf(1, 1, 2, tag, 100, due + rf_lead, 32'd0, 1'b0);
+    send_window(1, 1, 2, tag, 0, due + rf_lead, 32'd0, 100, due + rf_lead + 4000);
+    wait_index(stall + ORDER_STALL);
+    ready_mask = 16'hFFFF;
+    ready_hold_low = 1'b0;
+    stop_after_beat(beat, due - 30, what);
+    stop = adc_now();
+    held = header_log.size() - 1;
+    wait_index(stop + ORDER_HOLD);
+    ready_hold_low = 1'b0;
+    while (header_log.size() < held + 2) begin
+      if (adc_now() > stop + ORDER_HOLD + 1000) fail($sformatf("%s: nothing followed the stopped packet", what));
+      @(posedge clk_bb);
+    end
+    if (header_log[held + 1][63:60] != OUT_RF || header_log[held + 1][47:40] != tag)
+      fail($sformatf("%s: header %h followed the stopped packet, the RF request tag %02h was ready before it", what,
+                     header_log[held + 1], tag));
+    note($sformatf("%s: RF request tag %02h sent next", what, tag));
+  endtask
+
+  // A: out stopped with the RF request due and three beats of a sample packet left, then adc_rst_n
+  task automatic rf_before_reset();
+    logic [7:0] tag = new_tag();
+    logic [7:0] status_tag;
+    longint stall;
+    longint due;
+    int reports;
+    string what = "adc reset with an RF request due";
+    stall_when_idle();
+    stall = adc_now();
+    due = stall + ORDER_STALL;
+    add_window(0, due + rf_lead, 100);
+    stale_keys = '{packet_key(OUT_RF, 0, int'(tag))};
+    send_window(1, 0, 2, tag, 0, due + rf_lead, 32'd0, 100, due + rf_lead + 4000);
+    wait_index(due - 10);
+    ready_mask = 16'h0001;
+    ready_hold_low = 1'b0;
+    wait_index(due + 60);
+    status_tag = status_request_optional(1, what);
+    stale_keys.push_back(packet_key(OUT_STATUS, 1, int'(status_tag)));
+    stop_after_beat(31, due + 1500, what);
+    reports = received.size();
+    expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b0, what);
+    stale_after[0] = $realtime + ADC_RESET_REACH;
+    stale_after[1] = $realtime + ADC_RESET_REACH;
+    adc_reset_now(20);
+    wait_index(100);
+    ready_mask = 16'hFFFF;
+    ready_hold_low = 1'b0;
+    close_sessions(reports, what);
+  endtask
+
+  task automatic run_reset_order();
+    configure_workload(0);
+    configure_workload(1);
+    set_leads();
+    enable_path(0, 0);
+    enable_path(1, 1);
+    wait_start(0);
+    wait_start(1);
+    for (int beat = 31; beat <= 33; beat++) rf_after_stop(beat);
+    rf_before_reset();
+
+    // the block works on, and nothing of before the reset follows
+    configure_workload(0);
+    configure_workload(1);
+    set_leads();
+    enable_path(0, 0);
+    enable_path(1, 1);
+    wait_packets(0, 2);
+    wait_packets(1, 2);
+    status_barrier(1, 1'b1);
+  endtask
+
+  // port levels at short resets
+  task automatic levels_adc(input int offset);
+    int reports = received.size();
+    logic [7:0] tag;
+    string what = $sformatf("adc reset, STATUS_REQUEST %0d samples after the release", offset);
+    expect_status(RESET_DONE, -1, -1, 0, 64'd0, 1'b1, what);
+    @(negedge clk_bb);
+    if (offset < 0) tag = status_request_now(0, 1'b0, what);
+    adc_reset_now(15);
+    if (offset >= 0) begin
+      wait_index(offset);
+      tag = status_request_now(0, 1'b0, what);
+    end
+    cfg_sync();
+    wait_reset_done(reports, what);
+    wait_status_after(reports, STATUS_REPORT, 0, tag, cfg_accept_index + 1000, what);
+  endtask
+
+  // B: a status packet offered with out stalled
+  task automatic levels_bb_offered();
+    logic [7:0] tag;
+    int first;
+    string what = "bb reset with a status packet offered";
+    ready_hold_low = 1'b1;
+    void'(status_request_optional(1, what));
+    cfg_sync();
+    while (!(out_tvalid && out_tdata[63:60] == OUT_STATUS)) begin
+      if (adc_now() > cfg_accept_index + 1000) fail($sformatf("%s: the status packet was never offered", what));
+      @(posedge clk_bb);
+    end
+    bb_reset_cycles(2);
+    repeat (16) @(posedge clk_bb);
+    ready_hold_low = 1'b0;
+    first = received.size();
+    tag = status_request_now(1, 1'b0, {what, ", afterwards"});
+    cfg_sync();
+    wait_status_after(first, STATUS_REPORT, 1, tag, cfg_accept_index + 1000, what);
+  endtask
+
+  // C: a STATUS_REQUEST whose first beat is offered from the release, or from the start of the reset
+  task automatic levels_bb_request(input bit during);
+    logic [7:0] tag = new_tag();
+    int first = received.size();
+    string what = $sformatf("bb reset, STATUS_REQUEST offered from the %s", during ? "assertion" : "release");
+    expect_status(STATUS_REPORT, 0, tag, 0, 64'd0, 1'b1, what, 1'b0, 1'b0, 1);
+    cfg_sync();
+    @(negedge clk_bb);
+    bb_rst_n = 1'b0;
+    note("bb_rst_n asserted for 2 clk_bb cycles");
+    if (during) offer_now('{header_word(TYPE_REGISTER, 0, 0, REG_STATUS_REQUEST, tag, 0), 32'd0});
+    repeat (2) @(negedge clk_bb);
+    bb_rst_n = 1'b1;
+    note("bb_rst_n released");
+    if (!during) offer_now('{header_word(TYPE_REGISTER, 0, 0, REG_STATUS_REQUEST, tag, 0), 32'd0});
+    cfg_sync();
+    wait_status_after(first, STATUS_REPORT, 0, tag, cfg_accept_index + 1000, what);
+  endtask
+
+  // Post a packet and drive its first beat at once, between clk_bb edges, ahead of the master.
+  task automatic offer_now(input logic [31:0] beats [$]);
+    post(beats);
+    cfg_tdata = cfg_queue[0];
+    cfg_tlast = cfg_queue_last[0];
+    cfg_tvalid = 1'b1;
+  endtask
+
+  task automatic run_reset_levels();
+    levels_checked = 1'b1;
+    levels_adc(-1);
+    levels_adc(0);
+    levels_adc(8);
+    levels_adc(16);
+    levels_adc(24);
+    levels_bb_offered();
+    levels_bb_request(1'b0);
+    levels_bb_request(1'b1);
+    levels_bb_offered();
+
+    // the block works on
+    configure_workload(0);
+    enable_path(0, 0);
+    wait_packets(0, 2);
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2022,6 +2550,10 @@ module lyndhurst_dfe_tb;
       "errors": plan("workload_p0", 3, "", 0, 30000);
       "restart": plan("workload_p0", 3, "restart_p0", 2, 50000);
       "flush_ratio": plan("flush_ratio_p0", 6, "", 0, 40000);
+      "cfg_reset": plan("workload_p0", 2, "", 0, 40000);
+      "adc_reset_race": plan("workload_p0", 2, "workload_p1", 2, 250000);
+      "reset_order": plan("workload_p0", 2, "workload_p1", 2, 40000);
+      "reset_levels": plan("workload_p0", 2, "", 0, 25000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -2044,6 +2576,10 @@ module lyndhurst_dfe_tb;
       "errors": run_errors();
       "restart": run_restart();
       "flush_ratio": run_flush_ratio();
+      "cfg_reset": run_cfg_reset();
+      "adc_reset_race": run_adc_reset_race();
+      "reset_order": run_reset_order();
+      "reset_levels": run_reset_levels();
       default: ;
     endcase
 
