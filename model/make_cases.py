@@ -379,6 +379,122 @@ def evictions(adc, sets):
     write_lines("evictions_statuses.hex", comments, lines)
 
 
+# Retunes of each path 128 samples apart, the least the interface allows, and
+# the last two of path 1 200 apart. Path 1 runs at R 5, D 4 and a ratio that
+# puts its outputs 82 samples apart. (path, start, coefficient set, word, tag),
+# from the path's own S, each with settling 128.
+SPACING_RATIO_P1 = 67174
+SPACING_RETUNES = [
+    (0, 5000, 4, (122 << 22) | 0x08B96C, 0x51),
+    (0, 5128, 5, (150 << 22) | 0x1234A5, 0x52),
+    (0, 5256, 6, (95 << 22) | 0x2C0F13, 0x53),
+    (1, 9000, 7, (260 << 22) | 0x05A5A5, 0x54),
+    (1, 9128, 8, (230 << 22) | 0x1B3C2D, 0x55),
+    (1, 9256, 9, (280 << 22) | 0x0F0E0D, 0x56),
+    (1, 9456, 10, (245 << 22) | 0x31ACE1, 0x57),
+]
+SPACING_SETTLING = 128
+
+# Windows of the retune_stall, rf_stall and rf_resend runs, from S, both paths
+# sharing S: (path, kind, start, duration, coefficient set, word, tag). In
+# retune_stall, path 1's gaps fill the RF request FIFO while out is stalled,
+# so the first retune's RF request waits in the table until less than 128
+# samples before its start, and the second retune's RF request falls due while
+# bb_rst_n is low. rf_stall keeps out stalled until a gap of path 0 and the
+# retune behind it have ended. In rf_resend, path 1's gaps fill the FIFO while
+# out is stalled, path 0's long gap waits in the table until a short bb_rst_n
+# pulse, and the retune's RF request falls due during a bb_rst_n pulse that
+# outlasts its window.
+STALL_GAPS = [
+    (1, 1, 6000, 200, 0, 0, 0x61),
+    (1, 1, 6300, 200, 0, 0, 0x62),
+    (1, 1, 6600, 200, 0, 0, 0x63),
+    (1, 1, 6900, 200, 0, 0, 0x64),
+]
+STALL_WORD = (122 << 22) | 0x08B96C
+STALL_WINDOWS = STALL_GAPS + [
+    (0, 0, 9200, 1000, 2, STALL_WORD, 0x65),
+    (0, 0, 14000, 800, 3, (90 << 22) | 0x1F00AB, 0x66),
+]
+RF_STALL_WINDOWS = STALL_GAPS + [
+    (0, 1, 7200, 200, 0, 0, 0x65),
+    (0, 0, 9200, 400, 2, STALL_WORD, 0x66),
+]
+RESEND_WINDOWS = [
+    (1, 1, 5000, 100, 0, 0, 0x71),
+    (1, 1, 5600, 100, 0, 0, 0x72),
+    (1, 1, 6200, 100, 0, 0, 0x73),
+    (1, 1, 6800, 100, 0, 0, 0x74),
+    (0, 1, 8000, 12000, 0, 0, 0x75),
+    (0, 0, 24000, 400, 4, (150 << 22) | 0x1234A5, 0x76),
+]
+
+
+def retune_effect(results, table, adc, sets, packets):
+    # Each retune must change a sample at or after its start, compared with
+    # the same path run without it, or a skipped retune could pass the bench.
+    for window in table.granted():
+        if window.kind != 0:
+            continue
+        result = results[window.path]
+        others = [model.Retune(other.start, other.freq, other.coef_set) for other in table.granted()
+                  if other.path == window.path and other.kind == 0 and other is not window]
+        other = model.run_path(result.settings, adc, sets, packets, retunes=others)
+        times = sample_times(result)
+        chosen = [index for index, moment in enumerate(times)
+                  if moment >= window.start and index < len(other.samples)]
+        near = [index for index in chosen if times[index] < window.start + 256]
+        changed = sum(result.samples[index] != other.samples[index] for index in chosen)
+        changed_near = sum(result.samples[index] != other.samples[index] for index in near)
+        if changed_near == 0:
+            raise SystemExit("retune of path %d at %d: leaving it out changes none of the %d samples in [%d, %d)"
+                             % (window.path, window.start, len(near), window.start, window.start + 256))
+        print("  retune of path %d at %d left out: %d of the %d samples in [%d, %d) and %d of the %d"
+              " from its start change" % (window.path, window.start, changed_near, len(near),
+                                          window.start, window.start + 256, changed, len(chosen)))
+
+
+def table_of(windows, min_lead, rf_lead):
+    table = model.WindowTable(min_lead, rf_lead)
+    for path, kind, start, duration, coef_set, word, tag in windows:
+        table.request(start - min_lead, model.Window(path, kind, start, duration, 3 if kind == 0 else 2, start + 4000, tag,
+                                         freq=word, coef_set=coef_set))
+    table.finish(1 << 40)
+    if len(table.granted()) != len(windows):
+        raise SystemExit("%d of the %d windows granted" % (len(table.granted()), len(windows)))
+    for window in table.granted():
+        if window.start != window.requested:
+            raise SystemExit("window at %d moved to %d" % (window.requested, window.start))
+    return table
+
+
+def retune_spacing(adc, sets):
+    windows = [(path, 0, start, SPACING_SETTLING, coef_set, word, tag)
+               for path, start, coef_set, word, tag in SPACING_RETUNES]
+    table = table_of(windows, MIN_LEAD, RF_LEAD)
+    layouts = {1: dict(cic_factor=5, fir_decimation=4, farrow_ratio=SPACING_RATIO_P1)}
+    results = windowed_paths("retune_spacing", adc, sets, table, 12, layouts=layouts)
+    retune_effect(results, table, adc, sets, 12)
+
+
+def retune_stall(adc, sets):
+    table = table_of(STALL_WINDOWS, 1500, 600)
+    results = windowed_paths("retune_stall", adc, sets, table, 14)
+    retune_effect(results, table, adc, sets, 14)
+
+
+def rf_stall(adc, sets):
+    table = table_of(RF_STALL_WINDOWS, 1500, 600)
+    results = windowed_paths("rf_stall", adc, sets, table, 10, paths=(0,))
+    retune_effect(results, table, adc, sets, 10)
+
+
+def rf_resend(adc, sets):
+    table = table_of(RESEND_WINDOWS, 1600, 700)
+    results = windowed_paths("rf_resend", adc, sets, table, 22, paths=(0,))
+    retune_effect(results, table, adc, sets, 22)
+
+
 def main():
     began = time.time()
     OUTPUT.mkdir(parents=True, exist_ok=True)
@@ -391,7 +507,8 @@ def main():
     write_lines("coef_sets.hex", ["32 sets of 16 coefficients, set s line i is c(i)"],
                 ["%04x" % (value & 0xFFFF) for row in sets for value in row])
 
-    for scenario in (workload, rates, fractional, retune, collisions, coefficients, flush_ratio, restart, evictions):
+    for scenario in (workload, rates, fractional, retune, collisions, coefficients, flush_ratio, restart, evictions,
+                     retune_spacing, retune_stall, rf_stall, rf_resend):
         print(scenario.__name__)
         scenario(adc, sets)
 
