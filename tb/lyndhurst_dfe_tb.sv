@@ -1994,6 +1994,251 @@ module lyndhurst_dfe_tb;
     if (start_index[0] != start) fail($sformatf("path 0 started at %0d, %0d was assumed", start_index[0], start));
   endtask
 
+  // Retunes staged close together and RF requests that reach out late
+  localparam int SPACING_RATIO = 67174;
+
+  function automatic void place_window(int path, int kind, longint start, longint duration, int set,
+                                       logic [31:0] word, logic [7:0] tag, bit timed, bit forbidden);
+    int priority_level = kind == 0 ? 3 : 2;
+    expect_rf(path, kind, priority_level, tag, duration, start, kind == 0 ? word : 32'd0, timed, forbidden);
+    add_window(path, start, duration);
+    send_window(kind, path, priority_level, tag, set, start, word, duration, start + 4000);
+  endfunction
+
+  // wait until every reference sample before the moment has been compared
+  task automatic wait_reference(input int path, input longint moment, input longint limit);
+    while (cursor[path] < model_time[path].size() && longint'(model_time[path][cursor[path]] >> 16) < moment) begin
+      if (adc_now() > start_index[path] + limit)
+        fail($sformatf("path %0d: reference sample %0d (time %0d) not compared by sample %0d", path, cursor[path],
+                       model_time[path][cursor[path]] >> 16, start_index[path] + limit));
+      @(posedge clk_bb);
+    end
+    if (cursor[path] >= model_time[path].size())
+      fail($sformatf("%s ends before time %0d", model_name[path], moment));
+  endtask
+
+  task automatic expect_split(input int path, input longint moment, input string label);
+    int index = first_sample_from(path, moment);
+    if (index < 0 || cursor[path] <= index)
+      fail($sformatf("%s: path %0d samples after its start %0d were not compared", label, path, moment));
+    if (!packet_begins(path, index))
+      fail($sformatf("%s: no path %0d packet begins at time %0d, the first sample at or after its start %0d", label,
+                     path, model_time[path][index] >> 16, moment));
+    note($sformatf("%s: path %0d split at %0d", label, path, model_time[path][index] >> 16));
+  endtask
+
+  // wait for a window to be sent again or reported lost
+  task automatic wait_resolved(input int path, input int tag, input bit resent, input longint from,
+                               input longint allowance, input string label);
+    while (last_status_tagged(resent ? RF_RESENT : RF_LOST, path, tag) < 0 || (resent && !rf_received(path, tag))) begin
+      if (adc_now() > from + allowance)
+        fail($sformatf("%s (path %0d, tag %02h) was not %s within %0d samples of sample %0d", label, path, tag,
+                       resent ? "sent again with RF_RESENT" : "reported RF_LOST", allowance, from));
+      @(posedge clk_bb);
+    end
+    note($sformatf("%s %s", label, resent ? "sent again" : "reported lost"));
+  endtask
+
+  task automatic run_retune_spacing();
+    int paths [7] = '{0, 0, 0, 1, 1, 1, 1};
+    longint starts [7] = '{5000, 5128, 5256, 9000, 9128, 9256, 9456};
+    int sets [7] = '{4, 5, 6, 7, 8, 9, 10};
+    logic [31:0] words [7] = '{(32'd122 << 22) | 32'h08_B96C, (32'd150 << 22) | 32'h12_34A5,
+                               (32'd95 << 22) | 32'h2C_0F13, (32'd260 << 22) | 32'h05_A5A5,
+                               (32'd230 << 22) | 32'h1B_3C2D, (32'd280 << 22) | 32'h0F_0E0D,
+                               (32'd245 << 22) | 32'h31_ACE1};
+    configure_workload(0);
+    configure(1, FREQ_1, 5, 2, 0, SPACING_RATIO);
+    foreach (sets[retune]) load_coefficients(paths[retune], sets[retune], sets[retune]);
+    set_leads();
+    enable_path(0, 0);
+    enable_path(1, 1);
+    erase_from_model = '{1'b1, 1'b1};
+    erase_reference = '{1, 0};
+
+    // retunes of each path 128 samples apart, from the path's own start
+    for (int path = 0; path < 2; path++) begin
+      wait_start(path);
+      foreach (starts[retune])
+        if (paths[retune] == path)
+          place_window(path, 0, start_index[path] + starts[retune], 128, sets[retune], words[retune], new_tag(),
+                       1'b1, 1'b0);
+    end
+    wait_packets(0, 7);
+    wait_packets(1, 6);
+    foreach (starts[retune])
+      expect_split(paths[retune], starts[retune], $sformatf("retune %0d at %0d", retune, starts[retune]));
+  endtask
+
+  // Path 1's gaps of retune_stall and rf_stall, due while out is stalled, fill the RF request FIFO.
+  localparam longint STALL_GAP [4] = '{6000, 6300, 6600, 6900};
+  localparam logic [31:0] STALL_WORD = (32'd122 << 22) | 32'h08_B96C;
+
+  task automatic send_stall_gaps(input longint start, output logic [7:0] tags [4], output int rf_index [4]);
+    foreach (STALL_GAP[gap]) begin
+      tags[gap] = new_tag();
+      rf_index[gap] = wanted_rf.size();
+      expect_status(RF_LOST, 1, tags[gap], 0, 64'(start + STALL_GAP[gap]), 1'b1,
+                    $sformatf("gap %0d, queued while out is stalled", gap), 1'b1);
+      place_window(1, 1, start + STALL_GAP[gap], 200, 0, 32'd0, tags[gap], 1'b0, 1'b0);
+    end
+  endtask
+
+  // A gap that ended while its RF request was queued is either sent or reported lost, never both.
+  task automatic settle_stall_gaps(input logic [7:0] tags [4], input int rf_index [4]);
+    foreach (tags[gap]) begin
+      bit lost = last_status_tagged(RF_LOST, 1, tags[gap]) >= 0;
+      if (lost && wanted_rf[rf_index[gap]].seen) fail($sformatf("gap %0d was both sent and reported lost", gap));
+      if (lost) wanted_rf[rf_index[gap]].forbidden = 1'b1;
+      note($sformatf("queued gap %0d %s", gap, lost ? "reported lost" :
+                     wanted_rf[rf_index[gap]].seen ? "sent" : "not yet sent"));
+    end
+  endtask
+
+  task automatic run_retune_stall();
+    longint start;
+    logic [7:0] gap_tag [4];
+    int gap_rf [4];
+    logic [7:0] second_tag;
+    configure_workload(0);
+    configure_workload(1);
+    load_coefficients(0, 2, 2);
+    load_coefficients(0, 3, 3);
+    write_register(0, REG_RF_LEAD, 600);
+    write_register(0, REG_MIN_LEAD, 1500);
+    enable_path(0, 0);
+    enable_path(1, 1);
+    erase_from_model = '{1'b1, 1'b1};
+    erase_reference = '{1, 0};
+    wait_start(0);
+    start = start_index[0];
+
+    // The first retune's RF request waits behind the queued gaps until out moves again, 100
+    // samples before its start. Its window is long enough for the request to leave inside it.
+    send_stall_gaps(start, gap_tag, gap_rf);
+    place_window(0, 0, start + 9200, 1000, 2, STALL_WORD, new_tag(), 1'b0, 1'b0);
+
+    // The second retune falls due while bb_rst_n is low.
+    second_tag = new_tag();
+    expect_status(RF_RESENT, 0, second_tag, 0, 64'(start + 14000), 1'b1, "retune due in the clk_bb reset", 1'b1);
+    place_window(0, 0, start + 14000, 800, 3, (32'd90 << 22) | 32'h1F_00AB, second_tag, 1'b0, 1'b0);
+    expect_status(OVERFLOW, 0, -1, 0, 64'd0, 1'b0, "path 0 overflow", 1'b1, 1'b1);
+    expect_status(OVERFLOW, 1, -1, 0, 64'd0, 1'b0, "path 1 overflow", 1'b1, 1'b1);
+    cfg_sync();
+
+    wait_index(start + 5000);
+    ready_hold_low = 1'b1;
+    note("output stalled");
+    wait_index(start + 9100);
+    ready_hold_low = 1'b0;
+    note("output released");
+    wait_reference(0, 10000, 14000);
+    expect_split(0, 9200, "first retune");
+
+    allow_skip[1] = 1'b1;
+    bb_reset_window(start + 13100, start + 13800, "");
+    while (!rf_received(0, second_tag)) begin
+      if (adc_now() > start + 13800 + RF_DELAY)
+        fail($sformatf("no RF request for the second retune within %0d samples of the clk_bb reset", RF_DELAY));
+      @(posedge clk_bb);
+    end
+    wait_reference(0, 16500, 20000);
+    wait_reference(1, 16500, 20000);
+    expect_split(0, 14000, "second retune");
+    settle_stall_gaps(gap_tag, gap_rf);
+  endtask
+
+  task automatic run_rf_stall();
+    longint start;
+    logic [7:0] gap_tag [4];
+    int gap_rf [4];
+    logic [7:0] own_tag;
+    logic [7:0] retune_tag;
+    configure_workload(0);
+    load_coefficients(0, 2, 2);
+    write_register(0, REG_RF_LEAD, 600);
+    write_register(0, REG_MIN_LEAD, 1500);
+    enable_path(0, 0);
+    erase_from_model[0] = 1'b1;
+    wait_start(0);
+    start = start_index[0];
+
+    // Path 0's gap and retune wait behind the queued gaps until both windows have ended.
+    send_stall_gaps(start, gap_tag, gap_rf);
+    own_tag = new_tag();
+    expect_status(RF_LOST, 0, own_tag, 0, 64'(start + 7200), 1'b1, "gap of path 0, ended while out is stalled");
+    place_window(0, 1, start + 7200, 200, 0, 32'd0, own_tag, 1'b0, 1'b1);
+    retune_tag = new_tag();
+    expect_status(RF_LOST, 0, retune_tag, 0, 64'(start + 9200), 1'b1, "retune, ended while out is stalled");
+    place_window(0, 0, start + 9200, 400, 2, STALL_WORD, retune_tag, 1'b0, 1'b1);
+    cfg_sync();
+
+    wait_index(start + 5000);
+    ready_hold_low = 1'b1;
+    note("output stalled");
+    wait_index(start + 10100);
+    ready_hold_low = 1'b0;
+    note("output released");
+    wait_resolved(0, own_tag, 1'b0, start + 10100, DRAIN_WAIT, "gap of path 0");
+    wait_resolved(0, retune_tag, 1'b0, start + 10100, DRAIN_WAIT, "retune");
+    wait_reference(0, 12000, 16000);
+    expect_split(0, 9200, "retune");
+    settle_stall_gaps(gap_tag, gap_rf);
+  endtask
+
+  task automatic run_rf_resend();
+    longint start;
+    longint release_index;
+    logic [7:0] gap_tag [4];
+    logic [7:0] long_tag;
+    logic [7:0] retune_tag;
+    int found;
+    configure_workload(0);
+    load_coefficients(0, 4, 4);
+    write_register(0, REG_RF_LEAD, 700);
+    write_register(0, REG_MIN_LEAD, 1600);
+    enable_path(0, 0);
+    erase_from_model[0] = 1'b1;
+    wait_start(0);
+    start = start_index[0];
+
+    // Path 1's gaps fill the RF request FIFO while out is stalled and end before a short
+    // clk_bb reset. Path 0's long gap waits in the table and is still open at the reset.
+    foreach (gap_tag[gap]) begin
+      gap_tag[gap] = new_tag();
+      expect_status(RF_LOST, 1, gap_tag[gap], 0, 64'(start + 5000 + 600 * gap), 1'b1,
+                    $sformatf("gap %0d, ended before the reset", gap));
+      place_window(1, 1, start + 5000 + 600 * gap, 100, 0, 32'd0, gap_tag[gap], 1'b0, 1'b1);
+    end
+    long_tag = new_tag();
+    expect_status(RF_RESENT, 0, long_tag, 0, 64'(start + 8000), 1'b1, "long gap, open at the reset");
+    place_window(0, 1, start + 8000, 12000, 0, 32'd0, long_tag, 1'b0, 1'b0);
+
+    // The retune falls due in a clk_bb reset that outlasts its window.
+    retune_tag = new_tag();
+    expect_status(RF_LOST, 0, retune_tag, 0, 64'(start + 24000), 1'b1, "retune, ended in the reset");
+    place_window(0, 0, start + 24000, 400, 4, (32'd150 << 22) | 32'h12_34A5, retune_tag, 1'b0, 1'b1);
+    expect_status(OVERFLOW, 0, -1, 0, 64'd0, 1'b0, "path 0 overflow", 1'b1, 1'b1);
+    cfg_sync();
+
+    wait_index(start + 4000);
+    ready_hold_low = 1'b1;
+    note("output stalled");
+    bb_reset_window(start + 17000, start + 17020, "");
+    foreach (gap_tag[gap]) wait_resolved(1, gap_tag[gap], 1'b0, start + 17020, RF_DELAY, $sformatf("gap %0d", gap));
+    wait_resolved(0, long_tag, 1'b1, start + 17020, RF_DELAY, "long gap");
+
+    release_index = 24400 + 4300;
+    bb_reset_window(start + 23000, start + release_index, " again");
+    wait_resolved(0, retune_tag, 1'b0, start + release_index, RF_DELAY, "retune");
+    wait_reference(0, 32000, 36000);
+
+    found = last_status(OVERFLOW, 0);
+    if (found >= 0 && received[found].value > 64'(seq_skipped[0]))
+      fail($sformatf("OVERFLOW counts %0d dropped packets, only %0d sequence numbers were skipped",
+                     received[found].value, seq_skipped[0]));
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2022,6 +2267,10 @@ module lyndhurst_dfe_tb;
       "errors": plan("workload_p0", 3, "", 0, 30000);
       "restart": plan("workload_p0", 3, "restart_p0", 2, 50000);
       "flush_ratio": plan("flush_ratio_p0", 6, "", 0, 40000);
+      "retune_spacing": plan("retune_spacing_p0", 7, "retune_spacing_p1", 6, 30000);
+      "retune_stall": plan("retune_stall_p0", 10, "retune_stall_p1", 9, 30000);
+      "rf_stall": plan("rf_stall_p0", 8, "", 0, 25000);
+      "rf_resend": plan("rf_resend_p0", 16, "", 0, 50000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -2044,6 +2293,10 @@ module lyndhurst_dfe_tb;
       "errors": run_errors();
       "restart": run_restart();
       "flush_ratio": run_flush_ratio();
+      "retune_spacing": run_retune_spacing();
+      "retune_stall": run_retune_stall();
+      "rf_stall": run_rf_stall();
+      "rf_resend": run_rf_resend();
       default: ;
     endcase
 
