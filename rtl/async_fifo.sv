@@ -161,7 +161,8 @@ module async_fifo #(
             published_seen[bit_index] = ^(wgray_seen >> bit_index);
     end
 
-    assign r_hold = rd_hold || in_packet;
+    // Hold the answer in a pop cycle too, because a popped header commits the reader to the rest of its packet
+    assign r_hold = rd_hold || in_packet || rd_pop;
 
     fifo_flush u_flush_r (
         .clk       (rclk),
