@@ -167,13 +167,14 @@ module readback_fifo (
             published_seen[bit_index] = ^(pgray_seen >> bit_index);
     end
 
+    // Answer a flush only between packets on out, counting the cycle that takes a header
     fifo_flush u_flush_bb (
         .clk       (clk_bb),
         .rst       (rst_bb),
         .far_req   (q_req),
         .far_ack   (q_ack),
         .far_empty (written_seen == 7'd0 && published_seen == 6'd0),
-        .hold      (in_flight != 2'd0),
+        .hold      (in_flight != 2'd0 || (rb_take && head_first)),
         .req       (bb_req),
         .ack       (bb_ack),
         .clear     (bb_clear),
