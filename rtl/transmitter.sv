@@ -63,12 +63,13 @@ module transmitter (
 
     // Pick whole packets: RF, then status, then the paths in turn
     logic       sending;
+    logic       draining;
+    logic       start;
+    logic [1:0] pick;
     logic [1:0] source;
+    logic [1:0] current;
     logic [1:0] beat;
     logic       next_path;
-    logic       rf_wait;
-    logic       status_wait;
-    logic       rf_ready;
     logic       status_ready;
     logic       status_reset_done;
     logic       path_ready;
@@ -77,20 +78,26 @@ module transmitter (
     logic       path_index;
 
     assign status_reset_done = status_data[55:48] == CODE_RESET_DONE;
-    assign rf_ready = rf_valid && !rf_wait;
-    assign status_ready = status_valid && !status_wait && !(status_reset_done && rb_clear_pending != 2'b00);
+    assign status_ready = status_valid && !(status_reset_done && rb_clear_pending != 2'b00);
     assign path_ready = rb_packet_ready != 2'b00;
     assign path_pick = rb_packet_ready[next_path] ? next_path : !next_path;
     assign room = slice_count != 2'd2;
-    assign path_index = source[0];
+
+    // Choose a packet only once the previous one has left out, and write its first beat in the same cycle.
+    // The slice and the output register are then empty, so that beat is offered two cycles later whatever
+    // out_tready does, and a packet that arrives meanwhile still takes its turn by the order above.
+    assign start = !sending && !draining && (rf_valid || status_ready || path_ready);
+    assign pick = rf_valid ? SOURCE_RF : status_ready ? SOURCE_STATUS : path_pick ? SOURCE_PATH1 : SOURCE_PATH0;
+    assign current = start ? pick : source;
+    assign path_index = current[0];
 
     always_comb begin
         beat_data = rb_data[path_index];
         beat_last = rb_last[path_index];
         slice_write = 1'b0;
         rb_take = 2'b00;
-        if (sending && room) begin
-            case (source)
+        if ((sending || start) && room) begin
+            case (current)
                 SOURCE_RF: begin
                     slice_write = 1'b1;
                     beat_last = beat == 2'd2;
@@ -121,50 +128,27 @@ module transmitter (
             source <= SOURCE_RF;
             beat <= '0;
             next_path <= 1'b0;
-            rf_wait <= 1'b0;
-            status_wait <= 1'b0;
         end else begin
-            if (!sending) begin
-                beat <= '0;
-                if (rf_ready) begin
-                    sending <= 1'b1;
-                    source <= SOURCE_RF;
-                end else if (status_ready) begin
-                    sending <= 1'b1;
-                    source <= SOURCE_STATUS;
-                end else if (path_ready) begin
-                    sending <= 1'b1;
-                    source <= path_pick ? SOURCE_PATH1 : SOURCE_PATH0;
-                end
-            end else if (slice_write) begin
-                beat <= beat + 2'd1;
-                if (beat_last) begin
-                    sending <= 1'b0;
-                    if (source == SOURCE_RF)
-                        rf_wait <= 1'b1;
-                    if (source == SOURCE_STATUS)
-                        status_wait <= 1'b1;
-                    if (source[1])
-                        next_path <= !path_index;
-                end
+            if (start)
+                source <= pick;
+            if (slice_write) begin
+                sending <= !beat_last;
+                beat <= beat_last ? 2'd0 : beat + 2'd1;
+                if (beat_last && current[1])
+                    next_path <= !path_index;
             end
-
-            // Free an RF or status entry once its last beat is accepted
-            if (rf_pop)
-                rf_wait <= 1'b0;
-            if (status_pop)
-                status_wait <= 1'b0;
         end
     end
 
-    assign rf_hold = (sending && source == SOURCE_RF) || rf_wait;
-    assign status_hold = (sending && source == SOURCE_STATUS) || status_wait;
+    // Keep the RF or status entry from its choice until its last beat is accepted
+    assign rf_hold = (start || sending || draining) && current == SOURCE_RF;
+    assign status_hold = (start || sending || draining) && current == SOURCE_STATUS;
 
     always_ff @(posedge clk) begin
         if (slice_write) begin
             slice_data[slice_write_index] <= beat_data;
             slice_last[slice_write_index] <= beat_last;
-            slice_source[slice_write_index] <= source;
+            slice_source[slice_write_index] <= current;
         end
     end
 
@@ -217,6 +201,16 @@ module transmitter (
     always_ff @(posedge clk) begin
         accepted_last <= out_tlast;
         accepted_source <= out_source;
+    end
+
+    // Wait for the last beat of the packet to be accepted
+    always_ff @(posedge clk) begin
+        if (rst)
+            draining <= 1'b0;
+        else if (accepted && accepted_last)
+            draining <= 1'b0;
+        else if (slice_write && beat_last)
+            draining <= 1'b1;
     end
 
     assign rf_pop = accepted && accepted_last && accepted_source == SOURCE_RF;
