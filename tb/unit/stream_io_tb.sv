@@ -88,13 +88,19 @@ module stream_io_tb;
     // Expected entries on the clk_q side
     logic [33:0] expected [$];
 
-    // Control side pops at random
+    // Control side pops at random, or waits and pops first in the cycle that sees a flush request
     logic pop_enable = 1'b0;
+    bit   pop_at_flush = 1'b0;
 
     assign cfg_pop = cfg_valid && pop_enable;
 
     always @(negedge clk_q) begin
-        pop_enable = $urandom_range(0, 99) < 60;
+        if (pop_at_flush) begin
+            pop_enable = dut.u_cfg_fifo.u_flush_r.req_seen;
+            pop_at_flush = !pop_enable;
+        end else begin
+            pop_enable = $urandom_range(0, 99) < 60;
+        end
     end
 
     always @(posedge clk_q) begin
@@ -136,6 +142,16 @@ module stream_io_tb;
 
     task automatic expect_malformed(logic [31:0] header);
         expected.push_back({2'b11, header});
+    endtask
+
+    task automatic push_rf(logic [7:0] tag);
+        @(negedge clk_q);
+        rf_push <= 1'b1;
+        rf_beat0 <= {4'h3, 12'd0, tag, 40'd0};
+        rf_beat1 <= 64'd1234;
+        rf_beat2 <= 64'd99;
+        @(negedge clk_q);
+        rf_push <= 1'b0;
     endtask
 
     task automatic push_status(logic [7:0] code);
@@ -232,6 +248,29 @@ module stream_io_tb;
             errors++;
         end
 
+        $display("whole packets waiting at a clk_bb reset, the first popped as the flush is seen");
+        pop_at_flush = 1'b1;
+        @(negedge clk_q);
+        send(32'h1000_0b00, 2);
+        send(32'h2800_0c03, 9);
+        send(32'h1000_0d00, 2);
+        repeat (20) @(posedge clk_q);
+        expect_good(32'h1000_0b00, 2);
+        @(posedge clk_bb);
+        rst_bb <= 1'b1;
+        repeat (3) @(posedge clk_bb);
+        rst_bb <= 1'b0;
+        wait (!pop_at_flush);
+        repeat (40) @(posedge clk_q);
+        expect_good(32'h1000_0e00, 2);
+        send(32'h1000_0e00, 2);
+        repeat (100) @(posedge clk_q);
+        if (expected.size() != 0) begin
+            $error("%0d entries missing after the clk_bb reset", expected.size());
+            errors++;
+            expected.delete();
+        end
+
         $display("RF before status, RF bookkeeping");
         out_tready <= 1'b0;
         wait (!status_full && !rf_full);
@@ -271,6 +310,45 @@ module stream_io_tb;
         @(posedge clk_q);
         if (rf_accepted_count != 8'd0) begin
             $error("rf_accepted_count %0d after the clk_bb flush", rf_accepted_count);
+            errors++;
+        end
+
+        $display("RF request that arrives while out is stalled goes ahead of a waiting status packet");
+        repeat (40) @(posedge clk_q);
+        packets.delete();
+        out_tready <= 1'b0;
+        push_rf(8'h21);
+        wait (out_tvalid);
+        push_status(8'h0e);
+        push_rf(8'h22);
+        repeat (20) @(posedge clk_bb);
+        out_tready <= 1'b1;
+        repeat (40) @(posedge clk_q);
+        if (packets.size() != 3 || packets[0][47:40] != 8'h21 || packets[1][47:40] != 8'h22
+            || packets[2][55:48] != 8'h0e) begin
+            $error("packets after the stall: %p, expected RF 21, RF 22, status 0e", packets);
+            errors++;
+        end
+
+        $display("status packet waiting behind a stalled RF request at a clk_q reset");
+        packets.delete();
+        out_tready <= 1'b0;
+        push_rf(8'h23);
+        wait (out_tvalid);
+        push_status(8'h0f);
+        repeat (20) @(posedge clk_bb);
+        @(posedge clk_q);
+        rst_q <= 1'b1;
+        control_ready <= 1'b0;
+        repeat (12) @(posedge clk_q);
+        rst_q <= 1'b0;
+        repeat (20) @(posedge clk_bb);
+        out_tready <= 1'b1;
+        repeat (8) @(posedge clk_q);
+        control_ready <= 1'b1;
+        repeat (40) @(posedge clk_q);
+        if (packets.size() != 1 || packets[0][63:60] != 4'h3 || packets[0][47:40] != 8'h23) begin
+            $error("packets after the clk_q reset: %p, expected RF 23 alone", packets);
             errors++;
         end
 
