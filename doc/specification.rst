@@ -395,7 +395,22 @@ uses its domain's reset synchronously. Both clocks keep running during reset.
    Resets the receiver, the transmitter and the clk_bb side of each FIFO.
 
 Each reset is also carried to the other side by the flush handshake of every
-FIFO, which passes its own two-flop synchronizers.
+FIFO, which passes its own two-flop synchronizers. The side that answers a
+flush waits while its reader is inside a packet, counted from the cycle in
+which the reader takes the packet's first entry. For the configuration FIFO
+that is the control's pop of the header. For the status, RF request and
+readback FIFOs it is the transmitter's choice of the packet, and the entry is
+held until the packet's last beat is accepted on ``out``. The packet under way
+is finished whole, and the packets behind it are cleared.
+
+The transmitter chooses a packet only after the last beat of the previous one
+has been accepted. It takes the highest of the packets ready in that cycle, in
+the order RF request, status packet, sample packet, and writes the first beat
+in the same cycle, so that beat is offered on ``out`` two clk_bb cycles later
+whatever ``out_tready`` does. Packets therefore leave with three idle clk_bb
+cycles between them. A packet that waits behind a stalled one has not been
+chosen, so an ``adc_rst_n`` clears it, and an RF request that falls due during
+the stall goes ahead of a sample packet that waited.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -405,7 +420,7 @@ FIFO, which passes its own two-flop synchronizers.
    * - ``adc_rst_n``
      - The transmitter is not reset. It finishes the packet it is sending, whose words are all in the readback FIFO. The clk_bb side of each readback FIFO is cleared only after that packet's last beat, and the clk_q side stays in reset until the clk_bb side has cleared. A clk_bb counter, cleared only by ``bb_rst_n``, counts the published packets that were lost, and the RESET_DONE status packet reports it. The receiver keeps its framing, holds ``cfg_tready`` low and discards the rest of a packet that the reset cut. The configuration, status and RF request FIFOs are cleared on both sides.
    * - ``bb_rst_n``
-     - The clk_q side keeps sampling, and packets that cannot be published are dropped and counted. The capture gates open while the clk_bb reset is taken, so that an idle path's FIFO is cleared too. The window table keeps its windows, and every RF request that was not accepted is sent again or reported.
+     - The clk_q side keeps sampling, and packets that cannot be published are dropped and counted. The control executes the configuration packet whose header it has popped, and the whole packets behind it in the configuration FIFO are discarded without a status packet. The capture gates open while the clk_bb reset is taken, so that an idle path's FIFO is cleared too. The window table keeps its windows, and every RF request that was not accepted is sent again or reported.
 
 Latency
 -------

@@ -752,6 +752,21 @@ in these cases:
 A bench listed in tb/pending is still run, and its failure is printed and
 counted, so a known miss never shows as a pass.
 
+``stream_io_tb`` checks each FIFO flush against the reader of its FIFO, and
+looks at the flush request inside the configuration FIFO to time the first
+case:
+
+* Three whole configuration packets wait at a ``bb_rst_n`` pulse, and the
+  control model pops the first header in the cycle in which the clk_q side
+  first sees the flush request. That packet must arrive whole, the two others
+  not at all, and a packet sent after the reset whole.
+* With ``out`` stalled on an RF request, a status packet and then a second RF
+  request arrive. They must leave as RF request, RF request, status packet.
+* With ``out`` stalled on an RF request and a status packet waiting, a clk_q
+  reset must clear the status packet, while the RF request is sent whole.
+
+Each of the three fails on the RTL of release 1.4.
+
 Results
 ~~~~~~~
 
