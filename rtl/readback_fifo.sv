@@ -54,6 +54,7 @@ module readback_fifo (
     logic [6:0] rgray;
     logic       fetch;
     logic [1:0] in_flight;
+    logic       head_first;
 
     sync_2ff #(
         .WIDTH (7)
@@ -186,7 +187,6 @@ module readback_fifo (
     logic [5:0] words_left;
     logic       need_length;
     logic       head_valid;
-    logic       head_first;
     logic       head_last;
     logic [5:0] fetched;
     logic [5:0] taken;
