@@ -54,6 +54,7 @@ module readback_fifo (
     logic [6:0] rgray;
     logic       fetch;
     logic [1:0] in_flight;
+    logic       head_first;
 
     sync_2ff #(
         .WIDTH (7)
@@ -167,13 +168,14 @@ module readback_fifo (
             published_seen[bit_index] = ^(pgray_seen >> bit_index);
     end
 
+    // Answer a flush only between packets on out, counting the cycle that takes a header
     fifo_flush u_flush_bb (
         .clk       (clk_bb),
         .rst       (rst_bb),
         .far_req   (q_req),
         .far_ack   (q_ack),
         .far_empty (written_seen == 7'd0 && published_seen == 6'd0),
-        .hold      (in_flight != 2'd0),
+        .hold      (in_flight != 2'd0 || (rb_take && head_first)),
         .req       (bb_req),
         .ack       (bb_ack),
         .clear     (bb_clear),
@@ -185,7 +187,6 @@ module readback_fifo (
     logic [5:0] words_left;
     logic       need_length;
     logic       head_valid;
-    logic       head_first;
     logic       head_last;
     logic [5:0] fetched;
     logic [5:0] taken;
