@@ -417,7 +417,11 @@ in the same cycle, so that beat is offered on ``out`` two clk_bb cycles later
 whatever ``out_tready`` does. Packets therefore leave with three idle clk_bb
 cycles between them. A packet that waits behind a stalled one has not been
 chosen, so an ``adc_rst_n`` clears it, and an RF request that falls due during
-the stall goes ahead of a sample packet that waited.
+the stall goes ahead of a sample packet that waited. The transmitter chooses
+nothing while the clk_bb copy of ``adc_rst_n`` is asserted, so a packet
+chosen after the pin falls is one of the up to three clk_bb cycles that the
+synchronizer takes, and the FIFO flushes reach the clk_bb side before that
+copy is released.
 
 A synchronized reset asserts up to three clk_bb edges after its pin falls,
 which can be after a minimum pulse has ended, so the pins close the stream

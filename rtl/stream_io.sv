@@ -200,6 +200,7 @@ module stream_io (
         .clk              (clk_bb),
         .rst              (rst_bb),
         .bb_rst_n         (bb_rst_n),
+        .adc_reset        (adc_rst_bb),
         .out_tdata        (out_tdata),
         .out_tvalid       (out_tvalid),
         .out_tlast        (out_tlast),

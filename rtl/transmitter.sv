@@ -4,6 +4,7 @@ module transmitter (
     input  logic              clk,
     input  logic              rst,
     input  logic              bb_rst_n,
+    input  logic              adc_reset,
 
     output logic [63:0]       out_tdata,
     output logic              out_tvalid,
@@ -87,7 +88,9 @@ module transmitter (
     // Choose a packet only once the previous one has left out, and write its first beat in the same cycle.
     // The slice and the output register are then empty, so that beat is offered two cycles later whatever
     // out_tready does, and a packet that arrives meanwhile still takes its turn by the order above.
-    assign start = !sending && !draining && (rf_valid || status_ready || path_ready);
+    // Start nothing while adc_rst_n is seen low here: the FIFO flushes that it causes reach this side later,
+    // and a packet chosen before them would carry the old time base.
+    assign start = !sending && !draining && !adc_reset && (rf_valid || status_ready || path_ready);
     assign pick = rf_valid ? SOURCE_RF : status_ready ? SOURCE_STATUS : path_pick ? SOURCE_PATH1 : SOURCE_PATH0;
     assign current = start ? pick : source;
     assign path_index = current[0];
