@@ -420,8 +420,9 @@ chosen, so an ``adc_rst_n`` clears it, and an RF request that falls due during
 the stall goes ahead of a sample packet that waited. The transmitter chooses
 nothing while the clk_bb copy of ``adc_rst_n`` is asserted, so a packet
 chosen after the pin falls is one of the up to three clk_bb cycles that the
-synchronizer takes, and the FIFO flushes reach the clk_bb side before that
-copy is released.
+synchronizer takes. The clk_q reset raises the FIFOs' flush requests at the
+clk_q edge at which it lowers the control unit's ready flag, so they reach the
+clk_bb side before that copy is released, by the margin derived below.
 
 A synchronized reset asserts up to three clk_bb edges after its pin falls,
 which can be after a minimum pulse has ended, so the pins close the stream
