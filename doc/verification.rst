@@ -106,9 +106,9 @@ which widen acceptance windows and never move an expected value.
    * - RF request delay
      - 256 samples
      - arrival after ``start - RF_LEAD``
-   * - Reset synchronizers
-     - 4 clk_bb cycles for ``bb_rst_n``, 8 for ``adc_rst_n``
-     - the reset checks on ``cfg_tready`` and ``out_tvalid``
+   * - Reset levels
+     - none
+     - ``cfg_tready`` and ``out_tvalid`` are checked at every clk_bb edge while a reset pin is low
    * - Stale packets
      - 10 clk_bb cycles
      - no sample packet of a path cleared by ``adc_rst_n`` may be offered later than this after the reset

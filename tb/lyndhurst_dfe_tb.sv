@@ -72,9 +72,9 @@ module lyndhurst_dfe_tb;
   localparam longint RF_DELAY = 256;
   localparam longint RESET_REPORT_DELAY = 1000;
 
-  // grace in clk_bb cycles for a pin reset to pass its synchronizers
-  localparam int BB_RESET_GRACE = 4;
-  localparam int ADC_RESET_GRACE = 8;
+  // clk_bb edges of a pin reset before the port levels are checked; the pins close the ports at once
+  localparam int BB_RESET_GRACE = 0;
+  localparam int ADC_RESET_GRACE = 0;
 
   // ports
   logic clk_adc = 1'b0;
