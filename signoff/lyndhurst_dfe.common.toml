@@ -28,6 +28,12 @@ reason = "scan flip-flops are swapped in and the chains stitched by location aft
 
 # clock-domain crossings between clk_bb and the clk_adc family
 [[crossing]]
+scheme = "other"
+from = ["adc_rst_n", "bb_rst_n"]
+to = ["u_stream.u_receiver.beat_valid", "u_stream.u_receiver.accepting", "u_stream.u_transmitter.accepted", "u_stream.u_transmitter.out_full"]
+reason = "The reset pins close cfg_tready and out_tvalid through gates, and these handshake, ready and valid flops take the gated ports, so that the block counts exactly the beats that the fabric sees taken. A flop may resolve either way at an edge where a pin falls, as the fabric's own does, and the synchronized reset clears it within three clk_bb edges."
+
+[[crossing]]
 scheme = "reset"
 from = ["adc_rst_n", "bb_rst_n"]
 reason = "Both resets are asynchronous at the pins, and each is released through a two-flop synchronizer in its own domain."
