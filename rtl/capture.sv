@@ -2,7 +2,8 @@
 
 module capture #(
     parameter int   PATH = 0,
-    parameter int   INFO_BITS = 2
+    parameter int   LANES = dfe_pkg::FIR_MULTIPLIERS,
+    parameter int   INFO_BITS = (LANES > 1) ? 3 : 2
 ) (
     input  logic             clk,
     input  logic             rst,
@@ -40,6 +41,20 @@ module capture #(
     localparam logic PATH_BIT = 1'(PATH);
     localparam logic [3:0] SLOTS = 4'd15;
 
+    // Follow run only once the last run has ended
+    // A disable and enable back to back leave run low for a few cycles only. live stays low until
+    // the old run's packet is closed and its timestamp queue is cleared, which takes far fewer
+    // cycles than the 256 samples before the new run's first packet start.
+    logic live;
+    logic quiet;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            live <= 1'b0;
+        else
+            live <= run && (live || quiet);
+    end
+
     // Detect a new sample from the gain stage
     logic toggle_seen;
     logic take;
@@ -48,7 +63,7 @@ module capture #(
         toggle_seen <= smp_toggle;
     end
 
-    assign take = run && !rst && (smp_toggle != toggle_seen);
+    assign take = run && live && !rst && (smp_toggle != toggle_seen);
 
     // Hold the sample until the writer takes it
     logic        in_pending;
@@ -75,18 +90,17 @@ module capture #(
 
     // Queue the packet timestamps from the Farrow
     // A timestamp's fraction is a multiple of 4 and the spacing a multiple of 8 below 2^25, so their
-    // constant bits are not stored.
+    // constant bits are not stored. An entry is held from the Farrow's packet start until the packet's
+    // first sample is taken, at most 3 entries with one FIR multiplier and 5 with two.
     logic [77:0]        info_ts [INFO_DEPTH];
     logic [21:0]        info_spacing [INFO_DEPTH];
     logic [INFO_BITS:0] info_write;
     logic [INFO_BITS:0] info_eval;
-    logic [INFO_BITS:0] info_close;
     logic               info_push;
     logic               info_next;
     logic               info_clear;
-    logic               close_done;
 
-    assign info_push = run && pkt_push;
+    assign info_push = live && pkt_push;
 
     always_ff @(posedge clk) begin
         if (info_push) begin
@@ -99,14 +113,11 @@ module capture #(
         if (rst || info_clear) begin
             info_write <= '0;
             info_eval <= '0;
-            info_close <= '0;
         end else begin
             if (info_push)
                 info_write <= info_write + 1'b1;
             if (info_next)
                 info_eval <= info_eval + 1'b1;
-            if (close_done)
-                info_close <= info_close + 1'b1;
         end
     end
 
@@ -148,26 +159,33 @@ module capture #(
         spacing <= info_spacing[info_eval[INFO_BITS-1:0]];
     end
 
-    // Check one window a cycle against the sample's integer timestamp
-    logic        eval_busy;
-    logic [2:0]  eval_window;
-    logic        eval_hit;
-    logic [5:0]  eval_index;
-    logic [23:0] guard;
-    logic [64:0] reach_low;
-    logic [64:0] reach_high;
-    logic        window_hit;
-    logic        eval_done;
-    logic        eval_flag;
+    // Check LANES windows a cycle against the sample's integer timestamp
+    // The check of a sample ends within 8 / LANES cycles, before the FIR can deliver the next one.
+    logic             eval_busy;
+    logic [2:0]       eval_window;
+    logic             eval_hit;
+    logic [5:0]       eval_index;
+    logic [LANES-1:0] window_hit;
+    logic             eval_done;
+    logic             eval_flag;
 
-    assign guard = (win_path[eval_window] == PATH_BIT) ? 24'd0 : erase_guard;
-    assign reach_low = {1'b0, sample_ts[79:16]} + 65'(guard);
-    assign reach_high = {1'b0, win_end[eval_window]} + 65'(guard);
-    assign window_hit = win_valid[eval_window]
-                     && reach_low >= {1'b0, win_start[eval_window]}
-                     && {1'b0, sample_ts[79:16]} < reach_high;
-    assign eval_done = eval_busy && eval_window == 3'd7;
-    assign eval_flag = eval_hit || window_hit;
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic [2:0]  window;
+        logic [23:0] guard;
+        logic [64:0] reach_low;
+        logic [64:0] reach_high;
+
+        assign window = eval_window + 3'(lane);
+        assign guard = (win_path[window] == PATH_BIT) ? 24'd0 : erase_guard;
+        assign reach_low = {1'b0, sample_ts[79:16]} + 65'(guard);
+        assign reach_high = {1'b0, win_end[window]} + 65'(guard);
+        assign window_hit[lane] = win_valid[window]
+                               && reach_low >= {1'b0, win_start[window]}
+                               && {1'b0, sample_ts[79:16]} < reach_high;
+    end
+
+    assign eval_done = eval_busy && eval_window == 3'(8 - LANES);
+    assign eval_flag = eval_hit || window_hit != '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -182,7 +200,7 @@ module capture #(
             eval_index <= smp_first ? 6'd0 : eval_index + 6'd1;
         end else if (eval_busy) begin
             eval_busy <= !eval_done;
-            eval_window <= eval_window + 3'd1;
+            eval_window <= eval_window + 3'(LANES);
             eval_hit <= eval_flag;
         end
     end
@@ -190,7 +208,6 @@ module capture #(
     // Writer
     typedef enum logic [1:0] {
         WRITE_IDLE,
-        WRITE_HALF,
         WRITE_HEADER,
         WRITE_STAMP
     } write_state_t;
@@ -201,7 +218,7 @@ module capture #(
     logic [8:0]   base;
     logic [6:0]   count;
     logic [31:0]  half;
-    logic         owes;
+    logic [13:0]  fraction;
     logic         erase_present;
     logic [5:0]   erase_first;
     logic [5:0]   erase_last;
@@ -209,8 +226,8 @@ module capture #(
     logic         fresh;
     logic [3:0]   fill;
     logic         dropping;
-    logic         run_seen;
 
+    logic         owes;
     logic         hand;
     logic [3:0]   fill_now;
     logic         close_start;
@@ -221,14 +238,18 @@ module capture #(
     assign hand = reader_idle && fill != 4'd0 && state == WRITE_IDLE && !(open && keep);
     assign fill_now = hand ? 4'd0 : fill;
 
+    // The open packet owes a check while its newest sample is being checked. A pending first sample
+    // belongs to the next packet, and the check of the sample before it has ended by its take.
+    assign owes = eval_busy && !eval_done && !(in_pending && in_first);
+
     assign close_start = state == WRITE_IDLE && open && !owes
-                      && (count == 7'd64 || (in_pending && in_first) || (!run && !in_pending));
+                      && (count == 7'd64 || (in_pending && in_first) || (!live && !in_pending));
     assign data_step = state == WRITE_IDLE && open && in_pending && !in_first && count != 7'd64;
     assign open_start = state == WRITE_IDLE && !open && in_pending && in_first;
     assign stray = state == WRITE_IDLE && !open && in_pending && !in_first;
     assign in_done = data_step || open_start || stray;
-    assign close_done = (state == WRITE_STAMP) || (close_start && !keep);
-    assign info_clear = !run && !open && !in_pending && !eval_busy && state == WRITE_IDLE;
+    assign quiet = !open && !in_pending && !eval_busy && state == WRITE_IDLE;
+    assign info_clear = !live && quiet;
 
     assign hand_valid = hand;
     assign hand_count = fill;
@@ -240,7 +261,6 @@ module capture #(
             keep <= 1'b0;
             base <= '0;
             count <= '0;
-            owes <= 1'b0;
             erase_present <= 1'b0;
             erase_first <= '0;
             erase_last <= '0;
@@ -251,13 +271,11 @@ module capture #(
             dropping <= 1'b0;
             drop_count <= '0;
             drop_event <= 1'b0;
-            run_seen <= 1'b0;
         end else begin
-            run_seen <= run;
             drop_event <= 1'b0;
 
             // Restart the numbering at each enable
-            if (run && !run_seen) begin
+            if (run && !live && quiet) begin
                 fresh <= 1'b1;
                 dropping <= 1'b0;
                 drop_count <= '0;
@@ -270,14 +288,16 @@ module capture #(
             end
 
             // Fold the window result into the packet's erasure run
-            if (eval_done) begin
-                owes <= 1'b0;
-                if (eval_flag) begin
-                    if (!erase_present)
-                        erase_first <= eval_index;
-                    erase_present <= 1'b1;
-                    erase_last <= eval_index;
-                end
+            // A check that ends as its sample opens the packet starts the new run.
+            if (open_start) begin
+                erase_present <= eval_done && eval_flag;
+                erase_first <= eval_index;
+                erase_last <= eval_index;
+            end else if (eval_done && eval_flag) begin
+                if (!erase_present)
+                    erase_first <= eval_index;
+                erase_present <= 1'b1;
+                erase_last <= eval_index;
             end
 
             case (state)
@@ -285,19 +305,15 @@ module capture #(
                     if (close_start) begin
                         if (!keep)
                             open <= 1'b0;
-                        else if (count[0])
-                            state <= WRITE_HALF;
                         else
                             state <= WRITE_HEADER;
                     end else if (open_start) begin
                         open <= 1'b1;
                         keep <= fill_now != SLOTS;
                         base <= {fill_now, 5'd0} + {4'd0, fill_now, 1'd0};
+                        if (fill_now != SLOTS)
+                            state <= WRITE_STAMP;
                         count <= 7'd1;
-                        owes <= 1'b1;
-                        erase_present <= 1'b0;
-                        erase_first <= '0;
-                        erase_last <= '0;
                         sequence_number <= fresh ? 11'd0 : sequence_number + 11'd1;
                         fresh <= 1'b0;
                         if (fill_now == SLOTS) begin
@@ -309,19 +325,15 @@ module capture #(
                         end
                     end else if (data_step) begin
                         count <= count + 7'd1;
-                        owes <= 1'b1;
                     end
                 end
-                WRITE_HALF: begin
-                    state <= WRITE_HEADER;
-                end
                 WRITE_HEADER: begin
-                    state <= WRITE_STAMP;
-                end
-                WRITE_STAMP: begin
                     state <= WRITE_IDLE;
                     open <= 1'b0;
                     fill <= fill + 4'd1;
+                end
+                WRITE_STAMP: begin
+                    state <= WRITE_IDLE;
                 end
                 default: begin
                     state <= WRITE_IDLE;
@@ -336,13 +348,19 @@ module capture #(
             half <= in_sample;
     end
 
+    // Keep the packet's timestamp fraction for the header
+    always_ff @(posedge clk) begin
+        if (open_start)
+            fraction <= sample_stamp[13:0];
+    end
+
     // Drive the RAM write port
-    logic [79:0] packet_ts;
+    // The timestamp word is written in the cycle after the open, while the stamp still holds the
+    // packet's first sample. The next sample is taken no earlier than that cycle's end.
     logic [63:0] header;
 
-    assign packet_ts = {info_ts[info_close[INFO_BITS-1:0]], 2'b00};
     assign header = {4'h1, PATH_BIT, sequence_number, count, erase_present, erase_first, erase_last,
-                     12'd0, packet_ts[15:0]};
+                     12'd0, fraction, 2'b00};
 
     always_comb begin
         ram_we = 1'b0;
@@ -350,14 +368,10 @@ module capture #(
         ram_data = header;
         case (state)
             WRITE_IDLE: begin
-                ram_we = data_step && keep && count[0];
+                // Write each pair, and a last odd sample as the close starts
+                ram_we = (data_step || close_start) && keep && count[0];
                 ram_addr = base + 9'd2 + 9'(count[5:1]);
-                ram_data = {in_sample, half};
-            end
-            WRITE_HALF: begin
-                ram_we = 1'b1;
-                ram_addr = base + 9'd2 + 9'(count[5:1]);
-                ram_data = {32'd0, half};
+                ram_data = {close_start ? 32'd0 : in_sample, half};
             end
             WRITE_HEADER: begin
                 ram_we = 1'b1;
@@ -367,7 +381,7 @@ module capture #(
             WRITE_STAMP: begin
                 ram_we = 1'b1;
                 ram_addr = base + 9'd1;
-                ram_data = packet_ts[79:16];
+                ram_data = sample_ts[79:16];
             end
             default: begin
                 ram_we = 1'b0;
@@ -376,6 +390,6 @@ module capture #(
     end
 
     assign busy = open || in_pending || eval_busy || fill != 4'd0 || state != WRITE_IDLE
-               || info_write != info_close;
+               || info_write != info_eval;
 
 endmodule
