@@ -58,7 +58,7 @@ read the same registered ADC sample.
      - linear gain
    * - Capture
      - clk_q
-     - 1 per 8 cycles at most
+     - 1 per 8 cycles at most (1 per 4 with two multipliers)
      - writes packets into the ping-pong banks
    * - Readback
      - clk_q to clk_bb
@@ -168,23 +168,38 @@ ADC signal with a period of 1024 samples gives the same output whenever the
 path starts.
 
 Disabling a path stops its NCO and filters at once. The capture unit closes
-the packet it is filling, and the capture and readback clock stays on until
-every finished packet has been sent. The next enable starts afresh with the
-settings then written.
+the packet it is filling, discards the packet starts whose samples will not
+come, and only then takes samples again. This holds when PATH_ENABLE 0 and 1
+are written back to back, because the close takes a few clk_q cycles and the
+new run's first sample comes at least 256 samples later. The capture and
+readback clock stays on until every finished packet has been sent. The next
+enable starts afresh with the settings then written.
 
 Capture and readback
 ~~~~~~~~~~~~~~~~~~~~
 
 Each path has two banks, A (capture RAMs 0 and 1) and B (RAMs 2 and 3), of
 512 words. A bank holds 15 packet slots of 34 words: the header, the
-timestamp and 32 data words, laid out as the packet is sent. The writer fills
-a slot's data words as samples arrive and writes the header and timestamp when
-the packet closes. After each packet, the writer hands its bank to the reader
+timestamp and 32 data words, laid out as the packet is sent. The writer
+writes a slot's timestamp when the packet opens, fills its data words as
+samples arrive and writes the header when the packet closes. After each packet, the writer hands its bank to the reader
 if the reader is idle and goes on in the other bank. Otherwise it goes on in
 the same bank and hands it over when the bank is full. A retune or flush
 therefore only closes a packet and never waits for a bank. When both banks are
 held, the packets that start are dropped whole, counted, and still take a
 sequence number.
+
+The writer checks every sample against the eight RF windows, one window per
+clk_q cycle with one FIR multiplier per rail and two with two, so each check
+ends before the next sample can arrive. A close writes the last odd sample,
+then the header, and the next packet's open is followed by its timestamp word,
+so a packet boundary takes four clk_q cycles, no more than the shortest
+interval between samples. The Farrow's packet timestamps and spacings wait in
+a queue from the packet start until the packet's first sample reaches the
+writer. The queue has 4 entries with one multiplier and 8 with two. An entry
+waits at most 24 clk_q cycles (17 with two multipliers), and at most 3 entries
+(5 with two) were found in use with a packet start on every output, for every
+R and D at the least ratio that the enable rule admits.
 
 The reader copies each packet of its bank into the path's readback FIFO, one
 word per clk_q cycle, and counts the packet as published after its last word.

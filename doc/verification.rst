@@ -649,7 +649,7 @@ search of the window table, whose reason below was read again from release
    * - Every read of path 0's FIR ``sequence_switch`` inverted (release 1.1 and the default draw on release 1.2's RTL, 108)
      - The register then toggles on each of the 16 sequencer steps, so after an even number of toggles it is read right at the last step, the only place that uses it. This holds for ``FIR_MULTIPLIERS`` = 1 alone, with its 16 steps.
    * - ``stray`` of the capture writer stuck at 1 (release 1.0, 95, not drawn on release 1.2's RTL)
-     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within five clk_q cycles of it, and samples are at least 8 clk_q cycles apart, because the FIR makes one output per 16 clk_h cycles (a probe in a copy of the RTL found no shorter interval in any run). A close after 64 samples is always followed by the next packet's first.
+     - A sample that is not a packet's first never waits while the writer closes a packet, so dropping it at once or after the close is the same. A close that the next packet's first sample starts ends, and takes that sample, within three clk_q cycles of it, and the timestamp word is written in the fourth. Samples are at least 8 clk_q cycles apart with one FIR multiplier per rail and 4 with two, because the FIR makes one output per 16 clk_h cycles (8 with two). A probe in a copy of the RTL found no shorter interval in any run, nor in a sweep of every R and D at the least ratio the enable rule admits with a FLUSH before every output. A close after 64 samples is always followed by the next packet's first.
    * - ``ready`` of the configuration FIFO's clk_bb flush side ignores its own request and acknowledge (release 1.0, seed 2, 6; seed 2 on release 1.2's RTL, 7)
      - The write side then takes words in the cycles after a flush in which it still acknowledges the other side, and no clear comes in those cycles. ``cfg_tready`` rises two clk_bb cycles earlier after the power-on reset, which the interface allows, and the packet offered in the first cycle after each reset is still executed.
    * - ``rf_full`` ignores ``rf_ready`` (release 1.0, seed 2, 27; seed 2 on release 1.2's RTL, 27)
