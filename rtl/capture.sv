@@ -332,10 +332,8 @@ module capture #(
                     open <= 1'b0;
                     fill <= fill + 4'd1;
                 end
-                WRITE_STAMP: begin
-                    state <= WRITE_IDLE;
-                end
                 default: begin
+                    // Return from WRITE_STAMP
                     state <= WRITE_IDLE;
                 end
             endcase
@@ -378,13 +376,11 @@ module capture #(
                 ram_addr = base;
                 ram_data = header;
             end
-            WRITE_STAMP: begin
+            default: begin
+                // Write the timestamp word in WRITE_STAMP
                 ram_we = 1'b1;
                 ram_addr = base + 9'd1;
                 ram_data = sample_ts[79:16];
-            end
-            default: begin
-                ram_we = 1'b0;
             end
         endcase
     end
