@@ -34,6 +34,19 @@ RETUNE_RATIO_P1 = 70000
 FRACTIONAL_RATIO_P0 = 94444
 FRACTIONAL_RATIO_P1 = 100000
 
+# Capture at the top rates that the enable rule admits. Each layout is
+# (scenario, path, FIR multipliers per rail, settings). With two multipliers
+# R 1, D 4 runs at 7 x 2^16, R 1, D 4 and R 2, D 2 at the limit of 4 x 2^16,
+# and R 3, D 2 just above 8 x 2^16, which also suits one multiplier, as does
+# R 1, D 8 at a fractional ratio near its limit of 8 x 2^16.
+CAPTURE_LAYOUTS = [
+    ("capture_rate", 0, 2, dict(cic_factor=1, fir_decimation=4, coef_set=1, farrow_ratio=114688)),
+    ("capture_rate", 1, 1, dict(cic_factor=3, fir_decimation=2, farrow_ratio=87382)),
+    ("capture_rate_one", 0, 1, dict(cic_factor=1, fir_decimation=8, coef_set=1, farrow_ratio=70000)),
+    ("capture_limit", 0, 2, dict(cic_factor=1, fir_decimation=4, coef_set=1)),
+    ("capture_limit", 1, 2, dict(cic_factor=2, fir_decimation=2)),
+]
+
 # Gaps of path 1 in the fractional run: (start, duration, tag), from S. At
 # R = 3 and a fractional ratio, two FIR outputs lie 6, 9 or 12 clk_q cycles
 # apart, so the capture writer sees odd intervals between samples, and each
@@ -150,6 +163,25 @@ def flush_ratio(adc, sets):
                 "(after Farrow output %d, before Farrow output %d), so packet 2 starts at output %d"
                 " with the new ratio" % (2 * FLUSH_OUTPUT - 2, 2 * FLUSH_OUTPUT, FLUSH_OUTPUT)]
     write_path("flush_ratio", 0, result, comments)
+
+
+def capture(adc, sets):
+    for scenario, path, multipliers, layout in CAPTURE_LAYOUTS:
+        path_settings = settings(path, **layout)
+        if not model.rate_allowed(path_settings.cic_factor, path_settings.fir_decimation,
+                                  path_settings.farrow_ratio, multipliers):
+            raise SystemExit("%s path %d: the enable rule refuses these settings with %d multipliers"
+                             % (scenario, path, multipliers))
+        result = model.run_path(path_settings, adc, sets, 16)
+        write_path(scenario, path, result, ["for a build with %d FIR multipliers per rail or more" % multipliers])
+
+
+def enable_toggle(adc, sets):
+    # Each run after a back-to-back disable and enable starts afresh with
+    # these settings, so every session compares against the same packets.
+    for path in range(2):
+        result = model.run_path(settings(path, cic_factor=5), adc, sets, 8)
+        write_path("enable_toggle", path, result, ["every session of the path from its own S"])
 
 
 def windowed_paths(scenario, adc, sets, table, packets, paths=(0, 1), layouts=None):
@@ -391,7 +423,8 @@ def main():
     write_lines("coef_sets.hex", ["32 sets of 16 coefficients, set s line i is c(i)"],
                 ["%04x" % (value & 0xFFFF) for row in sets for value in row])
 
-    for scenario in (workload, rates, fractional, retune, collisions, coefficients, flush_ratio, restart, evictions):
+    for scenario in (workload, rates, fractional, retune, collisions, coefficients, flush_ratio, restart, evictions,
+                     capture, enable_toggle):
         print(scenario.__name__)
         scenario(adc, sets)
 
