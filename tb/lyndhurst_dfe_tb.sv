@@ -1994,6 +1994,103 @@ module lyndhurst_dfe_tb;
     if (start_index[0] != start) fail($sformatf("path 0 started at %0d, %0d was assumed", start_index[0], start));
   endtask
 
+  // FIR multipliers per rail of the build
+`ifdef DFE_FIR_MULTIPLIERS
+  localparam int MULTIPLIERS_PER_RAIL = `DFE_FIR_MULTIPLIERS;
+`else
+  localparam int MULTIPLIERS_PER_RAIL = 1;
+`endif
+
+  // references of the capture runs, by build
+  function automatic string capture_reference(string run, int path);
+    string stem;
+    if (run == "capture_rate" && path == 0 && MULTIPLIERS_PER_RAIL == 1) stem = "capture_rate_one";
+    else if (run == "capture_rate") stem = "capture_rate";
+    else if (MULTIPLIERS_PER_RAIL == 2) stem = "capture_limit";
+    else if (run == "capture_limit") stem = "rates";
+    else stem = "workload";
+    return $sformatf("%s_p%0d", stem, path);
+  endfunction
+
+  // Enable both paths where the control delay cannot move S, so that
+  // packets missing at the start of a run show as missing samples.
+  task automatic enable_both_known();
+    longint phase;
+    cfg_sync();
+    phase = (adc_now() + START_MARGIN) % START_ALIGN;
+    while (phase < 16 || phase > START_ALIGN - START_MARGIN - CONTROL_DELAY - 64) begin
+      @(posedge clk_bb);
+      phase = (adc_now() + START_MARGIN) % START_ALIGN;
+    end
+    enable_path(0, 0);
+    enable_path(1, 1);
+    cfg_sync();
+    for (int path = 0; path < 2; path++) begin
+      start_index[path] = (enable_index[path] + START_MARGIN + START_ALIGN - 1) / START_ALIGN * START_ALIGN;
+      start_known[path] = 1'b1;
+      note($sformatf("path %0d starts at sample %0d (enable accepted at %0d)", path, start_index[path],
+                     enable_index[path]));
+    end
+  endtask
+
+  // Wait for whole packets, failing one packet time and the drain bound after they are due
+  task automatic wait_compared(input int path, input int count);
+    longint packet_time = longint'(PACKET_SAMPLES) * spacing_of(path) >> 16;
+    longint base;
+    string from;
+    cfg_sync();
+    while (compared[path] < count) begin
+      base = start_index[path];
+      from = "its start";
+      if (!start_known[path]) begin
+        base = enable_index[path] + START_MARGIN + START_ALIGN + CONTROL_DELAY;
+        from = "the latest start after its enable,";
+      end
+      if (adc_now() > base + longint'(count + 1) * packet_time + DRAIN_WAIT)
+        fail($sformatf("path %0d: %0d of %0d packets of %0d samples compared by sample %0d, %0d samples after %s %0d",
+                       path, compared[path], count, packet_time, adc_now(), adc_now() - base, from, base));
+      @(posedge clk_bb);
+    end
+  endtask
+
+  task automatic stop_both();
+    write_register(0, REG_PATH_ENABLE, 0);
+    write_register(1, REG_PATH_ENABLE, 0);
+    wait_drained(0);
+    wait_drained(1);
+  endtask
+
+  // Both paths at the top output rate that the enable rule admits for the
+  // build, path 1 at R 3 and a fractional ratio, so that its samples reach
+  // the capture writer at uneven intervals.
+  task automatic run_capture_rate();
+    if (MULTIPLIERS_PER_RAIL == 2) configure(0, FREQ_0, 1, 2, 1, 114688);
+    else configure(0, FREQ_0, 1, 3, 1, 70000);
+    configure(1, FREQ_1, 3, 1, 0, 87382);
+    enable_both_known();
+    wait_compared(0, 8);
+    wait_compared(1, 8);
+    stop_both();
+  endtask
+
+  // both paths exactly at the limit of the enable rule, after a refusal just below it
+  task automatic run_capture_limit();
+    int count = MULTIPLIERS_PER_RAIL == 2 ? 8 : 6;
+    configure(0, FREQ_0, 1, MULTIPLIERS_PER_RAIL == 2 ? 1 : 2, 1, 131071);
+    write_refused(0, REG_PATH_ENABLE, 1, "enable just below the rate rule");
+    if (MULTIPLIERS_PER_RAIL == 2) begin
+      configure(0, FREQ_0, 1, 2, 1, 65536);
+      configure(1, FREQ_1, 2, 1, 0, 65536);
+    end else begin
+      configure(0, FREQ_0, 1, 3, 1, 65536);
+      configure(1, FREQ_1, 2, 2, 1, 65536);
+    end
+    enable_both_known();
+    wait_compared(0, count);
+    wait_compared(1, count);
+    stop_both();
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2022,6 +2119,8 @@ module lyndhurst_dfe_tb;
       "errors": plan("workload_p0", 3, "", 0, 30000);
       "restart": plan("workload_p0", 3, "restart_p0", 2, 50000);
       "flush_ratio": plan("flush_ratio_p0", 6, "", 0, 40000);
+      "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
+      "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -2044,6 +2143,8 @@ module lyndhurst_dfe_tb;
       "errors": run_errors();
       "restart": run_restart();
       "flush_ratio": run_flush_ratio();
+      "capture_rate": run_capture_rate();
+      "capture_limit": run_capture_limit();
       default: ;
     endcase
 
