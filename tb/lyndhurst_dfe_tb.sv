@@ -2091,6 +2091,165 @@ module lyndhurst_dfe_tb;
     stop_both();
   endtask
 
+  // FLUSH writes of the burst to each path
+  localparam int BURST_FLUSHES = 200;
+
+  // A FLUSH accepted right after a write to the other path waits for that
+  // write, so its delay can leave the calibrated range by a few samples.
+  localparam longint FLUSH_JITTER = 8;
+
+  // first reference sample of the path whose integer time from S is after a moment
+  function automatic int first_after(int path, longint moment);
+    int low = 0;
+    int high = model_time[path].size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (longint'(model_time[path][middle] >> 16) > moment) high = middle;
+      else low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  // Bound the flush delay from flushes that each split a packet of their own,
+  // taken at the first output after the flush.
+  task automatic flush_delay(input int path, input int first, input int count, output longint low,
+                             output longint high);
+    low = -1000000;
+    high = 1000000;
+    for (int flush = first; flush < first + count; flush++) begin
+      longint accepted = cut_index[path][flush] - start_index[path];
+      int split = cut_split[path][flush];
+      if (split < 1) fail($sformatf("path %0d: calibration flush %0d split no packet", path, flush - first));
+      if (longint'(model_time[path][split - 1] >> 16) - accepted > low)
+        low = longint'(model_time[path][split - 1] >> 16) - accepted;
+      if (longint'(model_time[path][split] >> 16) - accepted < high)
+        high = longint'(model_time[path][split] >> 16) - accepted;
+    end
+    if (low >= high) fail($sformatf("path %0d: calibration flushes disagree on the flush delay: %0d to %0d", path,
+                                    low, high));
+    note($sformatf("path %0d: flush taken %0d to %0d samples after it is accepted", path, low, high - 1));
+  endtask
+
+  // Match the flushes in order to the packet starts in their reach, each
+  // short packet's end to at least one flush and each flush to one start.
+  task automatic check_flush_splits(input int path, input longint low, input longint high);
+    bit starts [int];
+    int flushed [$];
+    string problem;
+    for (int packet = 1; packet < log_time[path].size(); packet++) begin
+      int first = find_sample(path, log_time[path][packet] - (80'(start_index[path]) << 16));
+      starts[first] = 1'b1;
+      if (log_count[path][packet - 1] < PACKET_SAMPLES) flushed.push_back(first);
+    end
+    for (longint delay = low; delay < high; delay++) begin
+      int covered = 0;
+      int last = 0;
+      int checked = 0;
+      bit reached_end = 1'b0;
+      problem = "";
+      foreach (cut_index[path][cut]) begin
+        longint moment = cut_index[path][cut] - start_index[path] + delay;
+        int earliest = first_after(path, moment - FLUSH_JITTER);
+        int latest = first_after(path, moment + FLUSH_JITTER);
+        int found = -1;
+        if (latest >= cursor[path]) begin
+          reached_end = 1'b1;
+          break;
+        end
+        if (earliest < last) earliest = last;
+        if (covered < flushed.size() && flushed[covered] < earliest) break;
+        checked++;
+        if (covered < flushed.size() && flushed[covered] <= latest) begin
+          last = flushed[covered];
+          covered++;
+          continue;
+        end
+        for (int index = earliest; index <= latest && found < 0; index++)
+          if (starts.exists(index)) found = index;
+        if (found < 0) begin
+          problem = $sformatf("the FLUSH accepted at sample %0d starts no packet at reference samples %0d to %0d",
+                              cut_index[path][cut], earliest, latest);
+          break;
+        end
+        last = found;
+      end
+      if (problem == "" && covered < flushed.size() && !reached_end)
+        problem = $sformatf("the short packet before reference sample %0d (time %0d) has no FLUSH in reach",
+                            flushed[covered], start_index[path] + longint'(model_time[path][flushed[covered]] >> 16));
+      if (problem == "") begin
+        note($sformatf("path %0d: %0d flushes and %0d short packets match at a flush delay of %0d samples", path,
+                       checked, flushed.size(), delay));
+        return;
+      end
+    end
+    fail($sformatf("path %0d, flush delay %0d to %0d samples: %s", path, low, high - 1, problem));
+  endtask
+
+  // FLUSH written to both paths about once per output, 5/8 to 11/8 of the
+  // output spacing apart, at the build's top output rate with a spacing of
+  // whole samples
+  task automatic run_flush_burst();
+    longint low [2];
+    longint high [2];
+    longint due [2];
+    int next [2] = '{0, 0};
+    longint last_flush;
+    longint tail;
+    if (MULTIPLIERS_PER_RAIL == 2) begin
+      configure(0, FREQ_0, 1, 2, 1, 65536);
+      configure(1, FREQ_1, 2, 1, 0, 65536);
+    end else begin
+      configure_workload(0);
+      configure_workload(1);
+    end
+    enable_both_known();
+
+    // Calibrate the flush delay with six flushes a path at spread output
+    // phases. The paths take turns, so that neither flush waits for the other.
+    for (int flush = 0; flush < 6; flush++) begin
+      for (int path = 0; path < 2; path++)
+        post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0},
+             start_index[0] + 1200 + 105 * flush + 52 * path);
+      cfg_sync();
+    end
+    for (int path = 0; path < 2; path++) begin
+      while (cut_split[path][5] < 0) begin
+        if (adc_now() > start_index[path] + 3000)
+          fail($sformatf("path %0d: the calibration flushes split no packet by sample %0d", path, adc_now()));
+        @(posedge clk_bb);
+      end
+      flush_delay(path, 0, 6, low[path], high[path]);
+    end
+
+    // interleave the two paths' flushes in time order
+    due[0] = adc_now() + 200;
+    due[1] = due[0] + 13;
+    while (next[0] < BURST_FLUSHES || next[1] < BURST_FLUSHES) begin
+      int path = next[1] >= BURST_FLUSHES || (next[0] < BURST_FLUSHES && due[0] <= due[1]) ? 0 : 1;
+      longint interval = spacing_of(path) >> 16;
+      post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0}, due[path]);
+      due[path] += interval * 5 / 8 + longint'(next[path] * (path == 0 ? 7 : 11)) % (interval * 3 / 4 + 1);
+      next[path]++;
+    end
+    note($sformatf("%0d flushes posted to each path", BURST_FLUSHES));
+    cfg_sync();
+    last_flush = cfg_accept_index;
+
+    // two whole packets of each path after the burst
+    for (int path = 0; path < 2; path++) begin
+      tail = 2 * longint'(PACKET_SAMPLES) * spacing_of(path) >> 16;
+      while (cursor[path] < model_time[path].size() &&
+             start_index[path] + longint'(model_time[path][cursor[path]] >> 16) < last_flush + tail + CUT_BEFORE) begin
+        if (adc_now() > last_flush + 2 * tail + DRAIN_WAIT)
+          fail($sformatf("path %0d: reference sample %0d never arrived after the flushes", path, cursor[path]));
+        @(posedge clk_bb);
+      end
+      if (cursor[path] >= model_time[path].size())
+        fail($sformatf("%s ends before two whole packets followed the flushes", model_name[path]));
+      check_flush_splits(path, low[path], high[path]);
+    end
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2121,6 +2280,7 @@ module lyndhurst_dfe_tb;
       "flush_ratio": plan("flush_ratio_p0", 6, "", 0, 40000);
       "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
+      "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 30000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -2145,6 +2305,7 @@ module lyndhurst_dfe_tb;
       "flush_ratio": run_flush_ratio();
       "capture_rate": run_capture_rate();
       "capture_limit": run_capture_limit();
+      "flush_burst": run_flush_burst();
       default: ;
     endcase
 
