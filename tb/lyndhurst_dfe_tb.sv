@@ -2250,6 +2250,46 @@ module lyndhurst_dfe_tb;
     end
   endtask
 
+  // PATH_ENABLE 0 and 1 back to back on each path, the disable accepted at
+  // these distances in samples after the time of a packet's last sample
+  localparam int TOGGLES = 8;
+  localparam longint TOGGLE_AFTER [TOGGLES] = '{0, 20, 40, 45, 50, 55, 60, 80};
+
+  task automatic toggle_path(input int path, input int packet, input longint after);
+    longint moment;
+    longint enabled;
+    wait_start(path);
+    moment = start_index[path] + longint'(model_time[path][(packet + 1) * PACKET_SAMPLES - 1] >> 16) + after;
+    if (adc_now() > moment - 16)
+      fail($sformatf("path %0d: no time left to disable %0d samples after packet %0d", path, after, packet));
+    post('{header_word(TYPE_REGISTER, path, 0, REG_PATH_ENABLE, new_tag(), 0), 32'd0}, moment);
+    post('{header_word(TYPE_REGISTER, path, 0, REG_PATH_ENABLE, new_tag(), 0), 32'd1}, -1, 1'b0);
+    cfg_sync();
+    enabled = cfg_accept_index;
+    gates_enabled(path);
+    note($sformatf("path %0d disabled at %0d and enabled at %0d, %0d samples after the last sample of packet %0d",
+                   path, disable_index[path], enabled, disable_index[path] - moment + after, packet));
+
+    // The old run ends before the new one is compared.
+    wait_drained(path);
+    open_session(path);
+    enable_index[path] = enabled;
+    note($sformatf("path %0d enabled again, compared against %s", path, model_name[path]));
+  endtask
+
+  task automatic run_enable_toggle();
+    configure(0, FREQ_0, 5, 1, 0, 65536);
+    configure(1, FREQ_1, 5, 1, 0, 65536);
+    enable_path(0, 0);
+    enable_path(1, 1);
+    for (int toggle = 0; toggle < TOGGLES; toggle++) begin
+      toggle_path(0, 1, TOGGLE_AFTER[toggle]);
+      toggle_path(1, 2, TOGGLE_AFTER[toggle]);
+    end
+    wait_compared(0, 2);
+    wait_compared(1, 2);
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2281,6 +2321,7 @@ module lyndhurst_dfe_tb;
       "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
       "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 30000);
+      "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 3, 80000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -2306,6 +2347,7 @@ module lyndhurst_dfe_tb;
       "capture_rate": run_capture_rate();
       "capture_limit": run_capture_limit();
       "flush_burst": run_flush_burst();
+      "enable_toggle": run_enable_toggle();
       default: ;
     endcase
 
