@@ -2012,25 +2012,28 @@ module lyndhurst_dfe_tb;
     return $sformatf("%s_p%0d", stem, path);
   endfunction
 
-  // Enable both paths where the control delay cannot move S, so that
-  // packets missing at the start of a run show as missing samples.
-  task automatic enable_both_known();
+  // Enable a path no earlier than a given sample and where the control delay
+  // cannot move S, so that packets missing at the start of a run show as
+  // missing samples.
+  task automatic enable_known(input int path, input longint not_before);
     longint phase;
     cfg_sync();
     phase = (adc_now() + START_MARGIN) % START_ALIGN;
-    while (phase < 16 || phase > START_ALIGN - START_MARGIN - CONTROL_DELAY - 64) begin
+    while (adc_now() < not_before || phase < 16 || phase > START_ALIGN - START_MARGIN - CONTROL_DELAY - 64) begin
       @(posedge clk_bb);
       phase = (adc_now() + START_MARGIN) % START_ALIGN;
     end
-    enable_path(0, 0);
-    enable_path(1, 1);
+    enable_path(path, path);
     cfg_sync();
-    for (int path = 0; path < 2; path++) begin
-      start_index[path] = (enable_index[path] + START_MARGIN + START_ALIGN - 1) / START_ALIGN * START_ALIGN;
-      start_known[path] = 1'b1;
-      note($sformatf("path %0d starts at sample %0d (enable accepted at %0d)", path, start_index[path],
-                     enable_index[path]));
-    end
+    start_index[path] = (enable_index[path] + START_MARGIN + START_ALIGN - 1) / START_ALIGN * START_ALIGN;
+    start_known[path] = 1'b1;
+    note($sformatf("path %0d starts at sample %0d (enable accepted at %0d)", path, start_index[path],
+                   enable_index[path]));
+  endtask
+
+  task automatic enable_both_known();
+    enable_known(0, 0);
+    enable_known(1, 0);
   endtask
 
   // Wait for whole packets, failing one packet time and the drain bound after they are due
@@ -2277,14 +2280,19 @@ module lyndhurst_dfe_tb;
     note($sformatf("path %0d enabled again, compared against %s", path, model_name[path]));
   endtask
 
+  // Path 1 starts 3072 samples after path 0. A toggle after packet 1 then
+  // restarts either path 6144 samples after its start, so the two paths keep
+  // taking turns.
   task automatic run_enable_toggle();
     configure(0, FREQ_0, 5, 1, 0, 65536);
     configure(1, FREQ_1, 5, 1, 0, 65536);
-    enable_path(0, 0);
-    enable_path(1, 1);
+    enable_known(0, 0);
+    enable_known(1, start_index[0] + 2 * START_ALIGN - START_MARGIN + 100);
+    if (start_index[1] != start_index[0] + 3 * START_ALIGN)
+      fail($sformatf("path 1 starts at %0d, 3072 samples after path 0 was planned", start_index[1]));
     for (int toggle = 0; toggle < TOGGLES; toggle++) begin
       toggle_path(0, 1, TOGGLE_AFTER[toggle]);
-      toggle_path(1, 2, TOGGLE_AFTER[toggle]);
+      toggle_path(1, 1, TOGGLE_AFTER[toggle]);
     end
     wait_compared(0, 2);
     wait_compared(1, 2);
@@ -2321,7 +2329,7 @@ module lyndhurst_dfe_tb;
       "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
       "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 30000);
-      "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 3, 80000);
+      "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 2, 80000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
