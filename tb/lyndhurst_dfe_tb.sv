@@ -2135,7 +2135,7 @@ module lyndhurst_dfe_tb;
 
   // Match the flushes in order to the packet starts in their reach, each
   // short packet's end to at least one flush and each flush to one start.
-  task automatic check_flush_splits(input int path, input longint low, input longint high);
+  task automatic check_flush_splits(input int path, input longint low, input longint high, input int cuts);
     bit starts [int];
     int flushed [$];
     string problem;
@@ -2149,13 +2149,16 @@ module lyndhurst_dfe_tb;
       int last = 0;
       int checked = 0;
       bit reached_end = 1'b0;
+      int limit = cursor[path];
       problem = "";
-      foreach (cut_index[path][cut]) begin
+      if (cuts < cut_index[path].size())
+        limit = first_after(path, cut_index[path][cuts] - start_index[path] + delay - FLUSH_JITTER);
+      for (int cut = 0; cut < cuts; cut++) begin
         longint moment = cut_index[path][cut] - start_index[path] + delay;
         int earliest = first_after(path, moment - FLUSH_JITTER);
         int latest = first_after(path, moment + FLUSH_JITTER);
         int found = -1;
-        if (latest >= cursor[path]) begin
+        if (latest >= limit) begin
           reached_end = 1'b1;
           break;
         end
@@ -2176,26 +2179,27 @@ module lyndhurst_dfe_tb;
         end
         last = found;
       end
-      if (problem == "" && covered < flushed.size() && !reached_end)
+      if (problem == "" && covered < flushed.size() && flushed[covered] < limit && !reached_end)
         problem = $sformatf("the short packet before reference sample %0d (time %0d) has no FLUSH in reach",
                             flushed[covered], start_index[path] + longint'(model_time[path][flushed[covered]] >> 16));
       if (problem == "") begin
         note($sformatf("path %0d: %0d flushes and %0d short packets match at a flush delay of %0d samples", path,
-                       checked, flushed.size(), delay));
+                       checked, covered, delay));
         return;
       end
     end
     fail($sformatf("path %0d, flush delay %0d to %0d samples: %s", path, low, high - 1, problem));
   endtask
 
-  // FLUSH written to both paths about once per output, 5/8 to 11/8 of the
-  // output spacing apart, at the build's top output rate with a spacing of
-  // whole samples
+  // FLUSH written to both paths every 20 to 44 samples, then as fast as the
+  // configuration stream takes it, at the build's top output rate with a
+  // spacing of whole samples (32 samples with one multiplier, 16 with two)
   task automatic run_flush_burst();
     longint low [2];
     longint high [2];
     longint due [2];
     int next [2] = '{0, 0};
+    int paced [2];
     longint last_flush;
     longint tail;
     if (MULTIPLIERS_PER_RAIL == 2) begin
@@ -2229,14 +2233,24 @@ module lyndhurst_dfe_tb;
     due[1] = due[0] + 13;
     while (next[0] < BURST_FLUSHES || next[1] < BURST_FLUSHES) begin
       int path = next[1] >= BURST_FLUSHES || (next[0] < BURST_FLUSHES && due[0] <= due[1]) ? 0 : 1;
-      longint interval = spacing_of(path) >> 16;
       post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0}, due[path]);
-      due[path] += interval * 5 / 8 + longint'(next[path] * (path == 0 ? 7 : 11)) % (interval * 3 / 4 + 1);
+      due[path] += 20 + longint'(next[path] * (path == 0 ? 7 : 11)) % 25;
       next[path]++;
     end
     note($sformatf("%0d flushes posted to each path", BURST_FLUSHES));
     cfg_sync();
+    foreach (paced[path]) paced[path] = cut_index[path].size();
+
+    // Post more flushes back to back, as fast as the configuration stream
+    // takes them. Their delay then grows with the backlog, so only the
+    // usual checks of the packets apply to them.
+    wait_index(adc_now() + 200);
+    for (int flush = 0; flush < BURST_FLUSHES / 2; flush++)
+      for (int path = 0; path < 2; path++)
+        post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0});
+    cfg_sync();
     last_flush = cfg_accept_index;
+    note($sformatf("%0d more flushes to each path accepted by sample %0d", BURST_FLUSHES / 2, last_flush));
 
     // two whole packets of each path after the burst
     for (int path = 0; path < 2; path++) begin
@@ -2249,7 +2263,7 @@ module lyndhurst_dfe_tb;
       end
       if (cursor[path] >= model_time[path].size())
         fail($sformatf("%s ends before two whole packets followed the flushes", model_name[path]));
-      check_flush_splits(path, low[path], high[path]);
+      check_flush_splits(path, low[path], high[path], paced[path]);
     end
   endtask
 
@@ -2328,7 +2342,7 @@ module lyndhurst_dfe_tb;
       "flush_ratio": plan("flush_ratio_p0", 6, "", 0, 40000);
       "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
-      "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 30000);
+      "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 2, 80000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
