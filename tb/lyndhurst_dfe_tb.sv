@@ -581,6 +581,10 @@ module lyndhurst_dfe_tb;
       end
       REG_ERASE_GUARD: erase_guard[path] = longint'(value);
       REG_RF_LEAD: rf_lead = longint'(value);
+      "capture_rate": run_capture_rate();
+      "capture_limit": run_capture_limit();
+      "flush_burst": run_flush_burst();
+      "enable_toggle": run_enable_toggle();
       default: ;
     endcase
   endfunction
@@ -2767,6 +2771,324 @@ module lyndhurst_dfe_tb;
                      received[found].value, seq_skipped[0]));
   endtask
 
+  // FIR multipliers per rail of the build
+`ifdef DFE_FIR_MULTIPLIERS
+  localparam int MULTIPLIERS_PER_RAIL = `DFE_FIR_MULTIPLIERS;
+`else
+  localparam int MULTIPLIERS_PER_RAIL = 1;
+`endif
+
+  // references of the capture runs, by build
+  function automatic string capture_reference(string run, int path);
+    string stem;
+    if (run == "capture_rate" && path == 0 && MULTIPLIERS_PER_RAIL == 1) stem = "capture_rate_one";
+    else if (run == "capture_rate") stem = "capture_rate";
+    else if (MULTIPLIERS_PER_RAIL == 2) stem = "capture_limit";
+    else if (run == "capture_limit") stem = "rates";
+    else stem = "workload";
+    return $sformatf("%s_p%0d", stem, path);
+  endfunction
+
+  // Enable a path no earlier than a given sample and where the control delay
+  // cannot move S, so that packets missing at the start of a run show as
+  // missing samples.
+  task automatic enable_known(input int path, input longint not_before);
+    longint phase;
+    cfg_sync();
+    phase = (adc_now() + START_MARGIN) % START_ALIGN;
+    while (adc_now() < not_before || phase < 16 || phase > START_ALIGN - START_MARGIN - CONTROL_DELAY - 64) begin
+      @(posedge clk_bb);
+      phase = (adc_now() + START_MARGIN) % START_ALIGN;
+    end
+    enable_path(path, path);
+    cfg_sync();
+    start_index[path] = (enable_index[path] + START_MARGIN + START_ALIGN - 1) / START_ALIGN * START_ALIGN;
+    start_known[path] = 1'b1;
+    note($sformatf("path %0d starts at sample %0d (enable accepted at %0d)", path, start_index[path],
+                   enable_index[path]));
+  endtask
+
+  task automatic enable_both_known();
+    enable_known(0, 0);
+    enable_known(1, 0);
+  endtask
+
+  // Wait for whole packets, failing one packet time and the drain bound after they are due
+  task automatic wait_compared(input int path, input int count);
+    longint packet_time = longint'(PACKET_SAMPLES) * spacing_of(path) >> 16;
+    longint base;
+    string from;
+    cfg_sync();
+    while (compared[path] < count) begin
+      base = start_index[path];
+      from = "its start";
+      if (!start_known[path]) begin
+        base = enable_index[path] + START_MARGIN + START_ALIGN + CONTROL_DELAY;
+        from = "the latest start after its enable,";
+      end
+      if (adc_now() > base + longint'(count + 1) * packet_time + DRAIN_WAIT)
+        fail($sformatf("path %0d: %0d of %0d packets of %0d samples compared by sample %0d, %0d samples after %s %0d",
+                       path, compared[path], count, packet_time, adc_now(), adc_now() - base, from, base));
+      @(posedge clk_bb);
+    end
+  endtask
+
+  task automatic stop_both();
+    write_register(0, REG_PATH_ENABLE, 0);
+    write_register(1, REG_PATH_ENABLE, 0);
+    wait_drained(0);
+    wait_drained(1);
+  endtask
+
+  // Both paths at the top output rate that the enable rule admits for the
+  // build, path 1 at R 3 and a fractional ratio, so that its samples reach
+  // the capture writer at uneven intervals.
+  task automatic run_capture_rate();
+    if (MULTIPLIERS_PER_RAIL == 2) configure(0, FREQ_0, 1, 2, 1, 114688);
+    else configure(0, FREQ_0, 1, 3, 1, 70000);
+    configure(1, FREQ_1, 3, 1, 0, 87382);
+    enable_both_known();
+    wait_compared(0, 8);
+    wait_compared(1, 8);
+    stop_both();
+  endtask
+
+  // both paths exactly at the limit of the enable rule, after a refusal just below it
+  task automatic run_capture_limit();
+    int count = MULTIPLIERS_PER_RAIL == 2 ? 8 : 6;
+    configure(0, FREQ_0, 1, MULTIPLIERS_PER_RAIL == 2 ? 1 : 2, 1, 131071);
+    write_refused(0, REG_PATH_ENABLE, 1, "enable just below the rate rule");
+    if (MULTIPLIERS_PER_RAIL == 2) begin
+      configure(0, FREQ_0, 1, 2, 1, 65536);
+      configure(1, FREQ_1, 2, 1, 0, 65536);
+    end else begin
+      configure(0, FREQ_0, 1, 3, 1, 65536);
+      configure(1, FREQ_1, 2, 2, 1, 65536);
+    end
+    enable_both_known();
+    wait_compared(0, count);
+    wait_compared(1, count);
+    stop_both();
+  endtask
+
+  // FLUSH writes of the burst to each path
+  localparam int BURST_FLUSHES = 200;
+
+  // A FLUSH accepted right after a write to the other path waits for that
+  // write, so its delay can leave the calibrated range by a few samples.
+  localparam longint FLUSH_JITTER = 8;
+
+  // first reference sample of the path whose integer time from S is after a moment
+  function automatic int first_after(int path, longint moment);
+    int low = 0;
+    int high = model_time[path].size();
+    while (low < high) begin
+      int middle = (low + high) / 2;
+      if (longint'(model_time[path][middle] >> 16) > moment) high = middle;
+      else low = middle + 1;
+    end
+    return low;
+  endfunction
+
+  // Bound the flush delay from flushes that each split a packet of their own,
+  // taken at the first output after the flush.
+  task automatic flush_delay(input int path, input int first, input int count, output longint low,
+                             output longint high);
+    low = -1000000;
+    high = 1000000;
+    for (int flush = first; flush < first + count; flush++) begin
+      longint accepted = cut_index[path][flush] - start_index[path];
+      int split = cut_split[path][flush];
+      if (split < 1) fail($sformatf("path %0d: calibration flush %0d split no packet", path, flush - first));
+      if (longint'(model_time[path][split - 1] >> 16) - accepted > low)
+        low = longint'(model_time[path][split - 1] >> 16) - accepted;
+      if (longint'(model_time[path][split] >> 16) - accepted < high)
+        high = longint'(model_time[path][split] >> 16) - accepted;
+    end
+    if (low >= high) fail($sformatf("path %0d: calibration flushes disagree on the flush delay: %0d to %0d", path,
+                                    low, high));
+    note($sformatf("path %0d: flush taken %0d to %0d samples after it is accepted", path, low, high - 1));
+  endtask
+
+  // Match the flushes in order to the packet starts in their reach, each
+  // short packet's end to at least one flush and each flush to one start.
+  task automatic check_flush_splits(input int path, input longint low, input longint high, input int cuts);
+    bit starts [int];
+    int flushed [$];
+    string problem;
+    for (int packet = 1; packet < log_time[path].size(); packet++) begin
+      int first = find_sample(path, log_time[path][packet] - (80'(start_index[path]) << 16));
+      starts[first] = 1'b1;
+      if (log_count[path][packet - 1] < PACKET_SAMPLES) flushed.push_back(first);
+    end
+    for (longint delay = low; delay < high; delay++) begin
+      int covered = 0;
+      int last = 0;
+      int checked = 0;
+      bit reached_end = 1'b0;
+      int limit = cursor[path];
+      problem = "";
+      if (cuts < cut_index[path].size())
+        limit = first_after(path, cut_index[path][cuts] - start_index[path] + delay - FLUSH_JITTER);
+      for (int cut = 0; cut < cuts; cut++) begin
+        longint moment = cut_index[path][cut] - start_index[path] + delay;
+        int earliest = first_after(path, moment - FLUSH_JITTER);
+        int latest = first_after(path, moment + FLUSH_JITTER);
+        int found = -1;
+        if (latest >= limit) begin
+          reached_end = 1'b1;
+          break;
+        end
+        if (earliest < last) earliest = last;
+        if (covered < flushed.size() && flushed[covered] < earliest) break;
+        checked++;
+        if (covered < flushed.size() && flushed[covered] <= latest) begin
+          last = flushed[covered];
+          covered++;
+          continue;
+        end
+        for (int index = earliest; index <= latest && found < 0; index++)
+          if (starts.exists(index)) found = index;
+        if (found < 0) begin
+          problem = $sformatf("the FLUSH accepted at sample %0d starts no packet at reference samples %0d to %0d",
+                              cut_index[path][cut], earliest, latest);
+          break;
+        end
+        last = found;
+      end
+      if (problem == "" && covered < flushed.size() && flushed[covered] < limit && !reached_end)
+        problem = $sformatf("the short packet before reference sample %0d (time %0d) has no FLUSH in reach",
+                            flushed[covered], start_index[path] + longint'(model_time[path][flushed[covered]] >> 16));
+      if (problem == "") begin
+        note($sformatf("path %0d: %0d flushes and %0d short packets match at a flush delay of %0d samples", path,
+                       checked, covered, delay));
+        return;
+      end
+    end
+    fail($sformatf("path %0d, flush delay %0d to %0d samples: %s", path, low, high - 1, problem));
+  endtask
+
+  // FLUSH written to both paths every 20 to 44 samples, then as fast as the
+  // configuration stream takes it, at the build's top output rate with a
+  // spacing of whole samples (32 samples with one multiplier, 16 with two)
+  task automatic run_flush_burst();
+    longint low [2];
+    longint high [2];
+    longint due [2];
+    int next [2] = '{0, 0};
+    int paced [2];
+    longint last_flush;
+    longint tail;
+    if (MULTIPLIERS_PER_RAIL == 2) begin
+      configure(0, FREQ_0, 1, 2, 1, 65536);
+      configure(1, FREQ_1, 2, 1, 0, 65536);
+    end else begin
+      configure_workload(0);
+      configure_workload(1);
+    end
+    enable_both_known();
+
+    // Calibrate the flush delay with six flushes a path at spread output
+    // phases. The paths take turns, so that neither flush waits for the other.
+    for (int flush = 0; flush < 6; flush++) begin
+      for (int path = 0; path < 2; path++)
+        post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0},
+             start_index[0] + 1200 + 105 * flush + 52 * path);
+      cfg_sync();
+    end
+    for (int path = 0; path < 2; path++) begin
+      while (cut_split[path][5] < 0) begin
+        if (adc_now() > start_index[path] + 3000)
+          fail($sformatf("path %0d: the calibration flushes split no packet by sample %0d", path, adc_now()));
+        @(posedge clk_bb);
+      end
+      flush_delay(path, 0, 6, low[path], high[path]);
+    end
+
+    // interleave the two paths' flushes in time order
+    due[0] = adc_now() + 200;
+    due[1] = due[0] + 13;
+    while (next[0] < BURST_FLUSHES || next[1] < BURST_FLUSHES) begin
+      int path = next[1] >= BURST_FLUSHES || (next[0] < BURST_FLUSHES && due[0] <= due[1]) ? 0 : 1;
+      post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0}, due[path]);
+      due[path] += 20 + longint'(next[path] * (path == 0 ? 7 : 11)) % 25;
+      next[path]++;
+    end
+    note($sformatf("%0d flushes posted to each path", BURST_FLUSHES));
+    cfg_sync();
+    foreach (paced[path]) paced[path] = cut_index[path].size();
+
+    // Post more flushes back to back, as fast as the configuration stream
+    // takes them. Their delay then grows with the backlog, so only the
+    // usual checks of the packets apply to them.
+    wait_index(adc_now() + 200);
+    for (int flush = 0; flush < BURST_FLUSHES / 2; flush++)
+      for (int path = 0; path < 2; path++)
+        post('{header_word(TYPE_REGISTER, path, 0, REG_FLUSH, new_tag(), 0), 32'd0});
+    cfg_sync();
+    last_flush = cfg_accept_index;
+    note($sformatf("%0d more flushes to each path accepted by sample %0d", BURST_FLUSHES / 2, last_flush));
+
+    // two whole packets of each path after the burst
+    for (int path = 0; path < 2; path++) begin
+      tail = 2 * longint'(PACKET_SAMPLES) * spacing_of(path) >> 16;
+      while (cursor[path] < model_time[path].size() &&
+             start_index[path] + longint'(model_time[path][cursor[path]] >> 16) < last_flush + tail + CUT_BEFORE) begin
+        if (adc_now() > last_flush + 2 * tail + DRAIN_WAIT)
+          fail($sformatf("path %0d: reference sample %0d never arrived after the flushes", path, cursor[path]));
+        @(posedge clk_bb);
+      end
+      if (cursor[path] >= model_time[path].size())
+        fail($sformatf("%s ends before two whole packets followed the flushes", model_name[path]));
+      check_flush_splits(path, low[path], high[path], paced[path]);
+    end
+  endtask
+
+  // PATH_ENABLE 0 and 1 back to back on each path, the disable accepted at
+  // these distances in samples after the time of a packet's last sample
+  localparam int TOGGLES = 8;
+  localparam longint TOGGLE_AFTER [TOGGLES] = '{0, 20, 40, 45, 50, 55, 60, 80};
+
+  task automatic toggle_path(input int path, input int packet, input longint after);
+    longint moment;
+    longint enabled;
+    wait_start(path);
+    moment = start_index[path] + longint'(model_time[path][(packet + 1) * PACKET_SAMPLES - 1] >> 16) + after;
+    if (adc_now() > moment - 16)
+      fail($sformatf("path %0d: no time left to disable %0d samples after packet %0d", path, after, packet));
+    post('{header_word(TYPE_REGISTER, path, 0, REG_PATH_ENABLE, new_tag(), 0), 32'd0}, moment);
+    post('{header_word(TYPE_REGISTER, path, 0, REG_PATH_ENABLE, new_tag(), 0), 32'd1}, -1, 1'b0);
+    cfg_sync();
+    enabled = cfg_accept_index;
+    gates_enabled(path);
+    note($sformatf("path %0d disabled at %0d and enabled at %0d, %0d samples after the last sample of packet %0d",
+                   path, disable_index[path], enabled, disable_index[path] - moment + after, packet));
+
+    // The old run ends before the new one is compared.
+    wait_drained(path);
+    open_session(path);
+    enable_index[path] = enabled;
+    note($sformatf("path %0d enabled again, compared against %s", path, model_name[path]));
+  endtask
+
+  // Path 1 starts 3072 samples after path 0. A toggle after packet 1 then
+  // restarts either path 6144 samples after its start, so the two paths keep
+  // taking turns.
+  task automatic run_enable_toggle();
+    configure(0, FREQ_0, 5, 1, 0, 65536);
+    configure(1, FREQ_1, 5, 1, 0, 65536);
+    enable_known(0, 0);
+    enable_known(1, start_index[0] + 2 * START_ALIGN - START_MARGIN + 100);
+    if (start_index[1] != start_index[0] + 3 * START_ALIGN)
+      fail($sformatf("path 1 starts at %0d, 3072 samples after path 0 was planned", start_index[1]));
+    for (int toggle = 0; toggle < TOGGLES; toggle++) begin
+      toggle_path(0, 1, TOGGLE_AFTER[toggle]);
+      toggle_path(1, 1, TOGGLE_AFTER[toggle]);
+    end
+    wait_compared(0, 2);
+    wait_compared(1, 2);
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -2803,6 +3125,10 @@ module lyndhurst_dfe_tb;
       "retune_stall": plan("retune_stall_p0", 10, "retune_stall_p1", 9, 30000);
       "rf_stall": plan("rf_stall_p0", 8, "", 0, 25000);
       "rf_resend": plan("rf_resend_p0", 16, "", 0, 50000);
+      "capture_rate": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
+      "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
+      "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
+      "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 2, 80000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
