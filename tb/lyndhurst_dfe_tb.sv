@@ -581,10 +581,6 @@ module lyndhurst_dfe_tb;
       end
       REG_ERASE_GUARD: erase_guard[path] = longint'(value);
       REG_RF_LEAD: rf_lead = longint'(value);
-      "capture_rate": run_capture_rate();
-      "capture_limit": run_capture_limit();
-      "flush_burst": run_flush_burst();
-      "enable_toggle": run_enable_toggle();
       default: ;
     endcase
   endfunction
@@ -3159,6 +3155,10 @@ module lyndhurst_dfe_tb;
       "retune_stall": run_retune_stall();
       "rf_stall": run_rf_stall();
       "rf_resend": run_rf_resend();
+      "capture_rate": run_capture_rate();
+      "capture_limit": run_capture_limit();
+      "flush_burst": run_flush_burst();
+      "enable_toggle": run_enable_toggle();
       default: ;
     endcase
 
