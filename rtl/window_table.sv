@@ -63,8 +63,16 @@ module window_table
 
   localparam int SLOTS = WINDOW_COUNT;
 
-  // A retune found closer than this to its start is skipped, because the front needs the word 64 samples ahead.
-  localparam logic [63:0] STAGE_MINIMUM = 64'(2 * RETUNE_STAGE_AHEAD);
+  // A retune is staged while its start lies 32 to 159 samples ahead. The window is shorter than the 128 samples
+  // that retunes of one path keep apart, so it holds at most one retune of a path and needs no search. Its near
+  // edge leaves the Farrow time to see the switch before the first output at the start, up to 6 samples early.
+  localparam logic [63:0] STAGE_NEAREST = 64'd32;
+  localparam logic [63:0] STAGE_FARTHEST = 64'd159;
+
+  // The Farrow decides each output at most 25 samples after its timestamp, so 32 samples after a start every
+  // output before it is decided. A switch still waiting then goes to the next output, which frees the stage in
+  // time for a retune 128 samples later.
+  localparam logic [7:0] SWITCH_OVERDUE = 8'd32;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -89,7 +97,6 @@ module window_table
   logic [SLOTS-1:0] entry_sent;
   logic [SLOTS-1:0] entry_accepted;
   logic [SLOTS-1:0] entry_lost;
-  logic [SLOTS-1:0] entry_applied;
   logic [SLOTS-1:0] entry_moved;
   logic [SLOTS-1:0] entry_refused;
   logic [SLOTS-1:0] entry_ordered;
@@ -135,15 +142,14 @@ module window_table
   logic        issue_valid;
   logic [2:0]  issue_entry;
 
-  // retune search and staging
+  // staged retune and overdue coefficient switch per path
   logic [1:0]       retune_pending;
   logic [1:0]       break_pending;
-  logic [1:0]       sweep_full;
-  logic [1:0]       best_found;
-  logic [1:0][2:0]  best_entry;
-  logic [1:0][63:0] best_start;
-  logic [1:0][31:0] best_word;
-  logic [1:0][4:0]  best_set;
+  logic [1:0]       overdue_pending;
+  logic [1:0][4:0]  overdue_set;
+  logic [1:0][63:0] stage_start;
+  logic [1:0][31:0] stage_word;
+  logic [1:0][4:0]  stage_set;
 
   // free entry, free slot of the candidate's path, held windows per path
   logic [2:0] free_entry;
@@ -289,32 +295,27 @@ module window_table
     end
   end
 
-  // retune search over one sweep of the entries
-  logic [1:0]  eligible;
-  logic [1:0]  better;
-  logic [1:0]  stage_now;
-  logic [1:0]  skip_now;
-  logic [1:0]  stage_free;
-  logic [64:0] stage_limit;
+  // retune staging
+  // Every window in the stage window is committed, because RF_LEAD is at least 512.
+  logic [63:0]     stage_distance;
+  logic            stage_near;
+  logic [1:0]      stage_now;
+  logic [1:0][7:0] switch_age;
+  logic [1:0]      switch_overdue;
 
-  assign stage_limit = {1'b0, now} + {1'b0, STAGE_MINIMUM};
+  assign stage_distance = entry_start[scan_index] - now;
+  assign stage_near = stage_distance >= STAGE_NEAREST && stage_distance <= STAGE_FARTHEST;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      eligible[p] = entry_valid[scan_index] && entry_placed[scan_index] && !entry_gap[scan_index]
-                    && entry_path[scan_index] == 1'(p) && entry_sent[scan_index] && !entry_applied[scan_index];
-      better[p] = eligible[p] && (scan_index == '0 || !best_found[p] || entry_start[scan_index] < best_start[p]);
-      stage_now[p] = 1'b0;
-      skip_now[p] = 1'b0;
-      // The best entry can have been retired and taken by a new window during the sweep, which is not yet
-      // sent, so it is checked again before it is used.
-      if (scan_index == '0 && sweep_full[p] && best_found[p] && entry_valid[best_entry[p]] && entry_sent[best_entry[p]]
-          && !retune_pending[p] && !break_pending[p]) begin
-        if ({1'b0, best_start[p]} < stage_limit) skip_now[p] = 1'b1;
-        else if (running[p] && best_start[p] >= start_at[p]) stage_now[p] = 1'b1;
-      end
-      stage_free[p] = (retune_pending[p] || break_pending[p]) && running[p]
-                      && (retune_done[p] || !retune_pending[p]) && (break_taken[p] || !break_pending[p]);
+      stage_now[p] = running[p] && !retune_pending[p] && !break_pending[p]
+                     && entry_valid[scan_index] && entry_placed[scan_index] && !entry_gap[scan_index]
+                     && entry_path[scan_index] == 1'(p) && stage_near && entry_start[scan_index] >= start_at[p];
+
+      // The NCO has taken the word, so the start lies less than 128 samples back and its low byte is enough.
+      switch_age[p] = now[7:0] - stage_start[p][7:0];
+      switch_overdue[p] = break_pending[p] && !retune_pending[p] && !(break_taken[p] && !overdue_pending[p])
+                          && !switch_age[p][7] && switch_age[p] >= SWITCH_OVERDUE;
     end
   end
 
@@ -517,7 +518,6 @@ module window_table
       entry_sent[free_entry] <= 1'b0;
       entry_accepted[free_entry] <= 1'b0;
       entry_lost[free_entry] <= 1'b0;
-      entry_applied[free_entry] <= 1'b0;
       entry_ordered[free_entry] <= 1'b1;
     end
 
@@ -551,18 +551,12 @@ module window_table
       entry_valid[scan_index] <= 1'b0;
       entry_placed[scan_index] <= 1'b0;
     end
-
-    // close finished or skipped retunes
-    for (int p = 0; p < 2; p++) begin
-      if (skip_now[p] || stage_free[p]) entry_applied[best_entry[p]] <= 1'b1;
-    end
     if (rst) begin
       entry_valid <= '0;
       entry_placed <= '0;
       entry_sent <= '0;
       entry_accepted <= '0;
       entry_lost <= '0;
-      entry_applied <= '0;
       entry_moved <= '0;
       entry_refused <= '0;
       entry_ordered <= '0;
@@ -675,57 +669,60 @@ module window_table
     due_start <= entry_start[scan_index];
   end
 
-  // retune search and staging per path
+  // stage a retune and wait for the front and the filter
+  // A break_taken pulse belongs to the overdue switch whenever one is waiting, because that one is shown.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      // keep the best retune of the sweep, or hold the staged one
-      if (retune_pending[p] || break_pending[p] || stage_now[p]) begin
-        sweep_full[p] <= 1'b0;
-      end else begin
-        if (scan_index == '0) begin
-          sweep_full[p] <= 1'b1;
-          best_found[p] <= eligible[p];
-        end else if (eligible[p]) begin
-          best_found[p] <= 1'b1;
-        end
-      end
-
-      // stage the retune and wait for the front and the filter
       if (!running[p]) begin
         retune_pending[p] <= 1'b0;
         break_pending[p] <= 1'b0;
-      end else if (stage_now[p]) begin
-        retune_pending[p] <= 1'b1;
-        break_pending[p] <= 1'b1;
+        overdue_pending[p] <= 1'b0;
       end else begin
-        if (retune_done[p]) retune_pending[p] <= 1'b0;
-        if (break_taken[p]) break_pending[p] <= 1'b0;
+        if (stage_now[p]) begin
+          retune_pending[p] <= 1'b1;
+          break_pending[p] <= 1'b1;
+        end else begin
+          if (retune_done[p]) retune_pending[p] <= 1'b0;
+          if (switch_overdue[p] || (break_taken[p] && !overdue_pending[p])) break_pending[p] <= 1'b0;
+        end
+        if (switch_overdue[p]) overdue_pending[p] <= 1'b1;
+        else if (break_taken[p]) overdue_pending[p] <= 1'b0;
       end
     end
     if (rst) begin
       retune_pending <= '0;
       break_pending <= '0;
-      sweep_full <= '0;
-      best_found <= '0;
+      overdue_pending <= '0;
     end
   end
 
-  // best retune per path
-  for (genvar p = 0; p < 2; p++) begin : g_best
-    logic best_clk;
+  // staged retune and overdue set per path
+  for (genvar p = 0; p < 2; p++) begin : g_stage
+    logic stage_clk;
+    logic overdue_clk;
 
-    clock_gate u_best_gate (
+    clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (better[p] && !(retune_pending[p] || break_pending[p] || stage_now[p])),
+      .enable      (stage_now[p]),
       .test_enable (scan_en),
-      .gated_clk   (best_clk)
+      .gated_clk   (stage_clk)
     );
 
-    always_ff @(posedge best_clk) begin
-      best_entry[p] <= scan_index;
-      best_start[p] <= entry_start[scan_index];
-      best_word[p] <= entry_word[scan_index];
-      best_set[p] <= entry_set[scan_index];
+    clock_gate u_overdue_gate (
+      .clk         (clk),
+      .enable      (switch_overdue[p]),
+      .test_enable (scan_en),
+      .gated_clk   (overdue_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_start[p] <= entry_start[scan_index];
+      stage_word[p] <= entry_word[scan_index];
+      stage_set[p] <= entry_set[scan_index];
+    end
+
+    always_ff @(posedge overdue_clk) begin
+      overdue_set[p] <= stage_set[p];
     end
   end
 
@@ -773,14 +770,15 @@ module window_table
   assign status_beat0 = {status_code != '0 ? OUT_STATUS : 4'b0, status_path, 7'b0, status_code, status_tag, 40'b0};
 
   // path outputs
+  // An overdue switch is shown at start 0, so that the next Farrow output takes it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       retune_valid[p] = retune_pending[p];
-      retune_at[p] = best_start[p];
-      retune_word[p] = best_word[p];
-      break_valid[p] = break_pending[p];
-      break_at[p] = best_start[p];
-      break_set[p] = best_set[p];
+      retune_at[p] = stage_start[p];
+      retune_word[p] = stage_word[p];
+      break_valid[p] = break_pending[p] || overdue_pending[p];
+      break_at[p] = overdue_pending[p] ? 64'b0 : stage_start[p];
+      break_set[p] = overdue_pending[p] ? overdue_set[p] : stage_set[p];
     end
   end
 

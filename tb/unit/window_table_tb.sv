@@ -178,6 +178,38 @@ module window_table_tb;
     rf_time.delete();
   endtask
 
+  // The front takes the word 8 samples ahead and reports it at the start. The filter takes the switch at
+  // the first output at or after the start, given here as the delay from the start to that output.
+  task automatic pulse_retune_done(input int path);
+    retune_done[path] <= 1'b1;
+    @(posedge clk);
+    retune_done[path] <= 1'b0;
+  endtask
+
+  task automatic pulse_break_taken(input int path);
+    break_taken[path] <= 1'b1;
+    @(posedge clk);
+    break_taken[path] <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic front_and_filter(input int path, input logic [63:0] start, input logic [63:0] output_delay);
+    while (!retune_valid[path] && now + 64'd32 < start) @(posedge clk);
+    if (!retune_valid[path] || retune_at[path] != start) fail($sformatf("no retune staged for %0d, %0d staged", start, retune_at[path]));
+    if (!break_valid[path] || break_at[path] != start) fail($sformatf("no switch shown for %0d", start));
+    while (now + 64'd8 < start) @(posedge clk);
+    pulse_retune_done(path);
+    while (now < start + output_delay) @(posedge clk);
+    pulse_break_taken(path);
+  endtask
+
+  task automatic expect_stage(input int path, input logic [63:0] start, input logic [4:0] shown_set);
+    while (!retune_valid[path] && now + 64'd32 < start) @(posedge clk);
+    if (!retune_valid[path] || retune_at[path] != start)
+      fail($sformatf("retune at %0d not staged 32 samples ahead", start));
+    if (break_set[path] != shown_set) fail($sformatf("switch to set %0d shown, expected %0d", break_set[path], shown_set));
+  endtask
+
   logic [63:0] base;
 
   initial begin
@@ -357,14 +389,59 @@ module window_table_tb;
     @(posedge clk);
     if (query_held) fail("another set protected");
     if (now + 64'd64 > base + 64'd20000) fail("retune staged late");
-    retune_done <= 2'b01;
-    @(posedge clk);
-    retune_done <= 2'b00;
-    break_taken <= 2'b01;
-    @(posedge clk);
-    break_taken <= 2'b00;
+    front_and_filter(0, base + 64'd20000, 64'd20);
     repeat (40) @(posedge clk);
     if (retune_valid[0] || break_valid[0]) fail("retune staged twice");
+    running <= 2'b00;
+    clear_table();
+    expect_no_status();
+
+    $display("retunes 128 samples apart, the first switch taken before the second start");
+    running <= 2'b10;
+    start_at[1] <= now;
+    base = now;
+    request(1'b0, 1'b1, 3'd2, 8'd11, base + 64'd20000, 32'd100, base + 64'd90000);
+    request(1'b0, 1'b1, 3'd2, 8'd12, base + 64'd20128, 32'd100, base + 64'd90000);
+    skip_ahead(base + 64'd19000 - now);
+    front_and_filter(1, base + 64'd20000, 64'd60);
+    expect_stage(1, base + 64'd20128, 5'd12);
+    front_and_filter(1, base + 64'd20128, 64'd100);
+    repeat (40) @(posedge clk);
+    if (retune_valid[1] || break_valid[1]) fail("retune staged twice");
+    clear_table();
+
+    $display("retunes 128 samples apart, the first switch overdue at the second start");
+    base = now;
+    request(1'b0, 1'b1, 3'd2, 8'd13, base + 64'd20000, 32'd100, base + 64'd90000);
+    request(1'b0, 1'b1, 3'd2, 8'd14, base + 64'd20128, 32'd100, base + 64'd90000);
+    skip_ahead(base + 64'd19000 - now);
+    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
+    pulse_retune_done(1);
+    while (now < base + 64'd20064) @(posedge clk);
+    if (!break_valid[1] || break_at[1] != '0 || break_set[1] != 5'd13) fail("overdue switch not shown");
+    expect_stage(1, base + 64'd20128, 5'd13);
+    if (retune_at[1] != base + 64'd20128 || retune_word[1] != 32'h5a5a5a0e) fail("second retune not staged");
+    pulse_break_taken(1);
+    if (!break_valid[1] || break_at[1] != base + 64'd20128 || break_set[1] != 5'd14)
+      fail("second switch not shown after the overdue one");
+    front_and_filter(1, base + 64'd20128, 64'd200);
+    repeat (40) @(posedge clk);
+    if (retune_valid[1] || break_valid[1]) fail("retune staged twice");
+    clear_table();
+
+    $display("two starts before one output: the overdue switch takes the later set");
+    base = now;
+    request(1'b0, 1'b1, 3'd2, 8'd15, base + 64'd20000, 32'd100, base + 64'd90000);
+    request(1'b0, 1'b1, 3'd2, 8'd16, base + 64'd20128, 32'd100, base + 64'd90000);
+    skip_ahead(base + 64'd19000 - now);
+    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
+    pulse_retune_done(1);
+    while (now + 64'd8 < base + 64'd20128) @(posedge clk);
+    pulse_retune_done(1);
+    while (now < base + 64'd20200) @(posedge clk);
+    if (!break_valid[1] || break_at[1] != '0 || break_set[1] != 5'd16) fail("overdue switches not merged");
+    pulse_break_taken(1);
+    if (break_valid[1] || retune_valid[1]) fail("merged switch still shown");
     running <= 2'b00;
     clear_table();
     expect_no_status();
