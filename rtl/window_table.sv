@@ -252,6 +252,7 @@ module window_table
   logic        scan_live;
   logic        scan_resend;
   logic        scan_lose;
+  logic        scan_unmark;
   logic        scan_waiting;
   logic        scan_issue;
   logic        scan_earlier;
@@ -262,11 +263,14 @@ module window_table
   assign scan_retire_time = entry_end[scan_index] + 64'(erase_guard[!entry_path[scan_index]]) + 64'(WINDOW_RETIRE);
   assign scan_due = entry_start[scan_index] <= lead_time;
   assign scan_live = now < entry_end[scan_index];
-  assign scan_resend = entry_valid[scan_index] && entry_lost[scan_index] && scan_live
+  assign scan_resend = entry_valid[scan_index] && entry_lost[scan_index] && scan_due && scan_live
                        && !rf_full && !rf_lost_pulse && !status_valid && !check_post;
-  assign scan_lose = entry_valid[scan_index] && entry_lost[scan_index] && !scan_live
+  assign scan_lose = entry_valid[scan_index] && !entry_accepted[scan_index] && scan_due && !scan_live
+                     && (entry_lost[scan_index] || (entry_placed[scan_index] && !entry_sent[scan_index]))
                      && !status_valid && !check_post;
-  assign scan_waiting = entry_valid[scan_index] && entry_placed[scan_index] && !entry_sent[scan_index] && scan_due;
+  assign scan_unmark = entry_valid[scan_index] && entry_lost[scan_index] && !scan_due;
+  assign scan_waiting = entry_valid[scan_index] && entry_placed[scan_index] && !entry_sent[scan_index]
+                        && !entry_lost[scan_index] && scan_due && scan_live;
   assign scan_issue = scan_waiting && issue_valid && issue_entry == scan_index && !rf_full && !rf_lost_pulse;
   assign scan_earlier = scan_waiting && !scan_issue
                         && (scan_index == '0 || !due_found || entry_start[scan_index] < due_start);
@@ -509,7 +513,9 @@ module window_table
     entry_accepted <= entry_accepted | newly_accepted;
 
     // mark unaccepted requests lost
-    if (rf_lost_pulse) entry_lost <= entry_lost | (entry_valid & entry_sent & ~entry_accepted & ~newly_accepted);
+    // Requests that were due but still waited in the table count too. Those not yet due are marked as well,
+    // because a due flag per entry would cost a comparator each, and the scan unmarks them.
+    if (rf_lost_pulse) entry_lost <= entry_lost | (entry_valid & entry_placed & ~entry_accepted & ~newly_accepted);
 
     // take a new window
     if (admit) begin
@@ -544,8 +550,8 @@ module window_table
     end
 
     // send, resend, report or retire the scanned entry
-    if (scan_push) entry_sent[scan_index] <= 1'b1;
-    if (scan_post) entry_lost[scan_index] <= 1'b0;
+    if (scan_push || scan_lose) entry_sent[scan_index] <= 1'b1;
+    if (scan_post || scan_unmark) entry_lost[scan_index] <= 1'b0;
     if (scan_lose) entry_accepted[scan_index] <= 1'b1;
     if (scan_retire) begin
       entry_valid[scan_index] <= 1'b0;
