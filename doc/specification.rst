@@ -193,6 +193,53 @@ pointer and a separate Gray-coded count of published packets, so the clk_bb
 side only starts a packet that is whole. The transmitter removes a packet's
 words from the FIFO only as they are accepted on ``out``.
 
+Retunes and RF requests
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The window table runs on clk_q, and its scan visits one of the eight entries
+a cycle, so one sweep takes 32 samples. A window is due once its start is at
+most RF_LEAD samples ahead. The table pushes the RF request of a due window
+into the four-entry RF request FIFO when the FIFO has room, the earliest start
+first. A request that is still waiting in the table when its window ends is
+not pushed. The table reports it as RF_LOST and then treats it as accepted,
+so the window retires as usual.
+
+Each path has one retune stage, which holds the start, NCO word and
+coefficient set of one retune. The scan stages a retune when the path's stage
+is free and the retune's start lies 32 to 159 samples ahead. Because retunes
+of one path start at least 128 samples apart, that range holds one retune at
+most, so the stage needs no search. Every window that close is committed,
+because RF_LEAD is at least 512, so staging does not wait for the RF request.
+The front changes the NCO word at the start sample. The Farrow takes the
+coefficient switch at the first output whose timestamp is at or after the
+start, and that output begins a new packet.
+
+Each Farrow input arrives 25 samples after its timestamp, and an output lies
+less than 4R samples after the input that produces it, so the Farrow decides
+an output between 6 samples before and 25 samples after its timestamp. A
+switch that still waits 32 samples after its start is overdue, because every
+output before the start has been decided by then. The table then shows it to
+the Farrow with start 0 and its own set, so that the next output takes it,
+and frees the stage. The next retune of the path is
+therefore staged at least 57 samples before its start. When a second switch
+of the path becomes overdue while the first still waits, no output lies
+between the two starts, and the second replaces the first.
+
+The output spacing of a path can exceed the distance between two of its
+retune starts. When the first output after the later start is then decided
+less than 32 samples after that start, the output takes the earlier retune's
+set and begins a packet, and the later retune's set and packet split follow
+at the next output. The NCO word changes at each start in every case.
+
+At the end of a flush of the RF request FIFO, which follows every
+``bb_rst_n``, the table marks each placed window whose request has not been
+accepted as lost. The next sweep sends the request of a lost window that is
+due and has not ended again with RF_RESENT, reports a lost window that has
+ended as RF_LOST, and clears the mark of a window that is not yet due. A
+request that falls due within that sweep therefore also carries RF_RESENT.
+Note that a request that is already in the FIFO when its window ends is still
+sent once ``out`` accepts it.
+
 Clocks
 ------
 
@@ -298,8 +345,8 @@ domain, and ``scan_en`` drives its test enable.
      - 178, 128 and 8
 
 The FIR's sequencer and flag slots, the gain stage, the capture timestamp
-and the window table's candidate, search and status registers are gated the
-same way. A gated group with a synchronous reset has its gate open during
+and the window table's candidate, retune stage and status registers are gated
+the same way. A gated group with a synchronous reset has its gate open during
 that reset, like the path gates. Synthesis infers gates for the other
 enabled register sets of 32 bits or more. A latch array would cost one cell
 a bit, but latches cannot be scanned, so the storage stays in scan

@@ -669,6 +669,13 @@ search of the window table, whose reason below was read again from release
    * - The retune search keeps running while a retune is staged (release 1.0, seed 3, 97; seed 3 on release 1.2's RTL, 98)
      - After the staged retune has started, the stale result of the search can only name that retune, which then lies in the past and is skipped. Since release 1.1 the best retune's entry, start, word and set sit behind a clock gate that stays shut while a retune is staged, so in release 1.2's RTL the mutant keeps only the sweep and found flags running, the stale entry is still the staged retune, and the sweep that follows finds a later retune as the RTL's does.
 
+The twelve runs reach an overdue coefficient switch (retune, collisions and
+coefficients), but never a second one while the first still waits, and no RF
+request of theirs waits in the table through a flush or until its window
+ends. ``window_table_tb`` covers these cases (section Unit benches). No run
+has a path whose outputs lie further apart than two of its retune starts
+(Lyndhurst-DFE specification, section Retunes and RF requests).
+
 Gate-level runs
 ---------------
 
@@ -751,6 +758,17 @@ in these cases:
 
 A bench listed in tb/pending is still run, and its failure is printed and
 counted, so a known miss never shows as a pass.
+
+``window_table_tb`` answers the window table as the paths do. It reports the
+NCO word as taken at the start and the coefficient switch after a delay that
+each case sets. Its retune cases stage two retunes of one path 128 samples
+apart three times: with the first switch taken before the second start, with
+the first switch overdue at the second start, and with both switches overdue
+before one output. Its RF request cases hold a due request in the table
+through a flush of the RF request FIFO, beside one that is not yet due and
+one whose window has ended, and hold a due request behind a full FIFO until
+its window ends. On the window table of release 1.4 these cases fail with 17
+errors.
 
 Results
 ~~~~~~~
@@ -854,8 +872,7 @@ request was sent. The table sent within its own bound.
 
 The interface document (section Retunes, gaps and RF windows) has the RF
 request sent RF_LEAD samples before the window's start. Its section
-Registers asks for MIN_LEAD greater than RF_LEAD + 256, because a retune's
-NCO word is staged only after its RF request has been sent, so the interface
+Registers asks for MIN_LEAD greater than RF_LEAD + 256, so the interface
 allows the request up to 256 samples after ``start - RF_LEAD``. The top-level
 bench checks that bound (RF request delay, above).
 
