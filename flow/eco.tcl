@@ -64,7 +64,9 @@ foreach inst [$block getInsts] {
     if {![string match *_ASAP7_75t_L $master_name] || [string match {FILLER*} $master_name]
         || [string match {TAPCELL*} $master_name]} continue
     incr lvt_before
-    if {[on_clock_network $inst] || [rvt_master $inst] eq "NULL" || [string match spare_* [$inst getName]]} continue
+    # Leave the port buffers, which the clock tree stage holds dont_touch
+    if {[on_clock_network $inst] || [rvt_master $inst] eq "NULL" || [string match spare_* [$inst getName]]
+        || [$inst isDoNotTouch]} continue
     lappend candidates $inst
 }
 set swapped {}
