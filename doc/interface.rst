@@ -277,9 +277,10 @@ Writes to PATH_ENABLE that do not change it are ignored. Enabling is refused
 when R x D x FARROW_RATIO is less than 8 x 2^16 (4 x 2^16 when the block is
 built with two FIR multipliers per rail). A FARROW_RATIO write that would
 break the same rule on a running path is refused. MIN_LEAD must be greater than
-RF_LEAD + 256, and RF_LEAD must be at least 512, because a retune's NCO word
-is staged only after its RF request has been sent. A write that breaks either
-rule is refused. Retunes of one path must start at least 128 samples apart,
+RF_LEAD + 256, so that a new window's RF request falls due only after the
+window is placed, and RF_LEAD must be at least 512, so that a retune, which
+is staged in the 160 samples before its start, can no longer move then. A
+write that breaks either rule is refused. Retunes of one path must start at least 128 samples apart,
 because the NCO has one staging register. NCO_FREQ is the word a path starts
 with, and a retune does not change the register.
 
@@ -299,8 +300,11 @@ sends RF requests first, then status packets, then sample packets of the two
 paths in turn. A status packet or RF request is ready once it is in the
 block's output FIFO of its kind, which holds four of each, and a sample
 packet once it is whole in its path's readback FIFO. Later status packets and
-RF requests wait in the control logic. The block chooses a packet when it
-offers the packet's first beat, and a packet, once started, is sent whole.
+RF requests wait in the control logic. The block chooses the next packet
+among those ready once the last beat of the previous one has been accepted,
+and offers its first beat two ``clk_bb`` cycles later, so packets are
+separated by at least three cycles with ``out_tvalid`` low. A packet, once
+started, is sent whole.
 
 .. list-table:: Sample packet header (beat 0)
    :header-rows: 1
@@ -483,9 +487,10 @@ end by the other path's ERASE_GUARD plus 65536 samples. A window reported
 RF_LOST leaves it as if its RF request had been accepted.
 
 The RF request for a window is sent RF_LEAD samples before its start. It then
-can no longer move. An RF request that cannot be sent before its window ends,
-because ``out_tready`` or a reset holds it back, is reported as RF_LOST
-instead. The granted start is the retune's start for everything:
+can no longer move. An RF request that has not entered the block's RF request
+FIFO when its window ends, because ``out_tready`` or a reset holds it back, is
+reported as RF_LOST instead. The up to four requests already in that FIFO are
+sent once ``out`` takes them. The granted start is the retune's start for everything:
 the RF request, the NCO frequency, the coefficient set and the packet split. A
 refused retune changes nothing.
 
@@ -544,9 +549,12 @@ Resets
 ------
 
 While ``adc_rst_n`` is low, ``cfg_tready`` is low. While ``bb_rst_n`` is low,
-``cfg_tready`` and ``out_tvalid`` are low. After either reset, ``cfg_tready``
-rises only once the control logic is out of reset, and ``out_tvalid`` rises
-only with a complete packet.
+``cfg_tready`` and ``out_tvalid`` are low. The pins close both ports at once,
+through gates, and this is the only case in which ``out_tvalid`` falls before
+its beat is accepted. A transfer at the ``clk_bb`` edge at which a pin falls
+may be taken or not, by the block and the fabric alike. After either reset,
+``cfg_tready`` rises only once the control logic is out of reset, and
+``out_tvalid`` rises only with a complete packet.
 
 ``adc_rst_n`` must stay low for at least 14 clk_adc cycles, so that the
 divider phase is set again (2 cycles of synchronizer and 12 of dividing, see
@@ -554,9 +562,12 @@ the specification, section Resets).
 
 ``adc_rst_n`` alone
    Every register returns to its reset value and both paths stop. The
-   coefficient sets keep their contents. A sample packet that is being sent
-   on ``out`` is finished. Packets that were waiting are lost, counted, and
-   reported in the RESET_DONE status packet that follows the reset. RESET_DONE
+   coefficient sets keep their contents. A packet that is being sent on
+   ``out`` is finished, and so is one that the block chose in the three
+   ``clk_bb`` cycles in which the reset reaches the output side. Status
+   packets and RF requests that were waiting are discarded. Sample packets
+   that were waiting are lost, counted, and reported in the RESET_DONE status
+   packet that follows the reset. RESET_DONE
    follows every release of ``adc_rst_n``, also at power-up, where its value
    is 0. A configuration packet that the reset cut is discarded to its
    ``cfg_tlast``, also the beats that arrive after the reset.
@@ -567,7 +578,9 @@ the specification, section Resets).
    reset are dropped and counted as an overflow. An RF request that had fallen
    due and was not accepted on ``out`` before the reset is sent again
    (RF_RESENT) when its window has not ended, otherwise it is reported as
-   RF_LOST. Held retunes and gaps keep their windows. Of the configuration
+   RF_LOST. A request that falls due in the 32 samples after the reset's
+   flush of the RF request FIFO can carry RF_RESENT too. Held retunes and gaps
+   keep their windows. Of the configuration
    packets taken whole but not yet executed, the one that the control logic
    has begun is executed, and the rest are discarded without status.
 
