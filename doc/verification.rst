@@ -447,6 +447,59 @@ there are none. The counts are noted in ``collisions_windows.hex``: 14 of the
 alone and 12 for its set alone), and 63 of the 64 samples after the start of
 c.
 
+Runs beyond the sign-off's twelve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the twelve runs above. tb/runs lists twelve more,
+which ``make bench`` runs with the twelve, each in the simulator with the RTL
+built with one and with two FIR multipliers per rail. The bench reads the
+build from the ``DFE_FIR_MULTIPLIERS`` define. Each run keeps the common
+checks. Each failed on release 1.4's RTL at both builds, except capture_rate
+and capture_limit, which failed only with two multipliers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checked beyond the common checks
+   * - capture_rate
+     - path 0 at R 1, D 4, ratio 114688 with two multipliers (R 1, D 8, ratio 70000 with one), path 1 at R 3, D 2, ratio 87382, both started at a predicted sample
+     - every sample from the first packet on, and the drain after the disable
+   * - capture_limit
+     - an enable just below the rule, then both paths at the rule's limit
+     - WRITE_REFUSED, then every sample
+   * - flush_burst
+     - both paths at the fastest whole-sample spacing, 200 FLUSH writes a path 20 to 44 samples apart, then 100 back to back
+     - each FLUSH splits the stream near its measured delay, and no sample is lost or repeated
+   * - enable_toggle
+     - R 5, D 2, eight PATH_ENABLE 0 and 1 pairs a path, the disable 3 to 84 samples after a packet's last sample
+     - the old run's last packet within 1000 samples, the new run from sequence 0 at its own start
+   * - retune_spacing
+     - three retunes 128 samples apart on each path, path 1 with an output every 82 samples, then a fourth 200 later
+     - every sample, the RF requests, and a packet split at each start
+   * - retune_stall
+     - four gaps of path 1 fill the RF request FIFO while ``out`` stalls, so a path 0 retune's request leaves 100 samples before its start, then a retune across a ``bb_rst_n``
+     - both retunes applied at their starts, both RF requests sent
+   * - rf_stall
+     - ``out`` stalled until a path 0 gap and retune have ended with their requests in the table
+     - RF_LOST with each start, no RF request, the retune still applied
+   * - rf_resend
+     - a long gap due during a stall, then a ``bb_rst_n``, and a retune due during a ``bb_rst_n`` that outlasts its window
+     - RF_RESENT and the request for the open window, RF_LOST and no request for the ended ones
+   * - cfg_reset
+     - bursts of whole configuration packets, ``bb_rst_n`` for 3 to 10 cycles 5 to 150 cycles in, then four STATUS_REQUEST
+     - no MALFORMED, an exact STATUS_REPORT for each request after the reset
+   * - adc_reset_race
+     - ``adc_rst_n`` close to the offer of a sample packet's header, after a stall is released, and after a status packet has started
+     - every started packet whole, RESET_DONE, no sample packet first offered more than 40 ns after the pin, the paths working after
+   * - reset_order
+     - ``out`` stopped after beat 31, 32 or 33 of a sample packet while a gap's request falls due, and ``adc_rst_n`` with a request and a status waiting
+     - the RF request next after the stop, and nothing of before the reset first offered after the pin
+   * - reset_levels
+     - ``adc_rst_n`` for 15 cycles and ``bb_rst_n`` for exactly two, with requests offered at the edges
+     - port levels at every edge, no valid withdrawn, a STATUS_REPORT for every request
+
 Planted faults of the own checks
 --------------------------------
 
@@ -978,7 +1031,9 @@ Build the bench with the RTL files and the bench files listed in
        -Mdir build/bench/obj -o sim RTL_FILES BENCH_FILES
    build/bench/obj/sim +test=workload +period_ns=0.941176
 
-``+cases=DIR`` reads the reference files from another folder. A missing file,
+``make bench`` runs the twelve and the runs of tb/runs in the simulator, at
+one and two FIR multipliers per rail, and compares the failures with
+tb/pending. ``+cases=DIR`` reads the reference files from another folder. A missing file,
 a line that is not hexadecimal or a file shorter than the run needs ends the
 run with ``BENCH FAIL``. Each run has a watchdog of 25,000 to 70,000 clk_adc
 cycles. With release 1.2's bench all twelve together took 3.5 s and 5.0 s
