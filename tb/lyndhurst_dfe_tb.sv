@@ -1264,8 +1264,10 @@ module lyndhurst_dfe_tb;
     end
   endtask
 
+  // Assert on a falling clk_bb edge, so that the level checks never sample the pin in the step in which it moves
   task automatic adc_reset_pulse(input int cycles);
     wanted[power_on_status].seen = 1'b1;
+    @(negedge clk_bb);
     adc_rst_n = 1'b0;
     note("adc_rst_n asserted");
     repeat (cycles) @(posedge clk_adc);
@@ -1717,6 +1719,7 @@ module lyndhurst_dfe_tb;
 
   task automatic bb_reset_window(input longint from, input longint to, input string which);
     wait_index(from);
+    @(negedge clk_bb);
     out_tready = 1'b0;
     bb_rst_n = 1'b0;
     allow_skip[0] = 1'b1;
