@@ -427,6 +427,27 @@ SPACING_RETUNES = [
 ]
 SPACING_SETTLING = 128
 
+# Retunes of the retune_sparse run, at R 8 and D 8, where outputs lie 469
+# (path 0) and 391 (path 1) samples apart. Path 0 takes three retunes 128
+# samples apart between its outputs at 3781 and 4249, and path 1 two between
+# 5890 and 6281, each last one just before the output, so that output begins
+# one packet with the last set. Path 1's retunes at 6650 and 6778 each reach
+# an output of their own. The last retune of each path closes the packet
+# before it. Path 1's windows follow path 0's, so that they cannot collide
+# whichever of the paths' own S comes first. (path, start, coefficient set,
+# word, tag), from the path's own S, each with settling 128.
+SPARSE_RATIOS = (120000, 100000)
+SPARSE_RETUNES = [
+    (0, 3991, 11, (140 << 22) | 0x0A1B2C, 0x61),
+    (0, 4119, 12, (205 << 22) | 0x13579B, 0x62),
+    (0, 4247, 13, (88 << 22) | 0x2468AC, 0x63),
+    (0, 5300, 14, (250 << 22) | 0x05F00D, 0x64),
+    (1, 6150, 15, (275 << 22) | 0x0BEEF1, 0x65),
+    (1, 6278, 16, (215 << 22) | 0x2C3D4E, 0x66),
+    (1, 6650, 17, (160 << 22) | 0x1A2B3C, 0x67),
+    (1, 6778, 18, (310 << 22) | 0x3F1E2D, 0x68),
+]
+
 # Windows of the retune_stall, rf_stall and rf_resend runs, from S, both paths
 # sharing S: (path, kind, start, duration, coefficient set, word, tag). In
 # retune_stall, path 1's gaps fill the RF request FIFO while out is stalled,
@@ -462,7 +483,7 @@ RESEND_WINDOWS = [
 ]
 
 
-def retune_effect(results, table, adc, sets, packets):
+def retune_effect(results, table, adc, sets, packets, reach=256):
     # Each retune must change a sample at or after its start, compared with
     # the same path run without it, or a skipped retune could pass the bench.
     for window in table.granted():
@@ -475,15 +496,15 @@ def retune_effect(results, table, adc, sets, packets):
         times = sample_times(result)
         chosen = [index for index, moment in enumerate(times)
                   if moment >= window.start and index < len(other.samples)]
-        near = [index for index in chosen if times[index] < window.start + 256]
+        near = [index for index in chosen if times[index] < window.start + reach]
         changed = sum(result.samples[index] != other.samples[index] for index in chosen)
         changed_near = sum(result.samples[index] != other.samples[index] for index in near)
         if changed_near == 0:
             raise SystemExit("retune of path %d at %d: leaving it out changes none of the %d samples in [%d, %d)"
-                             % (window.path, window.start, len(near), window.start, window.start + 256))
+                             % (window.path, window.start, len(near), window.start, window.start + reach))
         print("  retune of path %d at %d left out: %d of the %d samples in [%d, %d) and %d of the %d"
               " from its start change" % (window.path, window.start, changed_near, len(near),
-                                          window.start, window.start + 256, changed, len(chosen)))
+                                          window.start, window.start + reach, changed, len(chosen)))
 
 
 def table_of(windows, min_lead, rf_lead):
@@ -507,6 +528,16 @@ def retune_spacing(adc, sets):
     layouts = {1: dict(cic_factor=5, fir_decimation=4, farrow_ratio=SPACING_RATIO_P1)}
     results = windowed_paths("retune_spacing", adc, sets, table, 12, layouts=layouts)
     retune_effect(results, table, adc, sets, 12)
+
+
+def retune_sparse(adc, sets):
+    windows = [(path, 0, start, SPACING_SETTLING, coef_set, word, tag)
+               for path, start, coef_set, word, tag in SPARSE_RETUNES]
+    table = table_of(windows, MIN_LEAD, RF_LEAD)
+    layouts = {path: dict(cic_factor=8, fir_decimation=8, farrow_ratio=ratio)
+               for path, ratio in enumerate(SPARSE_RATIOS)}
+    results = windowed_paths("retune_sparse", adc, sets, table, 5, layouts=layouts)
+    retune_effect(results, table, adc, sets, 5, reach=1024)
 
 
 def retune_stall(adc, sets):
@@ -540,7 +571,7 @@ def main():
                 ["%04x" % (value & 0xFFFF) for row in sets for value in row])
 
     for scenario in (workload, rates, fractional, retune, collisions, coefficients, flush_ratio, restart, evictions,
-                     retune_spacing, retune_stall, rf_stall, rf_resend, capture, enable_toggle):
+                     retune_spacing, retune_sparse, retune_stall, rf_stall, rf_resend, capture, enable_toggle):
         print(scenario.__name__)
         scenario(adc, sets)
 

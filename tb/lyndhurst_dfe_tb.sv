@@ -3085,6 +3085,44 @@ module lyndhurst_dfe_tb;
     wait_compared(1, 2);
   endtask
 
+  // Path 0 takes three retunes and path 1 two between a pair of outputs, each last one just before the output.
+  localparam int SPARSE_RATIO [2] = '{120000, 100000};
+
+  task automatic run_retune_sparse();
+    int paths [8] = '{0, 0, 0, 0, 1, 1, 1, 1};
+    longint starts [8] = '{3991, 4119, 4247, 5300, 6150, 6278, 6650, 6778};
+    int sets [8] = '{11, 12, 13, 14, 15, 16, 17, 18};
+    logic [31:0] words [8] = '{(32'd140 << 22) | 32'h0A_1B2C, (32'd205 << 22) | 32'h13_579B,
+                               (32'd88 << 22) | 32'h24_68AC, (32'd250 << 22) | 32'h05_F00D,
+                               (32'd275 << 22) | 32'h0B_EEF1, (32'd215 << 22) | 32'h2C_3D4E,
+                               (32'd160 << 22) | 32'h1A_2B3C, (32'd310 << 22) | 32'h3F_1E2D};
+    bit closing [8] = '{0, 0, 0, 1, 0, 0, 0, 1};
+    configure(0, FREQ_0, 8, 3, 0, SPARSE_RATIO[0]);
+    configure(1, FREQ_1, 8, 3, 0, SPARSE_RATIO[1]);
+    foreach (sets[retune]) load_coefficients(paths[retune], sets[retune], sets[retune]);
+    set_leads();
+
+    // The first packets leave only after 64 outputs, so each start is taken from its enable.
+    enable_both_known();
+    erase_from_model = '{1'b1, 1'b1};
+    erase_reference = '{1, 0};
+
+    // place every retune from the path's own start
+    for (int path = 0; path < 2; path++) begin
+      foreach (starts[retune])
+        if (paths[retune] == path)
+          place_window(path, 0, start_index[path] + starts[retune], 128, sets[retune], words[retune], new_tag(),
+                       1'b1, 1'b0);
+    end
+    wait_packets(0, 2);
+    wait_packets(1, 3);
+
+    // The last retune of each path only closes the packet before it, which is compared.
+    foreach (starts[retune])
+      if (!closing[retune])
+        expect_split(paths[retune], starts[retune], $sformatf("retune %0d at %0d", retune, starts[retune]));
+  endtask
+
   // run plans
   function automatic void plan(string first, int first_need, string second, int second_need, longint cycles);
     slot_name = '{first, second};
@@ -3125,6 +3163,7 @@ module lyndhurst_dfe_tb;
       "capture_limit": plan(capture_reference(test_name, 0), 6, capture_reference(test_name, 1), 6, 40000);
       "flush_burst": plan(capture_reference(test_name, 0), 8, capture_reference(test_name, 1), 8, 40000);
       "enable_toggle": plan("enable_toggle_p0", 2, "enable_toggle_p1", 2, 80000);
+      "retune_sparse": plan("retune_sparse_p0", 2, "retune_sparse_p1", 3, 30000);
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $error("unknown run %s", test_name);
@@ -3159,6 +3198,7 @@ module lyndhurst_dfe_tb;
       "capture_limit": run_capture_limit();
       "flush_burst": run_flush_burst();
       "enable_toggle": run_enable_toggle();
+      "retune_sparse": run_retune_sparse();
       default: ;
     endcase
 
