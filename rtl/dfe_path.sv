@@ -45,7 +45,10 @@ module dfe_path #(
   input  logic              break_valid,
   input  logic [63:0]       break_at,
   input  logic [4:0]        break_set,
+  input  logic              overdue_valid,
+  input  logic [4:0]        overdue_set,
   output logic              break_taken,
+  output logic              break_later,
 
   // coefficient writes
   input  logic              coef_wr_valid,
@@ -141,7 +144,10 @@ module dfe_path #(
     .break_valid    (break_valid),
     .break_at       (break_at),
     .break_set      (break_set),
+    .overdue_valid  (overdue_valid),
+    .overdue_set    (overdue_set),
     .break_taken    (break_taken),
+    .break_later    (break_later),
     .cic_valid      (cic_valid),
     .cic_i          (cic_i),
     .cic_q          (cic_q),

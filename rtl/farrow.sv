@@ -14,7 +14,11 @@ module farrow (
   input  logic               break_valid,
   input  logic [63:0]        break_at,
   input  logic [4:0]         break_set,
+  input  logic               overdue_valid,
+  input  logic [4:0]         overdue_set,
   output logic               break_taken,
+  output logic               break_later,
+  output logic [4:0]         taken_set,
   input  logic               cic_valid,
   input  logic signed [15:0] cic_i,
   input  logic signed [15:0] cic_q,
@@ -56,6 +60,7 @@ module farrow (
   logic [21:0] fraction;
   logic signed [64:0] break_distance;
   logic break_hit;
+  logic switch_due;
 
   assign delta = {delta_code[15], !delta_code[15], delta_code[14:0]};
   assign ratio = {1'b1, ratio_fraction};
@@ -70,6 +75,9 @@ module farrow (
   assign break_distance = $signed({1'b0, break_at}) - $signed({1'b0, stamp});
   assign break_hit = break_valid && break_distance <= $signed(65'(fraction[21:16]));
 
+  // An overdue switch is taken by the next output, unless the staged one is due as well and replaces it
+  assign switch_due = break_hit || overdue_valid;
+
   // decide packet starts on outputs qD
   logic [2:0] group;
   logic [6:0] packet_count;
@@ -79,7 +87,7 @@ module farrow (
   logic take_ratio;
 
   assign mark = produce && group == 3'd0;
-  assign packet_start = mark && (packet_count == 7'd0 || packet_count == 7'd64 || flush_pending || flush_req || break_hit);
+  assign packet_start = mark && (packet_count == 7'd0 || packet_count == 7'd64 || flush_pending || flush_req || switch_due);
   assign take_ratio = packet_start && ratio_pending;
 
   always_ff @(posedge clk) begin
@@ -93,9 +101,11 @@ module farrow (
       flush_pending <= 1'b0;
       ratio_taken <= 1'b0;
       break_taken <= 1'b0;
+      break_later <= 1'b0;
     end else begin
       ratio_taken <= accept && take_ratio;
-      break_taken <= accept && mark && break_hit;
+      break_taken <= accept && mark && switch_due;
+      break_later <= accept && mark && break_hit;
       if (accept) begin
         mu <= distance[15:0];
         begun <= 1'b1;
@@ -145,12 +155,14 @@ module farrow (
     end
   end
 
+  assign taken_set = s1_set;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       s1_produce <= produce;
       s1_start <= packet_start;
-      s1_switch <= mark && break_hit;
-      s1_set <= break_set;
+      s1_switch <= mark && switch_due;
+      s1_set <= break_hit ? break_set : overdue_set;
       s1_i <= cic_i;
       s1_q <= cic_q;
       s1_mu <= mu;

@@ -241,7 +241,10 @@ module lyndhurst_dfe (
   logic [1:0]       break_valid;
   logic [1:0][63:0] break_at;
   logic [1:0][4:0]  break_set;
+  logic [1:0]       overdue_valid;
+  logic [1:0][4:0]  overdue_set;
   logic [1:0]       break_taken;
+  logic [1:0]       break_later;
   logic [7:0]       win_valid;
   logic [7:0]       win_path;
   logic [0:7][63:0] win_start;
@@ -356,7 +359,10 @@ module lyndhurst_dfe (
     .break_valid       (break_valid),
     .break_at          (break_at),
     .break_set         (break_set),
+    .overdue_valid     (overdue_valid),
+    .overdue_set       (overdue_set),
     .break_taken       (break_taken),
+    .break_later       (break_later),
     .query_path        (query_path),
     .query_set         (query_set),
     .query_held        (query_held),
@@ -406,7 +412,10 @@ module lyndhurst_dfe (
     .break_valid     (break_valid[0]),
     .break_at        (break_at[0]),
     .break_set       (break_set[0]),
+    .overdue_valid   (overdue_valid[0]),
+    .overdue_set     (overdue_set[0]),
     .break_taken     (break_taken[0]),
+    .break_later     (break_later[0]),
     .coef_wr_valid   (coef_wr_valid[0]),
     .coef_wr_addr    (coef_wr_addr),
     .coef_wr_data    (coef_wr_data),
@@ -473,7 +482,10 @@ module lyndhurst_dfe (
     .break_valid     (break_valid[1]),
     .break_at        (break_at[1]),
     .break_set       (break_set[1]),
+    .overdue_valid   (overdue_valid[1]),
+    .overdue_set     (overdue_set[1]),
     .break_taken     (break_taken[1]),
+    .break_later     (break_later[1]),
     .coef_wr_valid   (coef_wr_valid[1]),
     .coef_wr_addr    (coef_wr_addr),
     .coef_wr_data    (coef_wr_data),

@@ -23,7 +23,10 @@ module path_filter #(
   input  logic               break_valid,
   input  logic [63:0]        break_at,
   input  logic [4:0]         break_set,
+  input  logic               overdue_valid,
+  input  logic [4:0]         overdue_set,
   output logic               break_taken,
+  output logic               break_later,
   input  logic               cic_valid,
   input  logic signed [15:0] cic_i,
   input  logic signed [15:0] cic_q,
@@ -50,6 +53,7 @@ module path_filter #(
   logic farrow_first;
   logic farrow_switch;
   logic [4:0] farrow_set;
+  logic [4:0] taken_set;
 
   farrow u_farrow (
     .clk            (clk_q),
@@ -66,7 +70,11 @@ module path_filter #(
     .break_valid    (break_valid),
     .break_at       (break_at),
     .break_set      (break_set),
+    .overdue_valid  (overdue_valid),
+    .overdue_set    (overdue_set),
     .break_taken    (break_taken),
+    .break_later    (break_later),
+    .taken_set      (taken_set),
     .cic_valid      (cic_valid),
     .cic_i          (cic_i),
     .cic_q          (cic_q),
@@ -182,7 +190,7 @@ module path_filter #(
     end else begin
       switch_seen <= switch_done;
       if (break_taken) begin
-        set_in_use <= break_set;
+        set_in_use <= taken_set;
         old_set <= set_in_use;
         switch_toggle <= !switch_toggle;
       end

@@ -49,7 +49,10 @@ module window_table
   output logic [1:0]        break_valid,
   output logic [1:0][63:0]  break_at,
   output logic [1:0][4:0]   break_set,
+  output logic [1:0]        overdue_valid,
+  output logic [1:0][4:0]   overdue_set,
   input  logic [1:0]        break_taken,
+  input  logic [1:0]        break_later,
   input  logic              query_path,
   input  logic [4:0]        query_set,
   output logic              query_held,
@@ -146,7 +149,6 @@ module window_table
   logic [1:0]       retune_pending;
   logic [1:0]       break_pending;
   logic [1:0]       overdue_pending;
-  logic [1:0][4:0]  overdue_set;
   logic [1:0][63:0] stage_start;
   logic [1:0][31:0] stage_word;
   logic [1:0][4:0]  stage_set;
@@ -318,7 +320,7 @@ module window_table
 
       // The NCO has taken the word, so the start lies less than 128 samples back and its low byte is enough.
       switch_age[p] = now[7:0] - stage_start[p][7:0];
-      switch_overdue[p] = break_pending[p] && !retune_pending[p] && !(break_taken[p] && !overdue_pending[p])
+      switch_overdue[p] = break_pending[p] && !retune_pending[p] && !(break_taken[p] && break_later[p])
                           && !switch_age[p][7] && switch_age[p] >= SWITCH_OVERDUE;
     end
   end
@@ -676,7 +678,7 @@ module window_table
   end
 
   // stage a retune and wait for the front and the filter
-  // A break_taken pulse belongs to the overdue switch whenever one is waiting, because that one is shown.
+  // A break_taken pulse always takes the overdue switch, and break_later tells that it took the staged one too.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!running[p]) begin
@@ -689,7 +691,7 @@ module window_table
           break_pending[p] <= 1'b1;
         end else begin
           if (retune_done[p]) retune_pending[p] <= 1'b0;
-          if (switch_overdue[p] || (break_taken[p] && !overdue_pending[p])) break_pending[p] <= 1'b0;
+          if (switch_overdue[p] || (break_taken[p] && break_later[p])) break_pending[p] <= 1'b0;
         end
         if (switch_overdue[p]) overdue_pending[p] <= 1'b1;
         else if (break_taken[p]) overdue_pending[p] <= 1'b0;
@@ -776,15 +778,15 @@ module window_table
   assign status_beat0 = {status_code != '0 ? OUT_STATUS : 4'b0, status_path, 7'b0, status_code, status_tag, 40'b0};
 
   // path outputs
-  // An overdue switch is shown at start 0, so that the next Farrow output takes it.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       retune_valid[p] = retune_pending[p];
       retune_at[p] = stage_start[p];
       retune_word[p] = stage_word[p];
-      break_valid[p] = break_pending[p] || overdue_pending[p];
-      break_at[p] = overdue_pending[p] ? 64'b0 : stage_start[p];
-      break_set[p] = overdue_pending[p] ? overdue_set[p] : stage_set[p];
+      break_valid[p] = break_pending[p];
+      break_at[p] = stage_start[p];
+      break_set[p] = stage_set[p];
+      overdue_valid[p] = overdue_pending[p];
     end
   end
 

@@ -48,7 +48,10 @@ module path_filter_tb;
   logic break_valid = 1'b0;
   logic [63:0] break_at = '0;
   logic [4:0] break_set = '0;
+  logic overdue_valid = 1'b0;
+  logic [4:0] overdue_set = '0;
   logic break_taken;
+  logic break_later;
   logic cic_valid = 1'b0;
   logic signed [15:0] cic_i = '0;
   logic signed [15:0] cic_q = '0;
@@ -91,7 +94,10 @@ module path_filter_tb;
     .break_valid    (break_valid),
     .break_at       (break_at),
     .break_set      (break_set),
+    .overdue_valid  (overdue_valid),
+    .overdue_set    (overdue_set),
     .break_taken    (break_taken),
+    .break_later    (break_later),
     .cic_valid      (cic_valid),
     .cic_i          (cic_i),
     .cic_q          (cic_q),
@@ -240,7 +246,7 @@ module path_filter_tb;
     end
     if (break_taken) begin
       break_valid <= 1'b0;
-      if (break_set != 5'(config_word[15])) begin
+      if (break_set != 5'(config_word[15]) || !break_later) begin
         errors++;
       end
     end

@@ -45,7 +45,10 @@ module window_table_tb;
   logic [1:0]       break_valid;
   logic [1:0][63:0] break_at;
   logic [1:0][4:0]  break_set;
+  logic [1:0]       overdue_valid;
+  logic [1:0][4:0]  overdue_set;
   logic [1:0]       break_taken = '0;
+  logic [1:0]       break_later = '0;
   logic             query_path = 1'b0;
   logic [4:0]       query_set = '0;
   logic             query_held;
@@ -62,7 +65,7 @@ module window_table_tb;
     .status_valid, .status_beat0, .status_beat1, .status_ready (1'b1),
     .rf_push, .rf_beat0, .rf_beat1, .rf_beat2, .rf_full, .rf_accepted_count, .rf_lost_pulse,
     .retune_valid, .retune_at, .retune_word, .retune_done, .break_valid, .break_at, .break_set,
-    .break_taken, .query_path, .query_set, .query_held,
+    .overdue_valid, .overdue_set, .break_taken, .break_later, .query_path, .query_set, .query_held,
     .win_valid, .win_path, .win_start, .win_end
   );
 
@@ -186,10 +189,12 @@ module window_table_tb;
     retune_done[path] <= 1'b0;
   endtask
 
-  task automatic pulse_break_taken(input int path);
+  task automatic pulse_break_taken(input int path, input bit later);
     break_taken[path] <= 1'b1;
+    break_later[path] <= later;
     @(posedge clk);
     break_taken[path] <= 1'b0;
+    break_later[path] <= 1'b0;
     @(posedge clk);
   endtask
 
@@ -200,7 +205,9 @@ module window_table_tb;
     while (now + 64'd8 < start) @(posedge clk);
     pulse_retune_done(path);
     while (now < start + output_delay) @(posedge clk);
-    pulse_break_taken(path);
+
+    // take the staged switch only when the output lies at or after its start, as the Farrow does
+    pulse_break_taken(path, break_valid[path] && break_at[path] <= now);
   endtask
 
   task automatic expect_stage(input int path, input logic [63:0] start, input logic [4:0] shown_set);
@@ -462,12 +469,13 @@ module window_table_tb;
     while (now + 64'd8 < base + 64'd20000) @(posedge clk);
     pulse_retune_done(1);
     while (now < base + 64'd20064) @(posedge clk);
-    if (!break_valid[1] || break_at[1] != '0 || break_set[1] != 5'd13) fail("overdue switch not shown");
-    expect_stage(1, base + 64'd20128, 5'd13);
+    if (!overdue_valid[1] || overdue_set[1] != 5'd13) fail("overdue switch not shown");
+    expect_stage(1, base + 64'd20128, 5'd14);
     if (retune_at[1] != base + 64'd20128 || retune_word[1] != 32'h5a5a5a0e) fail("second retune not staged");
-    pulse_break_taken(1);
-    if (!break_valid[1] || break_at[1] != base + 64'd20128 || break_set[1] != 5'd14)
-      fail("second switch not shown after the overdue one");
+    if (!break_valid[1] || break_at[1] != base + 64'd20128) fail("second switch not shown beside the overdue one");
+    pulse_break_taken(1, 1'b0);
+    if (overdue_valid[1] || !break_valid[1] || break_at[1] != base + 64'd20128 || break_set[1] != 5'd14)
+      fail("second switch not kept after the overdue one");
     front_and_filter(1, base + 64'd20128, 64'd200);
     repeat (40) @(posedge clk);
     if (retune_valid[1] || break_valid[1]) fail("retune staged twice");
@@ -483,9 +491,26 @@ module window_table_tb;
     while (now + 64'd8 < base + 64'd20128) @(posedge clk);
     pulse_retune_done(1);
     while (now < base + 64'd20200) @(posedge clk);
-    if (!break_valid[1] || break_at[1] != '0 || break_set[1] != 5'd16) fail("overdue switches not merged");
-    pulse_break_taken(1);
-    if (break_valid[1] || retune_valid[1]) fail("merged switch still shown");
+    if (!overdue_valid[1] || overdue_set[1] != 5'd16 || break_valid[1]) fail("overdue switches not merged");
+    pulse_break_taken(1, 1'b0);
+    if (overdue_valid[1] || break_valid[1] || retune_valid[1]) fail("merged switch still shown");
+    clear_table();
+
+    $display("two starts before one output: the output takes the staged switch and the overdue one");
+    base = now;
+    request(1'b0, 1'b1, 3'd2, 8'd17, base + 64'd20000, 32'd100, base + 64'd90000);
+    request(1'b0, 1'b1, 3'd2, 8'd18, base + 64'd20128, 32'd100, base + 64'd90000);
+    skip_ahead(base + 64'd19000 - now);
+    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
+    pulse_retune_done(1);
+    while (now + 64'd8 < base + 64'd20128) @(posedge clk);
+    pulse_retune_done(1);
+    while (now < base + 64'd20140) @(posedge clk);
+    if (!overdue_valid[1] || overdue_set[1] != 5'd17) fail("first switch not overdue");
+    if (!break_valid[1] || break_at[1] != base + 64'd20128 || break_set[1] != 5'd18) fail("second switch not staged");
+    pulse_break_taken(1, 1'b1);
+    while (now < base + 64'd20200) @(posedge clk);
+    if (overdue_valid[1] || break_valid[1] || retune_valid[1]) fail("a switch is still shown after both were taken");
     running <= 2'b00;
     clear_table();
     expect_no_status();
