@@ -238,18 +238,20 @@ Each Farrow input arrives 25 samples after its timestamp, and an output lies
 less than 4R samples after the input that produces it, so the Farrow decides
 an output between 6 samples before and 25 samples after its timestamp. A
 switch that still waits 32 samples after its start is overdue, because every
-output before the start has been decided by then. The table then shows it to
-the Farrow with start 0 and its own set, so that the next output takes it,
-and frees the stage. The next retune of the path is
-therefore staged at least 57 samples before its start. When a second switch
-of the path becomes overdue while the first still waits, no output lies
-between the two starts, and the second replaces the first.
+output before the start has been decided by then. The table then hands it to
+the Farrow as an overdue switch with its own set, which the next output
+takes, and frees the stage. The next retune of the path is therefore staged
+at least 57 samples before its start. When a second switch of the path
+becomes overdue while the first still waits, no output lies between the two
+starts, and the second replaces the first.
 
-The output spacing of a path can exceed the distance between two of its
-retune starts. When the first output after the later start is then decided
-less than 32 samples after that start, the output takes the earlier retune's
-set and begins a packet, and the later retune's set and packet split follow
-at the next output. The NCO word changes at each start in every case.
+While an overdue switch waits, the Farrow still compares each output with
+the start of the staged switch. An output at or after that start takes the
+staged set and clears both switches, and an earlier output takes the overdue
+set. Either way the output begins one packet. When two or more retune
+starts of a path fall between two of its outputs, the later output is
+therefore filtered with the last retune's set, and the earlier sets filter no
+output. The NCO word changes at each start in every case.
 
 At the end of a flush of the RF request FIFO, which follows every
 ``bb_rst_n``, the table marks each placed window whose request has not been

@@ -672,9 +672,14 @@ search of the window table, whose reason below was read again from release
 The twelve runs reach an overdue coefficient switch (retune, collisions and
 coefficients), but never a second one while the first still waits, and no RF
 request of theirs waits in the table through a flush or until its window
-ends. ``window_table_tb`` covers these cases (section Unit benches). No run
-has a path whose outputs lie further apart than two of its retune starts
-(Lyndhurst-DFE specification, section Retunes and RF requests).
+ends. ``window_table_tb`` covers these cases (section Unit benches). The
+run ``retune_sparse``, which ``make bench`` adds to the twelve, sets both
+paths to R 8 and D 8, so that outputs lie 469 (path 0) and 391 (path 1)
+samples apart. Path 0 has three retunes and path 1 two, 128 samples apart,
+between one pair of outputs, the last of them 2 or 3 samples before the
+output. That output must begin one packet and be filtered with the last set
+(Lyndhurst-DFE specification, section Retunes and RF requests). Path 1 then
+has two retunes 128 samples apart that reach an output each.
 
 Gate-level runs
 ---------------
@@ -776,10 +781,12 @@ Each of the three fails on the RTL of release 1.4.
 
 ``window_table_tb`` answers the window table as the paths do. It reports the
 NCO word as taken at the start and the coefficient switch after a delay that
-each case sets. Its retune cases stage two retunes of one path 128 samples
-apart three times: with the first switch taken before the second start, with
-the first switch overdue at the second start, and with both switches overdue
-before one output. Its RF request cases hold a due request in the table
+each case sets, and reports a switch taken at or after the staged start as
+taking the staged switch, as the Farrow does. Its retune cases stage two
+retunes of one path 128 samples apart four times: with the first switch
+taken before the second start, with the first switch overdue at the second
+start, with both switches overdue before one output, and with one output
+taking the overdue first switch and the staged second one together. Its RF request cases hold a due request in the table
 through a flush of the RF request FIFO, beside one that is not yet due and
 one whose window has ended, and hold a due request behind a full FIFO until
 its window ends. On the window table of release 1.4 these cases fail with 17
