@@ -433,9 +433,9 @@ SPACING_SETTLING = 128
 # 5890 and 6281, each last one just before the output, so that output begins
 # one packet with the last set. Path 1's retunes at 6650 and 6778 each reach
 # an output of their own. The last retune of each path closes the packet
-# before it. Path 1's windows follow path 0's, so that they cannot collide
-# whichever of the paths' own S comes first. (path, start, coefficient set,
-# word, tag), from the path's own S, each with settling 128.
+# before it. Path 1's windows follow path 0's, and path 1 is enabled after
+# path 0, so that they cannot collide. (path, start, coefficient set, word,
+# tag), from the path's own S, each with settling 128.
 SPARSE_RATIOS = (120000, 100000)
 SPARSE_RETUNES = [
     (0, 3991, 11, (140 << 22) | 0x0A1B2C, 0x61),
