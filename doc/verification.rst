@@ -839,11 +839,13 @@ taking the staged switch, as the Farrow does. Its retune cases stage two
 retunes of one path 128 samples apart four times: with the first switch
 taken before the second start, with the first switch overdue at the second
 start, with both switches overdue before one output, and with one output
-taking the overdue first switch and the staged second one together. Its RF request cases hold a due request in the table
-through a flush of the RF request FIFO, beside one that is not yet due and
-one whose window has ended, and hold a due request behind a full FIFO until
-its window ends. On the window table of release 1.4 these cases fail with 17
-errors.
+taking the overdue first switch and the staged second one together. Its RF
+request cases hold a due request in the table through a flush of the RF
+request FIFO, beside one that is not yet due and one whose window has ended,
+and hold a due request behind a full FIFO until its window ends. The bench
+has the window table's present ports, so it cannot be run against release
+1.4's window table. The top-level runs retune_spacing, retune_stall, rf_stall,
+rf_resend and retune_sparse fail on release 1.4's RTL.
 
 Results
 ~~~~~~~

@@ -31,16 +31,16 @@ lyndhurst_dfe_eco_grade2,timed_endpoints,74696
 lyndhurst_dfe_eco_grade2,wire_length_um,509546
 lyndhurst_dfe_grade2,bench_adc_samples_lost,0
 lyndhurst_dfe_grade2,bench_output_interval_clk_h,16
-lyndhurst_dfe_grade2,cell_area_um2,14145.3
+lyndhurst_dfe_grade2,cell_area_um2,14089.5
 lyndhurst_dfe_grade2,core_area_um2,35175.5
 lyndhurst_dfe_grade2,die_area_um2,36848.1
-lyndhurst_dfe_grade2,excepted_endpoints,1864
-lyndhurst_dfe_grade2,exceptions,52
-lyndhurst_dfe_grade2,hold_slack_ns,0.007984
+lyndhurst_dfe_grade2,excepted_endpoints,1900
+lyndhurst_dfe_grade2,exceptions,72
+lyndhurst_dfe_grade2,hold_slack_ns,0.008845
 lyndhurst_dfe_grade2,max_delays_ns,12.8138
 lyndhurst_dfe_grade2,period_ns,0.813802
-lyndhurst_dfe_grade2,power_mw,50.7924
-lyndhurst_dfe_grade2,setup_slack_ns,0.020274
-lyndhurst_dfe_grade2,synth_cells,72650
-lyndhurst_dfe_grade2,timed_endpoints,74694
-lyndhurst_dfe_grade2,wire_length_um,509531
+lyndhurst_dfe_grade2,power_mw,50.9773
+lyndhurst_dfe_grade2,setup_slack_ns,0.028348
+lyndhurst_dfe_grade2,synth_cells,72151
+lyndhurst_dfe_grade2,timed_endpoints,74760
+lyndhurst_dfe_grade2,wire_length_um,498024
