@@ -29,13 +29,15 @@ foreach port $::env(INPUTS) {
 }
 
 # Report the clock to output and the clock arrivals without derates
+# The reset pins reach cfg_tready and out_tvalid through gates as well, so only register paths are taken.
 # The views keep the block's derates in their setup and hold checks only. Their delays are nominal, for the
 # top to derate like those of any cell.
 unset_timing_derate
 foreach port $::env(OUTPUTS) {
     foreach {check delay} {late max early min} {
         set file $out_dir/${mode}_${corner}_${check}_[string map {[ _ ] {}} $port].rpt
-        report_checks -to [get_ports $port] -path_delay $delay -format full_clock_expanded -digits 3 > $file
+        report_checks -from [all_registers -clock_pins] -to [get_ports $port] -path_delay $delay \
+            -format full_clock_expanded -digits 3 > $file
         puts "views check: $mode $corner $check to $port"
     }
 }
