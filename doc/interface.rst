@@ -280,9 +280,9 @@ break the same rule on a running path is refused. MIN_LEAD must be greater than
 RF_LEAD + 256, so that a new window's RF request falls due only after the
 window is placed, and RF_LEAD must be at least 512, so that a retune, which
 is staged in the 160 samples before its start, can no longer move then. A
-write that breaks either rule is refused. Retunes of one path must start at least 128 samples apart,
-because the NCO has one staging register. NCO_FREQ is the word a path starts
-with, and a retune does not change the register.
+write that breaks either rule is refused. Retunes of one path must start at
+least 128 samples apart, because the NCO has one staging register. NCO_FREQ
+is the word a path starts with, and a retune does not change the register.
 
 A running path applies a FARROW_RATIO write at its next packet start, from
 the Farrow input that follows the packet's first Farrow output. The packet's

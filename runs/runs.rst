@@ -278,3 +278,23 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,954
      - r24_release_1_4.rst
+   * - R27
+     - 8f02307 flow
+     - release 1.5's first sign-off of both grades, FAIL in the bench and the checks that rerun it, where the bb_reset and restart runs asserted a reset pin in the step in which the monitor samples the ports; timing, DRC, drop and crossings passed
+     - +28.3 (grade 2), +155.7 (grade 1)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 20,898
+     - r27_release_1_5.rst
+   * - R28
+     - 155c8a7 layout
+     - release 1.5's layout of the mended RTL, ``--record`` runs of both grades in the working build, SIGNOFF PASS at both; own checks and hand-off passed
+     - +24.1 (grade 2), +151.5 (grade 1)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 20,866
+     - r27_release_1_5.rst
