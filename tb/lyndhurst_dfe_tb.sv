@@ -1578,9 +1578,18 @@ module lyndhurst_dfe_tb;
     // old set just after the retune start, before its first new sample leaves the FIR
     load_coefficients(0, 0, 1, 1'b1, start + 14000 + 2);
     cfg_sync();
-    note("load into the old set accepted after the retune start");
+    note("load into the old set refused after the retune start");
     wait_index(start + 14600);
     load_coefficients(0, 5, 3, 1'b1);
+
+    // Reload the old set with its own values at spread phases of the output grid, once the first new sample
+    // has left the FIR. The set is free for good then, so every load must be accepted.
+    for (int load = 0; load < 6; load++) begin
+      load_coefficients(0, 0, 0);
+      cfg_sync();
+      wait_index(adc_now() + 5 + 3 * load);
+    end
+    note("old set reloaded six times after the retune");
     wait_packets(0, 8);
   endtask
 
