@@ -664,7 +664,6 @@ reloads it six times after the switch at spread phases. By hand, the third
 reload is refused with COEF_REFUSED at both builds. R28 ran before the
 extension.
 
-
 Three mutants that earlier benches let pass are caught by the bench of
 release 1.2. Each was also built by hand in a copy of the RTL outside the
 repository and run with the bench built on it, where the run named fails and
