@@ -142,9 +142,9 @@ for each mode and corner, once with the project's constraints and once with
 the stand-alone ones, in the timer that sign-off runs. It compares the worst
 setup and hold slack of all paths, of the paths from the inputs and of the
 paths to the outputs, and fails where one differs by more than 0.5 ps. In
-the hand-off of release 1.4 (layout of run R24), with the functional files of
+the hand-off of release 1.5 (layout of run R28), with the functional files of
 both grades and the shift files, all 36 differences are 0.000 ps, as in
-release 1.3 (R22) and the 24 of R15, R18 and R19 were.
+releases 1.4 (R24) and 1.3 (R22) and the 24 of R15, R18 and R19 were.
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -200,9 +200,11 @@ view's corner under the constraints that wrote it, on these arcs:
      - ``report_clock_latency`` without derates
 
 The check fails where a view is more than 2 ps optimistic or more than 5 ps
-pessimistic against the block. In the hand-off of release 1.4 (layout of run R24)
-all 72 arcs pass, the largest difference being 0.32 ps. Release 1.3's (R22)
-was 0.60 ps and release 1.2's (R19) 0.41 ps.
+pessimistic against the block. In the hand-off of release 1.5 (layout of run R28)
+all 72 arcs pass, the largest difference being 0.36 ps. Release 1.4's (R24)
+was 0.32 ps and release 1.3's (R22) 0.60 ps. The clock-to-output arcs are
+compared on register paths alone, because the reset pins also reach
+``cfg_tready`` and ``out_tvalid`` through gates.
 
 In release 1.1 (run R18) the setup of ``cfg_tvalid`` at SS failed, the view
 giving 18.20 ps against the block's 11.49 ps. The model writer times input
@@ -252,11 +254,11 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In release 1.4 (the layout of runs R24 and R25), the latest insertion at SS
-is 323 ps on clk_adc, 343 ps on clk_h, 348 ps on clk_q and 160 ps on clk_bb
-(194, 201, 207 and 95 ps at FF). Skew is at most 33.8 ps within a domain and
-26.9 ps at a crossing register pair at SS, and 26.7 and 21.1 ps at FF
-(release 1.3: 34.0, 47.1, 24.8 and 26.4 ps). The trees are the
+In release 1.5 (the layout of runs R28 and R29), the latest insertion at SS
+is 333 ps on clk_adc, 358 ps on clk_h, 364 ps on clk_q and 144 ps on clk_bb
+(199, 199, 212 and 85 ps at FF). Skew is at most 61.0 ps within a domain and
+44.6 ps at a crossing register pair at SS, and 32.6 and 32.8 ps at FF
+(release 1.4: 33.8, 26.9, 26.7 and 21.1 ps). The trees are the
 same at both grades. The clock report in ``signoff/reports/clock_report.rst``
 gives each figure with its registers.
 

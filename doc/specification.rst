@@ -744,9 +744,9 @@ analysis takes 2.0 mW for each
 ``fakeram_256x64`` and 1.5 mW for each other macro, 22 mW for the twelve, and
 the activity of the testbench's workload run for the logic.
 
-In the release runs R25 of release 1.4 the workload draws 50.8 mW at grade 2 and 47.6 mW
+In the runs R28 of release 1.5 the workload draws 50.9 mW at grade 2 and 47.7 mW
 at grade 1, of which sign-off puts 37.3 and 35.8 mW in the macros. The worst static drop
-at grade 2 is 9.7 mV (1.39%) on VDD and 11.4 mV (1.63%) on VSS, and at grade 1 9.4 mV
+at grade 2 is 9.7 mV (1.39%) on VDD and 11.4 mV (1.62%) on VSS, and at grade 1 9.4 mV
 (1.35%) and 11.0 mV (1.58%), all at path 1's readback FIFO macro on the east edge.
 Release 1.3 (run R22) drew 51.5 and 48.1 mW, release 1.2 (run R19) 47.7 mW at grade 1,
 and release 1.0 (run R15) 51.4 mW.
@@ -1118,7 +1118,8 @@ Size
 
 The figures are those of the synthesis of release 1.1 (commit 8f3d582) at
 grade 1. Releases 1.3 and 1.4 synthesize at grade 2's period and give 72,650 cells
-with the same 18,198 registers (runs R22 and R25). The table's figures are split by
+with the same 18,198 registers (runs R22 and R25), and release 1.5's mended RTL
+gives 71,970 cells and 18,220 registers (R28). The table's figures are split by
 unit with ``make breakdown``, which gives each cell without a
 hierarchical name the unit that most of its loads have. Release 1.0 (commit
 21bae5e) had 81,291 cells and 18,598 registers. The planned size is 50,000

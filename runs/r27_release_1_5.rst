@@ -7,7 +7,7 @@ ports in release 1.4's RTL. All of them go into one new layout, built at
 speed grade 2 in release 1.2's die and pins with release 1.4's spare
 clusters, and signed off at both grades. R27 was the first sign-off, R28
 the pair of ``--record`` runs in the working build, and R29
-the pair of ``--release`` runs from a fresh clone at dd4875f.
+the pair of ``--release`` runs from a fresh clone at 1c9b897.
 
 Defects and mends
 -----------------
@@ -93,8 +93,8 @@ netlist had stopped in the timing ECO, which tried to swap back a port
 buffer that the clock tree stage holds dont_touch (8f02307 leaves those
 out).
 
-R28, on the layout that commit 155c8a7 builds (dd4875f's build equals it
-byte for byte), ran ``signoff run CONFIG -j 4 --record``
+R28, on the layout that commit 155c8a7 builds (the release commit 1c9b897
+builds it byte for byte), ran ``signoff run CONFIG -j 4 --record``
 for both grades side by side in the working build::
 
    SIGNOFF PASS lyndhurst_dfe_grade2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -145,9 +145,18 @@ constraints check 36 of 36 at 0.000 ps and the views check 72 arcs at most
      - 30 of 30, 16 of 20
      - 29 of 30, 16 of 20
 
-The survivors of the default draw are 5, 93, 96, 101 and 107, the same kinds
-as release 1.2's draw on their new line numbers (verification document, Known
-weaknesses). The draws of seeds 2 and 3 were not repeated on this RTL.
+The survivors of R28's default draw are 5, 93, 96, 101 and 107, on the new
+line numbers of release 1.2's survivors. Each was built by hand in a copy of
+the RTL and run against every run of ``make bench`` at both builds. Four are
+equivalent at the ports or never reached (tb/pending gives each reason).
+Mutant 107 is not: with path 0's ``sequence_switch`` inverted, the old
+coefficient set stays protected on every second output after a retune, and
+the ``coefficients`` run never loaded it after the switch. The run now
+reloads the old set six times after the switch, and the hand-built mutant
+fails it at both builds (c83335e). The release runs R29 were first started
+at dd4875f, the commit that recorded R28's figures, and stopped for this
+change, then run from a new clone at 1c9b897. The draws of seeds 2 and 3
+were not repeated on this RTL.
 
 DRC: the default draw checked 77 of the die's 384 windows, without a marker
 beyond the rules that stock blocks break too. The seeded draws of release
