@@ -624,7 +624,7 @@ output folder; the figures come from the draw's ``report.json``.
      - 29 of 30
      - 16 of 20
      - 5, 93, 96, 102, 108
-   * - default draw on release 1.5's RTL (R28)
+   * - default draw on release 1.5's RTL (R28, R29)
      - 29 of 30 (1 set aside)
      - 16 of 20
      - 5, 93, 96, 101, 107
@@ -653,16 +653,18 @@ others, so each gave 30 of 30 and 16 of 20 with the four control survivors
 93, 96, 102 and 108.
 
 Release 1.5 changes the RTL, so its default draw differs, and the seeded
-draws were not repeated on it. Mutants 5, 93, 96 and 101 of R28's draw have
-the reasons that tb/pending gives, each checked by hand in a copy of the RTL
-outside the repository against every run of ``make bench`` at both builds.
-Mutant 107 inverts every read of path 0's FIR ``sequence_switch``. The old
-set's protection then flips on every output after a retune instead of
-ending, so a load into the old set is refused about half the time. The
-``coefficients`` run loaded the old set only before the switch, and now
-reloads it six times after the switch at spread phases. By hand, the third
-reload is refused with COEF_REFUSED at both builds. R28 ran before the
-extension.
+draws were not repeated on it. R28 and R29 drew the same survivors, and
+tb/pending gives the reason of each. Each was also built by hand in a copy of
+the RTL outside the repository and run against every run of ``make bench`` at
+both builds, and run in sign-off's own mutated netlist against the runs of
+tb/runs, and none of those runs fails on one. Mutant 107 inverts every read
+of path 0's FIR ``sequence_switch``, its own hold included, so the register
+toggles on each of the 16 sequencer steps and is read at the last, as release
+1.2's mutant 108 did. A hand-built variant that inverts only the read into
+the pipeline flips the old set's protection on every output after a retune.
+The ``coefficients`` run loaded the old set only before the switch and now
+reloads it six times after it, which catches that variant at both builds
+(third reload refused with COEF_REFUSED).
 
 Three mutants that earlier benches let pass are caught by the bench of
 release 1.2. Each was also built by hand in a copy of the RTL outside the

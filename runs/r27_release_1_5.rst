@@ -146,17 +146,21 @@ constraints check 36 of 36 at 0.000 ps and the views check 72 arcs at most
      - 29 of 30, 16 of 20
 
 The survivors of R28's default draw are 5, 93, 96, 101 and 107, on the new
-line numbers of release 1.2's survivors. Each was built by hand in a copy of
-the RTL and run against every run of ``make bench`` at both builds. Four are
-equivalent at the ports or never reached (tb/pending gives each reason).
-Mutant 107 is not: with path 0's ``sequence_switch`` inverted, the old
-coefficient set stays protected on every second output after a retune, and
-the ``coefficients`` run never loaded it after the switch. The run now
-reloads the old set six times after the switch, and the hand-built mutant
-fails it at both builds (c83335e). The release runs R29 were first started
-at dd4875f, the commit that recorded R28's figures, and stopped for this
-change, then run from a new clone at 1c9b897. The draws of seeds 2 and 3
-were not repeated on this RTL.
+line numbers of release 1.2's survivors, and R29 drew the same. Each was
+built by hand in a copy of the RTL and run against every run of ``make
+bench`` at both builds, and run in sign-off's own mutated netlist (R29's)
+against the runs of tb/runs; no run fails on any. tb/pending gives the
+reason of each. The hand-built form of 107 first inverted only the read of
+``sequence_switch`` into the FIR's pipeline, which the ``coefficients`` run
+missed because it never loaded the old set after the switch. The run now
+reloads it six times after the switch and fails on that form at both builds
+(c83335e). Sign-off's mutant 107 inverts the register's own hold as well, so
+the register toggles on each of the 16 sequencer steps and is read at the
+last; it is equivalent with one multiplier, as release 1.2's mutant 108 was,
+and it survives R29 too. The release runs R29 were first started at dd4875f,
+the commit that recorded R28's figures, and stopped for the extended run,
+then run from a new clone at 1c9b897. The draws of seeds 2 and 3 were not
+repeated on this RTL.
 
 DRC: the default draw checked 77 of the die's 384 windows, without a marker
 beyond the rules that stock blocks break too. The seeded draws of release
