@@ -254,7 +254,7 @@ domain and among clk_adc, clk_h and clk_q at every crossing register pair.
 Both clocks must run during reset. clk_bb is asynchronous to clk_adc, and you
 need no phase relation between them.
 
-In release 1.5 (the layout of runs R28 and R29), the latest insertion at SS
+In release 1.5 (the layout of runs R28 and R30), the latest insertion at SS
 is 333 ps on clk_adc, 358 ps on clk_h, 364 ps on clk_q and 144 ps on clk_bb
 (199, 199, 212 and 85 ps at FF). Skew is at most 61.0 ps within a domain and
 44.6 ps at a crossing register pair at SS, and 32.6 and 32.8 ps at FF

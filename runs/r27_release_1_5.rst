@@ -1,4 +1,4 @@
-R27 to R29: release 1.5, a new layout of the mended RTL
+R27 to R30: release 1.5, a new layout of the mended RTL
 ========================================================
 
 Release 1.5 mends ten defects that a testbench written from the interface
@@ -6,8 +6,9 @@ document, the specification and the integration guide found at the block's
 ports in release 1.4's RTL. All of them go into one new layout, built at
 speed grade 2 in release 1.2's die and pins with release 1.4's spare
 clusters, and signed off at both grades. R27 was the first sign-off, R28
-the pair of ``--record`` runs in the working build, and R29
-the pair of ``--release`` runs from a fresh clone at 1c9b897.
+the pair of ``--record`` runs in the working build, R29 a pair of
+``--release`` runs from a fresh clone at 1c9b897 that failed one planted
+fault, and R30 the pair of ``--release`` runs from a fresh clone at 2b87958.
 
 Defects and mends
 -----------------
@@ -93,7 +94,7 @@ netlist had stopped in the timing ECO, which tried to swap back a port
 buffer that the clock tree stage holds dont_touch (8f02307 leaves those
 out).
 
-R28, on the layout that commit 155c8a7 builds (the release commit 1c9b897
+R28, on the layout that commit 155c8a7 builds (the release commit 2b87958
 builds it byte for byte), ran ``signoff run CONFIG -j 4 --record``
 for both grades side by side in the working build::
 
@@ -161,6 +162,17 @@ and it survives R29 too. The release runs R29 were first started at dd4875f,
 the commit that recorded R28's figures, and stopped for the extended run,
 then run from a new clone at 1c9b897. The draws of seeds 2 and 3 were not
 repeated on this RTL.
+
+R29 passed every check at both grades but ``faults``, which stopped on one of
+its eleven planted faults::
+
+   error out_tlast_reset: patch exited with 1: 1 out of 1 hunk FAILED -- saving rejects to file rtl/transmitter.sv.rej
+
+The patch that takes the reset off ``out_tlast`` was written against release
+1.4's transmitter. Rewritten against the present one (2b87958) and applied
+to a copy, it makes the four-state reset check fail with 22 unknown values
+after reset, as planted. R30 ran both grades again from a fresh clone at
+2b87958, whose build equals R28's byte for byte.
 
 DRC: the default draw checked 77 of the die's 384 windows, without a marker
 beyond the rules that stock blocks break too. The seeded draws of release

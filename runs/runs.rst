@@ -298,3 +298,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,866
      - r27_release_1_5.rst
+   * - R29
+     - 1c9b897
+     - release 1.5 from a fresh clone with ``--release``, SIGNOFF FAIL at both grades on one planted fault alone, whose patch no longer applied to the transmitter; every other check passed with R28's figures
+     - +24.1 (grade 2), +151.5 (grade 1)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 20,866
+     - r27_release_1_5.rst
