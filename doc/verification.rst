@@ -624,7 +624,7 @@ output folder; the figures come from the draw's ``report.json``.
      - 29 of 30
      - 16 of 20
      - 5, 93, 96, 102, 108
-   * - default draw on release 1.5's RTL (R28, R29)
+   * - default draw on release 1.5's RTL (R28 to R30)
      - 29 of 30 (1 set aside)
      - 16 of 20
      - 5, 93, 96, 101, 107
@@ -653,7 +653,7 @@ others, so each gave 30 of 30 and 16 of 20 with the four control survivors
 93, 96, 102 and 108.
 
 Release 1.5 changes the RTL, so its default draw differs, and the seeded
-draws were not repeated on it. R28 and R29 drew the same survivors, and
+draws were not repeated on it. R28, R29 and R30 drew the same survivors, and
 tb/pending gives the reason of each. Each was also built by hand in a copy of
 the RTL outside the repository and run against every run of ``make bench`` at
 both builds, and run in sign-off's own mutated netlist against the runs of

@@ -174,6 +174,17 @@ to a copy, it makes the four-state reset check fail with 22 unknown values
 after reset, as planted. R30 ran both grades again from a fresh clone at
 2b87958, whose build equals R28's byte for byte.
 
+R30 ran ``signoff run CONFIG -j 4 --release`` for both grades side by side
+in that clone, and ``make own-checks`` and ``make reports RUN=R30`` there::
+
+   SIGNOFF PASS lyndhurst_dfe_grade2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS lyndhurst_dfe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   own checks: PASS
+
+Both gave R28's figures, with 11 of 11 planted faults caught and the record
+check 17 of 17. signoff/reports/ holds both outputs and the clock and
+crossing reports.
+
 DRC: the default draw checked 77 of the die's 384 windows, without a marker
 beyond the rules that stock blocks break too. The seeded draws of release
 1.4 were not repeated on this layout.

@@ -308,3 +308,13 @@ counts standard cells and macros. A dash means the stage had no such figure.
      - 0
      - 20,866
      - r27_release_1_5.rst
+   * - R30
+     - 2b87958
+     - release 1.5, sign-off of both grades from a fresh clone, SIGNOFF PASS with the release bars at both, 30 passed, 11 planted faults caught, record 17 of 17, figures equal to R28's; own checks passed in the same clone
+     - +24.1 (grade 2), +151.5 (grade 1)
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 20,866
+     - r27_release_1_5.rst
