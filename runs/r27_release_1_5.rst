@@ -25,47 +25,47 @@ one and two FIR multipliers per rail.
      - Cause
      - Mend
      - Runs
-   * - D1, capture at two multipliers
+   * - capture at two multipliers
      - the RF window check took 8 clk_q cycles a sample and restarted on each sample, and the packet close waited for it
      - the check tests ``FIR_MULTIPLIERS`` windows a cycle, and a packet boundary takes 4 clk_q cycles
      - capture_rate, capture_limit; fractional at two multipliers
-   * - D5, FLUSH once per output
+   * - FLUSH once per output
      - the four-entry timestamp queue had no full check
      - an entry is freed when its packet's first sample is taken, and the two-multiplier build has 8 entries
      - flush_burst
-   * - D6, disable and enable back to back
+   * - disable and enable back to back
      - the old run's packet start stayed in the queue for the new run
      - the writer ends the old run, closes its packet and clears the queue before it starts the new one
      - enable_toggle
-   * - D2, retunes 128 to 300 samples apart
+   * - retunes 128 to 300 samples apart
      - a retune was staged only after the previous one's coefficient switch, and skipped when late
      - retunes are staged 32 to 159 samples before their start, and a switch still waiting 32 samples after its start goes to the next output
      - retune_spacing
-   * - D2, retunes between two outputs
+   * - retunes between two outputs
      - an overdue switch hid the staged one from the Farrow
      - the Farrow sees both and takes the later one that is due, with one packet split
      - retune_sparse
-   * - D3, late RF requests
+   * - late RF requests
      - staging waited for the RF request to enter its FIFO
      - staging no longer looks at the request
      - retune_stall
-   * - D4, RF requests left in the table
+   * - RF requests left in the table
      - only requests in the FIFO were marked at a flush, and a request for an ended window was still sent
      - every due request not accepted is resent with RF_RESENT or reported RF_LOST, also without a reset
      - rf_stall, rf_resend
-   * - D7, configuration packets at bb_rst_n
+   * - configuration packets at bb_rst_n
      - the flush answer cleared the FIFO in the cycle in which the control popped a header
      - the answer also waits in a pop cycle
      - cfg_reset
-   * - D8, adc_rst_n at a header take
+   * - adc_rst_n at a header take
      - the readback FIFO's flush answer came in the cycle of the transmitter's first take
      - the answer also waits in that cycle
      - adc_reset_race
-   * - D9, the transmitter's early choice
+   * - the transmitter's early choice
      - the next packet was chosen three beats early and held its FIFO's flush
      - a packet is chosen only after the last beat of the previous one is accepted, and none while the clk_bb copy of ``adc_rst_n`` is asserted
      - reset_order
-   * - D10, port levels in reset
+   * - port levels in reset
      - the ports learned of the resets only through the synchronizers
      - the pins close ``cfg_tready`` and ``out_tvalid`` through gates, and the ready and valid flops stay low until the logic behind them is out of reset
      - reset_levels, and every run's level checks with no grace
