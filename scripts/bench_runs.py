@@ -4,11 +4,12 @@
 import argparse
 import json
 import pathlib
-import shlex
 import shutil
 import subprocess
 import sys
 import time
+
+from unit_benches import compare_pending, simulator_command
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 SIZES = (1, 2)
@@ -45,7 +46,7 @@ def read_pending(path):
     return listed
 
 
-def run(simulator, files, size, name, plusargs, out, timeout):
+def run(simulator, top, files, size, name, plusargs, out, timeout):
     """Run one bench run and return None for a pass or the reason it failed."""
     label = f"{name}_m{size}"
     file_list = out / f"{label}.f"
@@ -54,7 +55,7 @@ def run(simulator, files, size, name, plusargs, out, timeout):
     log = out / f"{label}.log"
     with open(log, "w") as stream:
         try:
-            status = subprocess.run(simulator + [DESIGN["bench"]["top"], str(file_list)], cwd=ROOT,
+            status = subprocess.run(simulator + [top, str(file_list)], cwd=ROOT,
                                     stdout=stream, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             return f"no verdict after {timeout} s, log in {log}"
@@ -70,7 +71,6 @@ def run(simulator, files, size, name, plusargs, out, timeout):
 
 
 def main():
-    global DESIGN
     parser = argparse.ArgumentParser(description="Run the top-level bench at one and two FIR multipliers per rail "
                                                  "and compare the failures with tb/pending.")
     parser.add_argument("--sim", required=True, help="simulator command, called with TOP FILE_LIST")
@@ -82,12 +82,9 @@ def main():
     args = parser.parse_args()
 
     # check the simulator and read the runs
-    simulator = shlex.split(args.sim)
-    command = simulator[0] if simulator else ""
-    if not command or not (shutil.which(command) if "/" not in command else (ROOT / command).is_file()):
-        sys.exit(f"bench: FAIL, the simulator command '{args.sim}' is missing")
-    DESIGN = json.loads((ROOT / args.design).read_text())
-    runs = read_runs(DESIGN, ROOT / args.runs)
+    simulator = simulator_command(args.sim, "bench")
+    design = json.loads((ROOT / args.design).read_text())
+    runs = read_runs(design, ROOT / args.runs)
     listed = read_pending(ROOT / args.pending)
     known = {f"bench_{name}_m{size}" for name, _ in runs for size in SIZES}
     for key in listed:
@@ -95,7 +92,7 @@ def main():
             sys.exit(f"bench: FAIL, {args.pending} lists {key}, which is no run")
     sources = subprocess.run([sys.executable, "scripts/flow_sources.py", args.design], cwd=ROOT, check=True,
                              capture_output=True, text=True).stdout.split()
-    files = sources + DESIGN["bench"]["files"]
+    files = sources + design["bench"]["files"]
     out = (ROOT / args.out).resolve()
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
@@ -106,25 +103,14 @@ def main():
     for size in SIZES:
         for name, plusargs in runs:
             began = time.time()
-            reason = run(simulator, files, size, name, plusargs, out, args.timeout)
+            reason = run(simulator, design["bench"]["top"], files, size, name, plusargs, out, args.timeout)
             print(f"bench: {name} at {size} FIR multipliers: {'PASS' if reason is None else 'FAIL, ' + reason} "
                   f"({time.time() - began:.1f} s)", flush=True)
             if reason:
                 failed[f"bench_{name}_m{size}"] = reason
 
     # compare with tb/pending
-    problems = []
-    for key in sorted(known):
-        if key in failed and key in listed:
-            print(f"bench: {key} fails, listed in {args.pending}: {listed[key]}")
-        elif key in failed:
-            problems.append(f"{key} fails and {args.pending} does not list it")
-        elif key in listed:
-            problems.append(f"{key} passes but {args.pending} still lists it")
-    print(f"bench: {len(known) - len(failed)} passed, {len(failed)} failed")
-    for problem in problems:
-        print(f"bench: FAIL, {problem}")
-    return 1 if problems else 0
+    return compare_pending("bench", sorted(known), failed, listed, args.pending)
 
 
 if __name__ == "__main__":

@@ -75,6 +75,31 @@ def run(simulator, bench, label, plusargs, sources, out, timeout):
     return None
 
 
+def simulator_command(text, label):
+    """Split the simulator command, or stop when its program is missing."""
+    simulator = shlex.split(text)
+    command = simulator[0] if simulator else ""
+    if not command or not (shutil.which(command) if "/" not in command else (ROOT / command).is_file()):
+        sys.exit(f"{label}: FAIL, the simulator command '{text}' is missing")
+    return simulator
+
+
+def compare_pending(label, keys, failed, listed, pending):
+    """Print the listed failures and return 1 when a failure is not listed or a listed key passes."""
+    problems = []
+    for key in keys:
+        if key in failed and key in listed:
+            print(f"{label}: {key} fails, listed in {pending}: {listed[key]}")
+        elif key in failed:
+            problems.append(f"{key} fails and {pending} does not list it")
+        elif key in listed:
+            problems.append(f"{key} passes but {pending} still lists it")
+    print(f"{label}: {len(keys) - len(failed)} passed, {len(failed)} failed")
+    for problem in problems:
+        print(f"{label}: FAIL, {problem}")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run every unit bench and compare the failures with tb/pending.")
     parser.add_argument("--sim", required=True, help="simulator command, called with TOP FILE_LIST")
@@ -85,10 +110,7 @@ def main():
     args = parser.parse_args()
 
     # check the simulator and the inputs
-    simulator = shlex.split(args.sim)
-    command = simulator[0] if simulator else ""
-    if not command or not (shutil.which(command) if "/" not in command else (ROOT / command).is_file()):
-        sys.exit(f"unit: FAIL, the simulator command '{args.sim}' is missing")
+    simulator = simulator_command(args.sim, "unit")
     benches = sorted(path.stem for path in BENCH_DIR.glob("*_tb.sv"))
     if not benches:
         sys.exit(f"unit: FAIL, no bench in {BENCH_DIR}")
@@ -115,18 +137,7 @@ def main():
                 failed[bench] = reason
 
     # compare with tb/pending
-    problems = []
-    for bench in benches:
-        if bench in failed and bench in listed:
-            print(f"unit: {bench} fails, listed in {args.pending}: {listed[bench]}")
-        elif bench in failed:
-            problems.append(f"{bench} fails and {args.pending} does not list it")
-        elif bench in listed:
-            problems.append(f"{bench} passes but {args.pending} still lists it")
-    print(f"unit: {len(benches) - len(failed)} passed, {len(failed)} failed")
-    for problem in problems:
-        print(f"unit: FAIL, {problem}")
-    return 1 if problems else 0
+    return compare_pending("unit", benches, failed, listed, args.pending)
 
 
 if __name__ == "__main__":
