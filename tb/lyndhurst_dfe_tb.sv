@@ -1726,6 +1726,15 @@ module lyndhurst_dfe_tb;
   localparam longint BB_RESET_FROM [2] = '{4800, 7900};
   localparam longint BB_RESET_TO [2] = '{5800, 8300};
 
+  task automatic stall_output(input longint from, input longint to);
+    wait_index(from);
+    ready_hold_low = 1'b1;
+    note("output stalled");
+    wait_index(to);
+    ready_hold_low = 1'b0;
+    note("output released");
+  endtask
+
   task automatic bb_reset_window(input longint from, input longint to, input string which);
     wait_index(from);
     @(negedge clk_bb);
@@ -2666,12 +2675,7 @@ module lyndhurst_dfe_tb;
     expect_status(OVERFLOW, 1, -1, 0, 64'd0, 1'b0, "path 1 overflow", 1'b1, 1'b1);
     cfg_sync();
 
-    wait_index(start + 5000);
-    ready_hold_low = 1'b1;
-    note("output stalled");
-    wait_index(start + 9100);
-    ready_hold_low = 1'b0;
-    note("output released");
+    stall_output(start + 5000, start + 9100);
     wait_reference(0, 10000, 14000);
     expect_split(0, 9200, "first retune");
 
@@ -2713,12 +2717,7 @@ module lyndhurst_dfe_tb;
     place_window(0, 0, start + 9200, 400, 2, STALL_WORD, retune_tag, 1'b0, 1'b1);
     cfg_sync();
 
-    wait_index(start + 5000);
-    ready_hold_low = 1'b1;
-    note("output stalled");
-    wait_index(start + 10100);
-    ready_hold_low = 1'b0;
-    note("output released");
+    stall_output(start + 5000, start + 10100);
     wait_resolved(0, own_tag, 1'b0, start + 10100, DRAIN_WAIT, "gap of path 0");
     wait_resolved(0, retune_tag, 1'b0, start + 10100, DRAIN_WAIT, "retune");
     wait_reference(0, 12000, 16000);
