@@ -231,12 +231,12 @@ of one path start at least 128 samples apart, that range holds one retune at
 most, so the stage needs no search. Every window that close is committed,
 because RF_LEAD is at least 512, so staging does not wait for the RF request.
 The front changes the NCO word at the start sample. The Farrow takes the
-coefficient switch at the first output whose timestamp is at or after the
+coefficient switch at the first output whose instant is at or after the
 start, and that output begins a new packet.
 
-Each Farrow input arrives 25 samples after its timestamp, and an output lies
+Each Farrow input arrives 25 samples after its instant, and an output lies
 less than 4R samples after the input that produces it, so the Farrow decides
-an output between 6 samples before and 25 samples after its timestamp. A
+an output between 6 samples before and 25 samples after its instant. A
 switch that still waits 32 samples after its start is overdue, because every
 output before the start has been decided by then. The table then hands it to
 the Farrow as an overdue switch with its own set, which the next output
