@@ -189,6 +189,11 @@ module window_table_tb;
     retune_done[path] <= 1'b0;
   endtask
 
+  task automatic front_takes_word(input int path, input logic [63:0] start);
+    while (now + 64'd8 < start) @(posedge clk);
+    pulse_retune_done(path);
+  endtask
+
   task automatic pulse_break_taken(input int path, input bit later);
     break_taken[path] <= 1'b1;
     break_later[path] <= later;
@@ -202,8 +207,7 @@ module window_table_tb;
     while (!retune_valid[path] && now + 64'd32 < start) @(posedge clk);
     if (!retune_valid[path] || retune_at[path] != start) fail($sformatf("no retune staged for %0d, %0d staged", start, retune_at[path]));
     if (!break_valid[path] || break_at[path] != start) fail($sformatf("no switch shown for %0d", start));
-    while (now + 64'd8 < start) @(posedge clk);
-    pulse_retune_done(path);
+    front_takes_word(path, start);
     while (now < start + output_delay) @(posedge clk);
 
     // take the staged switch only when the output lies at or after its start, as the Farrow does
@@ -218,6 +222,15 @@ module window_table_tb;
   endtask
 
   logic [63:0] base;
+
+  // Request retunes of path 1 at base + 20000 and base + 20128, with tags and sets first and first + 1, and
+  // skip ahead to 1000 samples before the first start.
+  task automatic request_retune_pair(input logic [7:0] first);
+    base = now;
+    request(1'b0, 1'b1, 3'd2, first, base + 64'd20000, 32'd100, base + 64'd90000);
+    request(1'b0, 1'b1, 3'd2, first + 8'd1, base + 64'd20128, 32'd100, base + 64'd90000);
+    skip_ahead(base + 64'd19000 - now);
+  endtask
 
   initial begin
     repeat (4) @(posedge clk);
@@ -450,10 +463,7 @@ module window_table_tb;
     $display("retunes 128 samples apart, the first switch taken before the second start");
     running <= 2'b10;
     start_at[1] <= now;
-    base = now;
-    request(1'b0, 1'b1, 3'd2, 8'd11, base + 64'd20000, 32'd100, base + 64'd90000);
-    request(1'b0, 1'b1, 3'd2, 8'd12, base + 64'd20128, 32'd100, base + 64'd90000);
-    skip_ahead(base + 64'd19000 - now);
+    request_retune_pair(8'd11);
     front_and_filter(1, base + 64'd20000, 64'd60);
     expect_stage(1, base + 64'd20128, 5'd12);
     front_and_filter(1, base + 64'd20128, 64'd100);
@@ -462,12 +472,8 @@ module window_table_tb;
     clear_table();
 
     $display("retunes 128 samples apart, the first switch overdue at the second start");
-    base = now;
-    request(1'b0, 1'b1, 3'd2, 8'd13, base + 64'd20000, 32'd100, base + 64'd90000);
-    request(1'b0, 1'b1, 3'd2, 8'd14, base + 64'd20128, 32'd100, base + 64'd90000);
-    skip_ahead(base + 64'd19000 - now);
-    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
-    pulse_retune_done(1);
+    request_retune_pair(8'd13);
+    front_takes_word(1, base + 64'd20000);
     while (now < base + 64'd20064) @(posedge clk);
     if (!overdue_valid[1] || overdue_set[1] != 5'd13) fail("overdue switch not shown");
     expect_stage(1, base + 64'd20128, 5'd14);
@@ -482,14 +488,9 @@ module window_table_tb;
     clear_table();
 
     $display("two starts before one output: the overdue switch takes the later set");
-    base = now;
-    request(1'b0, 1'b1, 3'd2, 8'd15, base + 64'd20000, 32'd100, base + 64'd90000);
-    request(1'b0, 1'b1, 3'd2, 8'd16, base + 64'd20128, 32'd100, base + 64'd90000);
-    skip_ahead(base + 64'd19000 - now);
-    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
-    pulse_retune_done(1);
-    while (now + 64'd8 < base + 64'd20128) @(posedge clk);
-    pulse_retune_done(1);
+    request_retune_pair(8'd15);
+    front_takes_word(1, base + 64'd20000);
+    front_takes_word(1, base + 64'd20128);
     while (now < base + 64'd20200) @(posedge clk);
     if (!overdue_valid[1] || overdue_set[1] != 5'd16 || break_valid[1]) fail("overdue switches not merged");
     pulse_break_taken(1, 1'b0);
@@ -497,14 +498,9 @@ module window_table_tb;
     clear_table();
 
     $display("two starts before one output: the output takes the staged switch and the overdue one");
-    base = now;
-    request(1'b0, 1'b1, 3'd2, 8'd17, base + 64'd20000, 32'd100, base + 64'd90000);
-    request(1'b0, 1'b1, 3'd2, 8'd18, base + 64'd20128, 32'd100, base + 64'd90000);
-    skip_ahead(base + 64'd19000 - now);
-    while (now + 64'd8 < base + 64'd20000) @(posedge clk);
-    pulse_retune_done(1);
-    while (now + 64'd8 < base + 64'd20128) @(posedge clk);
-    pulse_retune_done(1);
+    request_retune_pair(8'd17);
+    front_takes_word(1, base + 64'd20000);
+    front_takes_word(1, base + 64'd20128);
     while (now < base + 64'd20140) @(posedge clk);
     if (!overdue_valid[1] || overdue_set[1] != 5'd17) fail("first switch not overdue");
     if (!break_valid[1] || break_at[1] != base + 64'd20128 || break_set[1] != 5'd18) fail("second switch not staged");
