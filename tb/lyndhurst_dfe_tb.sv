@@ -2588,6 +2588,19 @@ module lyndhurst_dfe_tb;
     note($sformatf("%s %s", label, resent ? "sent again" : "reported lost"));
   endtask
 
+  // Place retunes, each from its path's own start and with settling 128, path 0's first. With wait_for_start,
+  // each path's retunes wait until its start is known.
+  task automatic place_retunes(input int paths [], input longint starts [], input int sets [],
+                               input logic [31:0] words [], input bit wait_for_start);
+    for (int path = 0; path < 2; path++) begin
+      if (wait_for_start) wait_start(path);
+      foreach (starts[retune])
+        if (paths[retune] == path)
+          place_window(path, 0, start_index[path] + starts[retune], 128, sets[retune], words[retune], new_tag(),
+                       1'b1, 1'b0);
+    end
+  endtask
+
   task automatic run_retune_spacing();
     int paths [7] = '{0, 0, 0, 1, 1, 1, 1};
     longint starts [7] = '{5000, 5128, 5256, 9000, 9128, 9256, 9456};
@@ -2605,14 +2618,8 @@ module lyndhurst_dfe_tb;
     erase_from_model = '{1'b1, 1'b1};
     erase_reference = '{1, 0};
 
-    // retunes of each path 128 samples apart, from the path's own start
-    for (int path = 0; path < 2; path++) begin
-      wait_start(path);
-      foreach (starts[retune])
-        if (paths[retune] == path)
-          place_window(path, 0, start_index[path] + starts[retune], 128, sets[retune], words[retune], new_tag(),
-                       1'b1, 1'b0);
-    end
+    // retunes of each path 128 samples apart
+    place_retunes(paths, starts, sets, words, 1'b1);
     wait_packets(0, 7);
     wait_packets(1, 6);
     foreach (starts[retune])
@@ -3118,13 +3125,7 @@ module lyndhurst_dfe_tb;
     erase_from_model = '{1'b1, 1'b1};
     erase_reference = '{1, 0};
 
-    // place every retune from the path's own start
-    for (int path = 0; path < 2; path++) begin
-      foreach (starts[retune])
-        if (paths[retune] == path)
-          place_window(path, 0, start_index[path] + starts[retune], 128, sets[retune], words[retune], new_tag(),
-                       1'b1, 1'b0);
-    end
+    place_retunes(paths, starts, sets, words, 1'b0);
     wait_packets(0, 2);
     wait_packets(1, 3);
 
