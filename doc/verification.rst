@@ -152,8 +152,8 @@ run, whose eviction requests lie far beyond the run and keep the reset values
      - MOVED with the final start, REFUSED with the requested start, an RF request for every granted window that starts before 40000, erasures while the table holds four windows of each path, the moved retune j at its granted start and the refused retune c without effect (see below)
      - collisions, 17 and 16
    * - coefficients
-     - path 0 as workload, with loads into the set in use, into set 5 while a retune to it at 14000 (settling 256) is held and after it starts, and into set 0 two samples after that start, besides accepted loads into sets 5 and 6 before the retune
-     - COEF_REFUSED for every protected set. A refused load carries other values, so a load taken by mistake also changes the samples
+     - path 0 as workload, with loads into the set in use, into set 5 while a retune to it at 14000 (settling 256) is held and after it starts, and into set 0 two samples after that start, besides accepted loads into sets 5 and 6 before the retune, and six reloads of set 0 with its own values at spread phases of the output grid once the retune's first sample has left the FIR
+     - COEF_REFUSED for every protected set and for none of the six reloads of set 0. A refused load carries other values, so a load taken by mistake also changes the samples
      - coefficients, 8
    * - backpressure
      - workload with ``out_tready`` low and 72 pairs of FLUSH writes to both paths, 60 samples apart, then ``out_tready`` high for 20 beats of path 1, low again for 24 more pairs of FLUSH writes, and high
@@ -562,7 +562,7 @@ to its first problem where it names several.
      - ``spares: FAIL, 2 problems: 1 missing cluster, 1 reach``
 
 On release 1.4's layout (R24), ``make own-check-faults THREADS=3`` caught all
-15 faults.
+15 faults. It was not run on release 1.5's layout.
 
 Note that the crossing report judges exceptions and unconstrained endpoints,
 not slack. The planted multicycle path also leaves the clk_adc to clk_h hold
